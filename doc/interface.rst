@@ -1,0 +1,241 @@
+=======================
+View renderer interface
+=======================
+
+The view renderer has three clock domains and an interface in each. Video enters on ``video_clk``, the panel stream leaves on ``core_clk``, and the settings are reached through a register port on ``reg_clk``. The function behind these ports is specified in *View renderer specification*. In the tables, a clock edge means a rising edge, and a signal is sampled at an edge with the value it had just before it.
+
+
+Ports
+=====
+
+Clocks and resets
+-----------------
+
+============  =====  =====  ===========  ===========================================
+Name          Dir    Width  Clock        Meaning
+============  =====  =====  ===========  ===========================================
+core_clk      in     1                   core clock, 1,039.5 MHz
+core_rst_n    in     1      async        core reset, active low
+video_clk     in     1                   video clock, 148.5 MHz
+video_rst_n   in     1      async        video reset, active low
+reg_clk       in     1                   register clock, 50 MHz
+reg_rst_n     in     1      async        register reset, active low
+============  =====  =====  ===========  ===========================================
+
+Video input
+-----------
+
+==================  =====  =====  ===========  =================================================================
+Name                Dir    Width  Clock        Meaning
+==================  =====  =====  ===========  =================================================================
+video_valid         in     1      video_clk    a pixel is present
+video_frame_start   in     1      video_clk    with ``video_valid``, first pixel of a frame and of its first line
+video_line_start    in     1      video_clk    with ``video_valid``, first pixel of a line
+video_rgb           in     30     video_clk    red [29:20], green [19:10], blue [9:0]
+video_depth         in     8      video_clk    depth, 0 far, 255 near
+==================  =====  =====  ===========  =================================================================
+
+Panel output
+------------
+
+==================  =====  =====  ===========  =================================================================
+Name                Dir    Width  Clock        Meaning
+==================  =====  =====  ===========  =================================================================
+panel_valid         out    1      core_clk     a panel pixel is offered
+panel_ready         in     1      core_clk     the panel takes the offered pixel
+panel_data          out    30     core_clk     red [29:20], green [19:10], blue [9:0]
+panel_frame_start   out    1      core_clk     with the pixel at x 0 of panel line 0 of a frame
+panel_line_start    out    1      core_clk     with the pixel at x 0 of every panel line
+==================  =====  =====  ===========  =================================================================
+
+Register port
+-------------
+
+==================  =====  =====  ===========  =================================================================
+Name                Dir    Width  Clock        Meaning
+==================  =====  =====  ===========  =================================================================
+reg_req             in     1      reg_clk      access request, held until ``reg_ack``
+reg_write           in     1      reg_clk      1 for a write, 0 for a read
+reg_addr            in     8      reg_clk      word address
+reg_wdata           in     32     reg_clk      write data
+reg_ack             out    1      reg_clk      acknowledge, high for one cycle
+reg_rdata           out    32     reg_clk      read data in the acknowledge cycle, 0 in every other cycle
+==================  =====  =====  ===========  =================================================================
+
+Scan
+----
+
+==================  =====  =====  ===========  =================================================================
+Name                Dir    Width  Clock        Meaning
+==================  =====  =====  ===========  =================================================================
+scan_en             in     1      all          shift enable of the scan flops, test enable of the clock gates
+scan_mode           in     1      all          holds the enable of every SRAM low
+scan_in             in     16     per chain    chain inputs, unused until the chains are stitched
+scan_out            out    16     per chain    chain outputs, low until the chains are stitched
+==================  =====  =====  ===========  =================================================================
+
+In functional operation ``scan_en`` and ``scan_mode`` must be 0. Each chain lies within one clock domain and is shifted by that domain's clock.
+
+
+Video stream
+============
+
+A pixel is transferred at every ``video_clk`` edge at which ``video_valid`` is high. The input has no back-pressure. ``video_frame_start`` and ``video_line_start`` are ignored while ``video_valid`` is low, and a pixel with ``video_frame_start`` also starts a line, whatever ``video_line_start`` is. The nominal source is 1080p60 with 1,920 active pixels in lines of 2,200 clocks and 1,080 active rows in frames of 1,125 lines. Any horizontal or vertical blanking is accepted, including none.
+
+The input stage forms rows as follows:
+
+* A row closes at its 1,920th pixel or at the next pixel that carries a line start or a frame start.
+* A short row is padded to 1,920 pixels with its last pixel, color and depth alike.
+* Pixels after the 1,920th are dropped until the next line start.
+* Rows are numbered from 0 at each frame start. Rows before the first frame start after a reset or a flush are dropped, and so are rows after row 1079, without status.
+* A frame start ends the frame in progress. Its last complete row, including one closed by the frame start, is rendered as its own lower neighbour.
+
+A frame of R rows gives 2R panel lines. A frame that ends with a frame start is a complete frame and is counted as done.
+
+
+Panel stream
+============
+
+A pixel is transferred at every ``core_clk`` edge at which ``panel_valid`` and ``panel_ready`` are both high. Once ``panel_valid`` is high it stays high, with ``panel_data`` and the markers unchanged, until the pixel is transferred. A core reset is the only exception. ``panel_ready`` may change in any cycle. All panel outputs come from registers, and no path runs from ``panel_ready`` to an output within one cycle.
+
+Pixels leave in order of frame, line and x. Each line has 3,840 pixels. ``panel_frame_start`` marks pixel 0 of line 0 of a frame and ``panel_line_start`` pixel 0 of every line. Panel lines 2r and 2r + 1 follow once source row r + 1 has been received, or once row r has been received if it is the last row of its frame. Within such a pair of lines the renderer offers one pixel per cycle for as long as ``panel_ready`` is high, and ``panel_valid`` can be low between pairs.
+
+Holding ``panel_ready`` low stalls the renderer without losing or repeating a pixel. The stall that one pair of lines can absorb is derived in *View renderer specification*, section "Row timing and budgets". A longer stall makes a later input row find its color entry held, which is an overrun. The overrun and frame-aborted status bits are then set, the panel line in progress is completed, and no further pixel of that frame is offered. The output of an aborted frame is therefore the beginning of its full output, ending at the end of a line. Output resumes with the first pixel of the frame that follows the next frame start, which carries ``panel_frame_start``.
+
+
+Register access
+===============
+
+The port serves one access at a time. The requester raises ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata``, keeps them unchanged until it samples ``reg_ack`` high, and drops ``reg_req`` in the next cycle. ``reg_req`` must be sampled low at least once before the next request, and the port takes no new request until it has sampled ``reg_req`` low. For an ordinary access whose request is first sampled at edge n:
+
+======  ===============================================================  ==========================================================
+Edge    Requester                                                        Port
+======  ===============================================================  ==========================================================
+n       ``reg_req`` sampled high                                         performs the access, raises ``reg_ack`` and ``reg_rdata``
+n + 1   samples ``reg_ack`` and ``reg_rdata``, then drops ``reg_req``    lowers ``reg_ack``, ignores ``reg_req``
+n + 2   ``reg_req`` sampled low                                          idle
+n + 3   earliest next request                                            a read returns the value written at edge n
+======  ===============================================================  ==========================================================
+
+A write to COMMIT differs. At edge n the working registers are copied into the transfer register, and ``reg_ack`` follows only after the core has copied the transfer register into its pending set, a few register cycles later while the core runs out of reset. The transfer register does not change while the core has not yet taken it.
+
+An access to an address outside the map is acknowledged as an ordinary access. It reads 0, and a write is ignored.
+
+
+Registers
+=========
+
+Addresses are word addresses and data are 32 bits. Bits not listed read 0, and writes to them and to read-only bits are ignored.
+
+=======  ============  ======  ====================================================  ==============
+Address  Name          Access  Bits                                                  Reset
+=======  ============  ======  ====================================================  ==============
+0x00     GAIN0         RW      [7:0] gain of view 0, signed                          0
+0x01     GAIN1         RW      [7:0] gain of view 1, signed                          0
+0x02     GAIN2         RW      [7:0] gain of view 2, signed                          0
+0x03     GAIN3         RW      [7:0] gain of view 3, signed                          0
+0x04     GAIN4         RW      [7:0] gain of view 4, signed                          0
+0x05     GAIN5         RW      [7:0] gain of view 5, signed                          0
+0x06     GAIN6         RW      [7:0] gain of view 6, signed                          0
+0x07     GAIN7         RW      [7:0] gain of view 7, signed                          0
+0x08     DEPTH_ZERO    RW      [7:0] depth of zero disparity                         128
+0x09     SHIFT         RW      [3:0] right shift of the disparity product            4
+0x0A     PHASE         RW      [15:0] view-map phase, unsigned 3.13                  0
+0x0B     VIEW_STEP     RW      [15:0] view step per subpixel, unsigned 3.13          0x2000
+0x0C     LINE_STEP     RW      [15:0] view step per panel line, unsigned 3.13        0x2000
+0x10     COMMIT        WO      any write commits the settings, reads 0
+0x11     STATUS        R/W1C   [0] overrun, [1] frame_aborted, [2] frame_done        0
+                       RO      [8] commit_pending, [9] core_in_reset                 0
+0x12     FRAME_COUNT   RO      [15:0] frames done since the core reset               0
+0x13     ID            RO      [31:0] 0x5652_0100                                    0x5652_0100
+=======  ============  ======  ====================================================  ==============
+
+GAIN0 to LINE_STEP are working registers. A read returns the working value, which reaches the core only through a COMMIT. With the reset values all gains and disparities are 0, and the panel shows the source scaled by two.
+
+Settings
+--------
+
+A COMMIT places the settings in the core's pending set, and the pending set becomes the core's set at the next frame start that the core accepts. Each unit takes the core's set when it starts row 0 of a frame and keeps it for the whole frame, including the last row rendered after the next frame start. ``commit_pending`` reads 1 from the COMMIT's ``reg_ack`` until the frame start that applies the set, and 0 again within three register cycles after it. The core raises its pending flag no later than it acknowledges, so a STATUS read after the ``reg_ack`` shows the bit set unless that frame start has already passed.
+
+Status and frame count
+----------------------
+
+The core reports three events, and each sets its sticky bit within four register cycles:
+
+* overrun, when an input row is dropped because its color entry or depth buffer is held.
+* frame_aborted, when a frame is aborted by an overrun or by a flush that the video side requested, and for as long as ``core_in_reset`` reads 1.
+* frame_done, when the last pixel of a frame has entered the panel output, which can be before the last one or two pixels have left the port.
+
+A sticky bit is cleared by writing 1 to it and is not affected by writing 0. ``core_in_reset`` rises within three register cycles after the core enters reset and falls once the core has left reset and the register side has acknowledged its reset indication, so it reads 1 for at least one register cycle after any core reset, however short.
+
+FRAME_COUNT advances with every frame_done event, wraps from 0xFFFF to 0, and returns to 0 at a core reset. The core keeps it in Gray code and the register side reads it through a synchronizer, so a read returns either the count before an advance or the count after it.
+
+
+Resets at the ports
+===================
+
+For a reset input, edge j is the first edge of its clock that samples it low and edge k the first that samples it high again. The reset must be low for at least four edges while the clock runs. The domain's logic is in reset at edges j + 2 to k + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Port
+     - During its domain's reset
+     - First transfer after the reset
+   * - register
+     - A request first sampled at edge j + 1 or earlier is acknowledged as usual, apart from a COMMIT. A request at edges j + 2 to k + 1 is ignored, and ``reg_ack`` is sampled low at edges j + 3 to k + 2.
+     - A request sampled high at edge k + 2 is performed and acknowledged in the following cycle.
+   * - panel
+     - A pixel offered at edge j + 2 or earlier is transferred if ``panel_ready`` is high. ``panel_valid`` is low at edges j + 3 to k + 2, and a pixel that was not transferred is lost.
+     - ``panel_ready`` is used from edge k + 2. The first pixel after the reset is pixel 0 of line 0 of a frame, with ``panel_frame_start``, after the flush and a frame start.
+   * - video
+     - Pixels from edge j + 2 on are ignored, and earlier ones are lost in the flush.
+     - Edge k + 2, when the core has acknowledged the flush during the reset, which it does while ``core_clk`` runs and the core is out of reset. Otherwise the first edge at which the acknowledge is seen. Rendering starts with the first pixel that carries a frame start.
+
+Each reset also reaches the other ports:
+
+* A core reset flushes the video FIFO. Video pixels are lost from the core's entry into reset until the flush completes, within eight ``video_clk`` edges after the core leaves reset. The core renders from the first frame start that it accepts after the flush. FRAME_COUNT returns to 0, and frame_aborted is set. A COMMIT in progress is acknowledged after the core has left reset and taken the set.
+* A video reset aborts the frame in progress, unless all of its rows have been received. The panel completes the line in progress and then waits for the next frame. The register port is not affected.
+* A register reset returns the working registers and sticky bits to their reset values and leaves the video and panel streams and the core's settings unchanged. An event that reaches the register side while it is in reset is not recorded.
+
+
+Requests that meet
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - A COMMIT reaches the core in the same cycle as a frame start.
+     - The set is applied at the following frame start. The frame that starts is rendered with the previous set.
+   * - A COMMIT reaches the core while another set is pending.
+     - The new set replaces the pending one. Two COMMITs in one frame are both acknowledged, and the second set is applied.
+   * - A COMMIT is written while the video is stopped.
+     - It is acknowledged, and the set stays pending until a frame start arrives.
+   * - A COMMIT is written while the core is in reset or ``core_clk`` is stopped.
+     - ``reg_ack`` follows once the core runs out of reset and has taken the set. The set is applied at the first frame start after the flush.
+   * - The register domain is reset while a COMMIT waits for the core.
+     - The core still takes the transfer register, unchanged, and applies it at the next frame start. That COMMIT gets no ``reg_ack``. A request still high at edge k + 2 is a new access, and a COMMIT then commits the working registers' reset values.
+   * - The core is reset after a COMMIT.
+     - The core restarts with the register reset values and receives the transfer register again as a pending set, so the first frame after the reset is rendered with the last committed settings.
+   * - The register reset is asserted while the register side sees the core in reset, as at power-up when all resets are asserted together.
+     - The transfer register returns to the register reset values, and the core starts with them.
+   * - A STATUS write clears a bit in the same register cycle as a new event for that bit.
+     - The bit stays set.
+   * - A STATUS write clears frame_aborted while ``core_in_reset`` reads 1.
+     - The bit stays set.
+   * - A STATUS read meets an event in flight.
+     - The bit reads 0 or 1, and a read four register cycles after the event reads 1.
+   * - FRAME_COUNT is read while the count advances, at a frame done or across a frame start.
+     - The read returns the old or the new count, never another value.
+   * - A lane writes a disparity macro in the cycle in which the gather reads it.
+     - The gather's read is performed. The write waits in the lane's queue, and the lane holds its scan while the queue is full, so no word is lost and each lane's words are written in order.
+   * - Several lanes request the depth buffer in one cycle.
+     - One request is granted per cycle in round-robin order. The order does not affect the result.
+   * - The input stage and the gather use the color ring in one cycle.
+     - They cannot meet on one macro, because the row sequencer gives each entry to one writer at a time and never to a reader while it is written. For the last row of a frame one read serves both rows.
+   * - A frame start arrives during a flush or before the port accepts pixels after a reset.
+     - It is ignored with its frame, and rendering starts at the next frame start.

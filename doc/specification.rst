@@ -1,0 +1,341 @@
+===========================
+View renderer specification
+===========================
+
+The view renderer turns 1080p60 video with 10-bit RGB and 8-bit depth per pixel into the 3840 x 2160, 60 Hz panel stream of an eight-view lenticular display. Each source row is warped into eight disparity rows, one for each view. Each panel subpixel is then rendered by backward mapping. The lens's view map names the subpixel's view, that view's disparity gives a fractional source position, and a bilinear filter over two color rows gives the value. The block is implemented flat on ASAP7 as one level, ``view_renderer``, at 1,039.5 MHz with about 50,000 cells and 13 SRAM macros.
+
+Backward mapping follows "VLSI Implementation of Barrel Distortion Correction in Endoscopic Images based on Least Squares Estimation" (section II.B). The split of the source position into integer and fraction and the parallel reads of neighbouring pixels from separate memories follow its section III.B, and the bilinear filter with three multiplies follows its section II.F. Here the mapping is a horizontal shift for each view instead of a radial polynomial, and the neighbours come from two row memories through a sliding window instead of four frame memories.
+
+Ports, registers and protocols are specified in *View renderer interface*.
+
+
+Arithmetic
+==========
+
+The reference model in ``model/`` and the RTL implement the arithmetic below bit for bit. The settings are the frame's copies of the registers GAIN0 to GAIN7 (``gain[v]``, signed 8 bits), DEPTH_ZERO (8 bits), SHIFT (4 bits), PHASE, VIEW_STEP and LINE_STEP (16 bits each, unsigned fixed point with 13 fraction bits). In the formulas, ``>>>`` is an arithmetic shift, which rounds toward minus infinity.
+
+Disparity
+---------
+
+A source pixel at column x (0 to 1919) with depth d (0 is far, 255 is near) has, in view v, the disparity D in sixteenths of a pixel::
+
+    diff = d - depth_zero                        signed, 9 bits
+    prod = gain[v] * diff                        signed, 17 bits
+    D    = clamp(prod >>> shift, -128, 127)      signed, 8 bits
+
+D therefore covers -8 to +7 15/16 pixels. The pixel's target position is D rounded half up to whole pixels and added to its column::
+
+    t = x + ((D + 8) >>> 4)                      x - 8 <= t <= x + 8
+
+Warp
+----
+
+A view lane scans the row in occlusion-compatible order and keeps F, the furthest target position mapped so far. A view whose gain is zero or positive is scanned forward (x from 0 to 1919), and a view with a negative gain in reverse (x from 1919 to 0). With a positive gain a nearer surface has the larger disparity, so the smaller of two disparities is the farther one. In a reverse scan the larger one is. Dprev is the disparity of the last pixel that advanced F.
+
+In a forward scan F starts at -1, and each pixel in turn is treated as follows:
+
+1. If t <= F, the pixel is hidden by a nearer surface and writes nothing.
+2. Otherwise positions F + 1 to t are written, as far as they lie within 0 to 1919. Position t takes D. The holes F + 1 to t - 1 take D if F is -1, and otherwise min(Dprev, D).
+3. F becomes t, also when t is beyond 1919. The pixel's D becomes Dprev, also when the pixel wrote nothing inside the row.
+
+At the end of the row, positions F + 1 to 1919 take Dprev if F is below 1919. A reverse scan mirrors this. F starts at 1920, a pixel is hidden if t >= F, positions t to F - 1 are written, the holes t + 1 to F - 1 take D if F is 1920 and otherwise max(Dprev, D), and at the end positions 0 to F - 1 take Dprev. A row in which no position was written takes 0 at every position. That cannot happen with 1,920 pixels but is defined for completeness.
+
+Because F is at least the previous pixel's target, F >= x - 9 when pixel x arrives in a forward scan, and one pixel writes at most 17 positions. Seventeen positions complete at most two 16-position words, which sets the depth of each lane's write queue at two words.
+
+View map
+--------
+
+Subpixel s (0 red, 1 green, 2 blue) of panel pixel x (0 to 3839) on panel line y (0 to 2159, counted from the first line of the frame) belongs to the view given by bits 15 to 13 of::
+
+    acc = (phase + (3*x + s)*view_step + y*line_step) mod 2^16
+
+The RTL computes ``acc`` incrementally. A line base advances by ``line_step`` per line and the subpixel value by ``view_step`` per subpixel, both modulo 2^16, which gives the same result.
+
+Sampling
+--------
+
+Panel lines 2r and 2r + 1 are rendered from source rows r and r + 1 (the lower row). The last row of a frame is its own lower neighbour. Subpixel s of panel pixel (x, y) in view v takes its disparity D at the target position p = x >> 1 from the disparity row of source row r = y >> 1, and samples the source at::
+
+    X16 = 8*x - D                 source position in sixteenths
+    ix  = X16 >>> 4               integer part
+    fx  = X16 & 15                fraction, 0 to 15
+    a_x = clamp(ix,     0, 1919)
+    b_x = clamp(ix + 1, 0, 1919)
+    fy  = 0 for even y, 8 for odd y
+
+The two neighbours are clamped separately, so the right neighbour of pixel 1919 is pixel 1919 and no tap reads beyond the row. The four neighbours are channel s of the color at (a_x, r), (b_x, r), (a_x, r + 1) and (b_x, r + 1), named a, b, c and d. The filter uses three multiplies and one rounding::
+
+    top    = 16*a + fx*(b - a)              units of 1/16
+    bottom = 16*c + fx*(d - c)              units of 1/16
+    out256 = 16*top + fy*(bottom - top)     units of 1/256
+    out    = (out256 + 128) >> 8            10 bits, rounded half up
+
+``out256`` lies within 0 to 256 x 1023, so ``out`` never exceeds 1023 and needs no clamp. Because ``fy`` is 0 or 8, the third product reduces to a shift by three.
+
+Since 8x lies within 16p to 16p + 8 and D within -128 to 127, X16 lies within 16p - 127 to 16p + 136, ix within p - 8 to p + 8, and the two horizontal neighbours within p - 8 to p + 9. The gather's window is sized from this range.
+
+
+Units
+=====
+
+=============================  ===============================  =========================================================================================  =============
+Unit                           Module                           Work per cycle                                                                             Planned cells
+=============================  ===============================  =========================================================================================  =============
+Input stage                    ``input_stage``                  crosses one pixel from ``video_clk``, packs color and depth words                           3,000
+View lanes                     ``view_lane``, LANES copies      warps one source pixel of one view                                                         4,500 each
+View-map stage                 ``view_map``                     gives the views, target position and fractions of one panel pixel                           1,500
+Gather stage                   ``gather``                       keeps a 32-pixel window of two color rows and forms three bilinear taps                    22,000
+Register port                  ``register_port``                serves one register access on ``reg_clk`` and holds the settings                           3,000
+Row sequencer, panel output    ``row_sequencer``,               hands row resources between units, holds the panel skid buffer                             1,500
+                               ``panel_output``
+=============================  ===============================  =========================================================================================  =============
+
+The planned total with four lanes is 49,000 cells before scan, clock trees and repair. The sign-off limit is 100,000 cells.
+
+Input stage
+-----------
+
+An asynchronous FIFO with Gray-coded pointers carries 40-bit words (frame start, line start, 30 bits of RGB and 8 bits of depth) into the core clock. The FIFO is 8 words deep. The core reads one word per cycle whenever one is present and does not stall, because the color entry and depth buffer being filled are read by no other unit. A word written at a video edge is therefore read within about four core cycles, less than one video cycle. The write side sees the read pointer through a two-stage synchronizer, up to three video cycles late, so it sees at most four words in use. A depth of eight words, a power of two that leaves four words of margin, keeps the write side from finding the FIFO full.
+
+The color packer stands beside the color ring and the depth packer beside the depth buffers, so only the pixel stream crosses the block. Each packer writes one word for every eight pixels.
+
+View lanes
+----------
+
+Lane l serves views l, l + LANES and so on, one view after the other, so each disparity macro has a single writer. A lane latches the settings it uses when it starts row 0 of a frame. The disparity computation ahead of the furthest-position update and the word assembly after it are pipelined. The compare and update of F itself takes one cycle, which is fixed by the architecture. A lane assembles sixteen positions into a 128-bit word and writes whole words, because the macros have no write mask. Words wait in the lane's write queue while the gather reads the disparity macros, and the lane holds its scan while the queue is full.
+
+Each lane reads its depth words through ``depth_arbiter``, a round-robin arbiter with one grant per cycle, which returns the data two cycles after the grant. A row needs 8 x 240 = 1,920 depth reads whatever LANES is, so the depth buffer's port is busy for 1,920 cycles of the warp. With eight lanes that is every cycle.
+
+View-map stage
+--------------
+
+The view-map stage offers panel positions in order, with the panel x, the parity of the line, the line and frame markers and the three subpixels' views, and the gather takes one position per cycle. It latches ``phase``, ``view_step`` and ``line_step`` at row 0 of a frame.
+
+Gather stage
+------------
+
+Every disparity macro is read at the same address (set x 128 + p / 16) once per 32 cycles, because p advances by one in two cycles. The 16-entry word is registered beside its macro, and a 16:1 select by p is made there, once for each view, because the three subpixels of a panel pixel share one target position. Only eight 8-bit disparities cross to the three tap paths, and each tap path takes its view's disparity through an 8:1 select.
+
+The target position p lies in color word w = p / 8, and its neighbours within p - 8 to p + 9 lie in words w - 1 to w + 2. The color window therefore holds four words (32 pixels) of each of the two rows, plus one prefetched word of each row, and slides by one word every 16 cycles. Both rows are read in the same cycle from their separate macros. Window slots outside words 0 to 239 hold no pixel and are not selected, since the neighbours are clamped. Each tap path selects the four neighbours of its channel, which makes twelve 32:1 selectors of 10 bits in all, and forms the filter above.
+
+The gather sustains one panel pixel per cycle while the panel accepts one, and takes at most 12 cycles from taking a position to presenting its pixel, because the panel formatter's line timing assumes that latency.
+
+Register port
+-------------
+
+The register port serves accesses on ``reg_clk`` and keeps the working registers, the transfer register and the sticky status bits. A COMMIT copies the working registers into the transfer register, which stays unchanged until the core has copied it into its pending set. The pending set becomes the core's shadow set at the next frame start, and each unit latches from the shadow set when it starts row 0 of a frame, so one frame is always rendered with one set. The core reports overrun, frame aborted and frame done as toggles, and keeps the frame count in Gray code. The protocol and its outcomes are given in *View renderer interface*.
+
+Row sequencer and panel output
+------------------------------
+
+The row sequencer hands three resources of each row from unit to unit, with a busy flag for each: a color ring entry, a depth buffer and a disparity set. The panel output holds a two-entry skid buffer whose registers drive the panel ports directly. ``panel_ready`` enables those registers in the same cycle, and only a registered copy of it goes back to the gather.
+
+Lane count
+----------
+
+LANES is the sizing parameter. It is planned at 4. The architecture allows 2 to 8 lanes, and since the lanes must serve equal numbers of views, LANES divides 8, which leaves 2, 4 and 8. A warp takes 8 / LANES x 1,920 cycles plus the pipeline fill, which is 3,840 cycles at 4 lanes, 7,680 at 2 and 1,920 at 8. LANES is set after the trial synthesis to the value whose cell count comes nearest 50,000.
+
+
+Memories
+========
+
+All macros are single-port.
+
+================  ==================  =====  ======================================================  ============================================
+Instance          Macro               Count  Word                                                    Addressing
+================  ==================  =====  ======================================================  ============================================
+color ring        fakeram7_256x256    3      8 pixels of 30 bits at bits 30i + 29 to 30i,            x / 8, 240 words per row
+                                             bits 255 to 240 zero
+depth buffers     fakeram_256x64      2      8 depths of 8 bits at bits 8i + 7 to 8i                 x / 8, 240 words per row
+disparity         fakeram_256x128     8      16 disparities of 8 bits at bits 8i + 7 to 8i,          set x 128 + p / 16, 120 words per set,
+                                             position 16w + i                                        two sets, one macro per view
+================  ==================  =====  ======================================================  ============================================
+
+A row of 1,920 pixels fills 1,920 / 8 = 240 color and depth words, and a disparity row fills 1,920 / 16 = 120 words. The two disparity sets sit at addresses 0 to 119 and 128 to 247.
+
+The macros measure 33.25 x 84 um (256x256), 16.72 x 84 um (256x128) and 16.72 x 42 um (256x64). Their area is 3 x 2,793 + 8 x 1,404.5 + 2 x 702.2 = 21,020 um2.
+
+Each macro sits behind a wrapper (``sram_256x256``, ``sram_256x64``, ``sram_256x128``) that holds its only instance, ``u_macro``. The wrapper holds the macro's ``ce_in`` low while ``scan_mode`` is high, so shifting does not touch the memories. Each read is registered in the cycle after it, because the macro's output is undefined while it is not enabled.
+
+The kit's simulation models merge a write into the old word with an OR. All simulations therefore use the project's own model of each macro, with the same module name and pins, a write that replaces the word and an unknown output whenever the macro was not enabled at the last edge. The sign-off configuration names these models as the macros' models.
+
+The gather's reads of the disparity macros have priority over the lanes' writes, and a write that meets a read waits in its lane's queue. The row sequencer does not give a color entry or a depth buffer to a writer and a reader at the same time.
+
+
+Row timing and budgets
+======================
+
+The video source delivers 1,920 active pixels in a line of 2,200 clocks at 148.5 MHz. The core clock is nominally seven times the video clock but comes from its own source, so one source line lasts 2,200 x 7 = 15,400 core cycles and the horizontal blanking of 280 video clocks lasts 1,960 core cycles. All budgets are counted against the line period.
+
+Source row r passes through three slots:
+
+=====================================================  =====================================  ===================================================  =====================================
+Slot                                                   Work                                   Reads                                                Writes
+=====================================================  =====================================  ===================================================  =====================================
+line period of row r                                   input stage receives row r             video port                                           its color entry and depth buffer
+after row r is complete                                lanes warp row r for all eight views   depth buffer of row r                                disparity set of row r
+after row r + 1 is complete and warp r is done         gather renders panel lines 2r, 2r + 1  color rows r and r + 1, disparity set of row r       panel stream
+=====================================================  =====================================  ===================================================  =====================================
+
+With four lanes the warp takes 3,840 cycles and the gather 2 x 3,840 = 7,680 cycles, both within the period. Taking A as the cycle in which the last pixel of row r is accepted, the resources of row r are held as follows in steady state:
+
+* The gather of row r starts at A + 15,400 and ends at A + 23,080. The disparity set of row r is needed again by warp r + 2 at A + 30,800, which leaves 15,400 - 7,680 = 7,720 cycles of slack. A longer delay only postpones warp r + 2, which catches up within the period.
+* The color entry of row r is needed again by the first pixel of row r + 3 at A + 30,800 + 1,960. A panel stall within the gather of row r can therefore total 15,400 + 1,960 - 7,680 = 9,680 cycles, less the gather's fill and the FIFO crossing, before the input stage finds that entry held.
+* The depth buffer of row r is needed again by the first pixel of row r + 2 at A + 17,360, and warp r ends at A + 3,840. A stall of the gather two rows earlier would have to exceed 7,720 + 13,520 = 21,240 cycles to reach it, so the color ring sets the limit.
+
+The video input cannot be held back, so a row that finds its resources held is dropped, as given under Frames and rows. Each disparity macro is read 240 times per row pair (120 words on each of two panel lines), one cycle in 32 while the gather runs, and a lane writes one word per 16 pixels on average, so the write queues do not slow the warp. Any horizontal blanking, including none, keeps within these budgets, because a row cannot arrive in fewer than 1,920 x 7 = 13,440 core cycles.
+
+The testbench's workload run measures the largest number of core cycles that any row took in the warp or in the gather and prints it as ``FIGURE line_cycles``. It must not exceed 15,400.
+
+
+Frames and rows
+===============
+
+The input stage closes a row at its 1,920th pixel or at the next pixel that carries a line start or a frame start, whichever comes first. Pixels after the 1,920th are dropped until the next line start, so a word address stays within 239. A short row is padded to 1,920 pixels with its last pixel, color and depth alike. A row has at least one pixel, since the pixel that carries the line start belongs to it. Rows are counted from 0 at each frame start. Rows received before the first frame start after a reset or a flush are dropped, and so are rows after row 1079 until the next frame start.
+
+The row sequencer gives each accepted row the next color ring entry (a pointer that advances with each accepted row), the next depth buffer and the next disparity set, and checks the color entry and depth buffer when the row's first pixel is accepted. Warp r starts when row r is complete and its disparity set is free. Gather r starts when row r + 1 is complete, or row r is the last row of its frame, and warp r and gather r - 1 are done. The depth buffer is released when warp r is done, and the color entry and disparity set when gather r is done.
+
+The last row of a frame is row 1079, or the last complete row when a frame start arrives. A frame start closes the row in progress, so that row is complete and becomes the last row. The last row is rendered with itself as its lower neighbour, and the frame's remaining busy flags are released once that render is done. A frame of a single row is therefore rendered as two panel lines.
+
+When a row's first pixel finds its color entry or depth buffer still held, the whole row is dropped and the overrun and frame-aborted events are raised. The gather completes the panel line in progress, the frame's remaining rows are dropped, no further line of that frame is emitted, and the renderer resumes at the next frame start, which releases every busy flag of the aborted frame once that line is done. A flush requested by the video side aborts the frame in progress in the same way, with no overrun event, unless all 1,080 rows of that frame have been received.
+
+A frame is done, and the frame count advances, when its last pixel has entered the panel output. An aborted frame is not counted.
+
+
+Clocks
+======
+
+=========  ==============  ========================  ================================================================================
+Clock      Port            Period                    Domain
+=========  ==============  ========================  ================================================================================
+core       ``core_clk``    962 ps (1,039.5 MHz)      view lanes, view map, gather, row sequencer, panel output, FIFO read side, packers
+video      ``video_clk``   6.734 ns (148.5 MHz)      video capture, FIFO write side
+register   ``reg_clk``     20 ns (50 MHz)            register port, working and transfer registers, sticky status bits
+=========  ==============  ========================  ================================================================================
+
+The three clocks are asynchronous to each other. The SRAM clock pins are leaves of the core clock tree, like the registers. Mode ``func`` times the clocks at these periods. Mode ``shift`` times all three at 10 ns (100 MHz). Single bits cross between domains only through ``sync_bit`` (two flops by default), and wider data crosses only as data held steady under a synchronized toggle or request, or as a Gray count.
+
+
+Resets
+======
+
+Each domain has its own active-low reset input (``core_rst_n``, ``video_rst_n``, ``reg_rst_n``). A ``reset_sync`` of two flops in the domain's clock synchronizes it, and the domain applies the result synchronously, because ASAP7's scan flops have no asynchronous reset. A reset must be held low for at least four edges of its own clock while that clock runs. If edge j is the first to sample the input low and edge k the first to sample it high, the domain's logic sees the reset at edges j + 2 to k + 1 and can accept a transfer from edge k + 2. The per-port edges are given in *View renderer interface*. All state registers and pipeline valid bits are reset, and wide datapath registers are not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Reset alone
+     - Effect
+   * - core
+     - All core units return to idle and all busy flags are released. The panel output drops a pixel that has not been taken. The core requests a flush of the video FIFO. The shadow and pending settings return to the register reset values, and the core then asks the register side to send the transfer register again, which arrives as a pending set and is applied at the first frame start. The frame count returns to 0. The core holds its reset indication until the register side has seen it, so even a four-cycle reset sets the frame-aborted status bit. After the flush the core waits for a frame start.
+   * - video
+     - The write side of the FIFO requests a flush and ignores ``video_valid`` until the flush is complete. The core aborts the frame in progress, as given under Frames and rows, and waits for a frame start. Registers and settings are not affected.
+   * - register
+     - The working registers and sticky status bits return to their reset values. The transfer register is kept, a commit that the core has not yet taken still reaches it, and the core's settings stay in force. The frame count, the pending-commit bit and the core-in-reset bit keep showing the core's state.
+
+When the register domain is reset while it sees the core in reset, as at power-up when all resets are asserted together, the transfer register also returns to the register reset values. The core then starts with the register reset values, and no unknown setting reaches it.
+
+The flush is a request held by the side that was reset until the other side acknowledges it, with a synchronizer in each direction, so a core reset shorter than a video cycle is still seen by the video side. While the flush is open the write side ignores ``video_valid`` and the read side treats the FIFO as empty. Both pointers return to zero before either side resumes. If the other side's clock is stopped, the flush stays open until that clock runs again.
+
+
+Clock gating
+============
+
+Clock gates are placed in the RTL through the wrapper ``clock_gate`` (ports ``clk``, ``enable``, ``test_enable``, ``gated_clk``), which holds one ICGx1_ASAP7_75t_L. The test enable is ``scan_en``. The domain's synchronized reset is ORed into every gate's enable, so that a synchronous reset reaches the gated flops. Gates are placed on each view lane, which is idle for most of the line period, on each of the three tap paths, on the color window and on the color and depth packers, which makes LANES + 6 gates.
+
+
+Scan
+====
+
+The design is full scan with 16 chains, balanced by length, each within one clock domain. The number of chains in each domain follows its flop count at stitching. Synthesis maps flops only to cells that have a scan twin. The flops are swapped for scan flops after the floorplan and stitched by location after the first global placement. Until then ``scan_in`` is unused and ``scan_out`` is tied low in the RTL.
+
+``scan_en`` is the shift enable of the scan flops and the test enable of the clock gates. ``scan_mode`` holds every SRAM's ``ce_in`` low. In mode ``func`` both are held at 0, and the scan outputs are cut by a false path, because they are observed only while shifting. In mode ``shift`` both are held at 1. The flow's constraints leave ``scan_en`` and ``scan_mode`` free, so that repair sees the shift paths through open clock gates as well as the functional paths, and only the sign-off modes hold them by case analysis.
+
+
+Floorplan
+=========
+
+The core is a rectangle of 1.6:1 with the long side east-west, sized for 50% utilization, counted as standard cells, taps and macros over the core area. Scan, the clock trees, taps, timing repair and the hold buffers at about 2,000 SRAM inputs (some 50 ps each) add 20 to 35% to the synthesized cell area. The outline is therefore sized from the cell area of the first routed run and fixed at RTL freeze. As an estimate, with about 9,600 um2 of routed cells the core area is (21,020 + 9,600) / 0.5 = 61,240 um2, or near 313 x 196 um.
+
+Data flows from west to east. The video input, the register port and the scan ports are on the west edge, and the panel stream on the east edge. ``core_clk`` and ``core_rst_n`` enter on the east, the other clocks and resets on the west.
+
+::
+
+     west                                                                       east
+     +-----------------------------------------------------------------------------+
+     | register |       | D0 |ch| D1 | D2 |ch| D3 |   C0   |ch|   C1   |          |
+     | port     |       |    |  |    |    |  |    |        |  |        |          |
+     |----------| depth |----------------------------------------------|  panel   |
+     | lanes    |       |  word registers and lane write pipelines     |  output  |
+     | 0 to 3   |       |----------------------------------------------|          |
+     |----------|       | D4 |ch| D5 | D6 |ch| D7 |   C2   | color window and     |
+     | video in |       |    |  |    |    |  |    |        | tap paths            |
+     +-----------------------------------------------------------------------------+
+
+     Dk  disparity macro of view k       Ck  color ring macro
+     ch  20 um pin channel
+
+The depth buffers stand at the west with their pins toward the lanes, which fill the west zone beside them together with the input stage and the register port. The disparity macros stand upright (84 um tall) along the north and south edges in facing pairs, mirrored so that their pin edges face a 20 um channel that opens into the central band. View k's macro is in the column of view k + 4, so the two macros of a lane share a column. At a height of 196 um the band between the two macro rows is 196 - 2 x 84 = 28 um, less the halos. The word registers and 16:1 selects of each view sit in the channels next to the pins, and the lanes' write pipelines run east along the band. The color macros stand at the east, two in the north row facing each other across a channel and one in the south row. The color window and tap paths fill the south-east area beside them, next to the panel output.
+
+Macros keep a halo of at least 2 um and abut the core edge, because rows narrower than 14 um beside a macro get no taps. Soft blockages keep logic out of the channel mouths. These positions are a first plan that the trial placement decides. No region may hold more than 60% of its row area in cells, padding included.
+
+
+Manufacturability rules
+=======================
+
+Three rules of the product apply on top of the kit's rules. A script applies them to a run-time copy of the platform under ``build/`` and to the flow's stages, and a report of the project measures them on the routed database.
+
+Reserved tracks
+   M7 is vertical with a pitch of 64 nm. The tracks are numbered from 0 at the die's west edge, track i lying at 16 + 64i nm on the kit's grid. Each track whose number is a multiple of three is reserved for chip routes that cross the block. The block draws no M7 shape on a reserved track, and its abstract leaves those tracks open while it covers the rest of M7. A third of M7 is therefore lost to the block.
+
+Clock trunks
+   The trunk of a clock is every net from its port to the inputs of its last level of buffers or gates. Trunk wires run only on M6 and M7, apart from the vias at their pins, with at least twice the minimum spacing (64 nm) to every other shape, and a reserved M7 track counts as occupied by a chip route. An on-grid M7 track beside a reserved one leaves only 32 nm to it, so vertical trunk wires are drawn off the track grid, centred between two reserved tracks. A minimum-width wire there is 96 nm from each reserved track centre and keeps 64 nm of spacing to both. The kit allows this on M7, whose LEF has no on-grid rule, unlike M2 to M6. Leaf clock nets route on M2 to M5.
+
+Padding
+   Every flip-flop, clock gate and cell with five or more pins in its LEF, supply pins included, has one empty site on each side in every placement step. Every gate of two or more inputs is padded (NAND2xp5 has A, B, Y, VDD and VSS), and inverters and buffers are not. With about 40,000 padded cells at 2 x 0.054 x 0.27 um2 each, the padding costs about 1,200 um2 of empty sites, which the region densities allow for.
+
+
+Power grid
+==========
+
+VDD and VSS run as followpin rails on M1 and M2, as narrow straps on M5 and M6 at a pitch set by the drop budget, and as a top grid of M8 and M9 straps, which carry the block's supply pins. M7 carries only the vias between M6 and M8, placed off the reserved tracks. The SRAMs' M4 supply pins are crossed by the M5 straps.
+
+Static IR drop must stay within 3% of the supply on each rail. The analysis adds 3 mW for each 256x256, 2 mW for each 256x128 and 1 mW for each 256x64 macro to the simulated power of the cells, 27 mW for the macros in all.
+
+
+Implementation targets
+======================
+
+The sign-off limits are kept in ``signoff/view_renderer.limits.toml``. Utilization, IR drop, the gather latency and the row time are given in the sections above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - clocks
+     - the periods given under Clocks, setup at SS (0.63 V, 100 C) and hold at FF, with 5% OCV and 10% on the SRAMs, whose timing views are typical only
+   * - clock uncertainty
+     - setup 30 ps, hold 8 ps, on every clock
+   * - core clock skew
+     - at most 80 ps
+   * - video input
+     - input delay 3.0 ns
+   * - panel stream
+     - output delay 480 ps, input delay 385 ps on ``panel_ready``, which leaves 962 - 385 - 30 = 547 ps for the output registers' hold enable
+   * - register port
+     - 10 ns each way
+   * - scan ports in ``shift``
+     - 4 ns each way
+   * - reset inputs
+     - bounded by a maximum delay to their synchronizers
+   * - port environment
+     - every input driven by BUFx4_ASAP7_75t_L, every output loaded with 5 fF, delays counted from the mean clock arrival at the registers
+   * - threshold voltages
+     - LVT unrestricted, SLVT on at most 35% of the cells
+   * - layers
+     - signals on M1 to M7 less the reserved M7 tracks, power on M8 and M9
+
+The cell count, cell area, utilization, skew and every timing figure are measured on the trial synthesis and the first routed run, and none has been measured yet. Scripts in the project measure what sign-off does not: utilization, core skew, the SLVT share, the gather latency, the manufacturability report, a scan shift through every chain and a four-state simulation in which no control output is unknown after reset.
