@@ -86,6 +86,8 @@ module bilinear_tap #(
   end
 
   // row sums
+  // An even line (fy 0) counts the upper row twice, so both kinds of line take
+  // one multiply: sample = (16 (a + c) + fx ((b + d) - (a + c)) + 16) >> 5.
   logic        [10:0] left_sum_q;
   logic signed [11:0] slope_q;
   logic        [3:0]  fraction_s;

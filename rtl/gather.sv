@@ -48,7 +48,10 @@ module gather (
   logic [3:0]  outstanding;
   logic        transfer;
 
-  assign advance = pos_valid & ~outstanding[3];
+  // The pipeline never stalls. A position is taken only while the output
+  // queue has room for every pixel in flight, so memory data always meet
+  // their pixel at a fixed stage.
+  assign advance = pos_valid & (outstanding < 4'(DEPTH));
   assign transfer = out_valid & out_ready;
 
   always_ff @(posedge clk) begin
@@ -135,10 +138,9 @@ module gather (
   end
 
   // color reads
-  // Three reads at start fill window slots 1 to 3. Afterwards pixel 16W+15 in
-  // stage 2 reads word W+3, which shifts in as that pixel leaves stage 4. The
-  // word count wraps, so the next line's words 0 and 1 fill the slots beyond
-  // pixel 1919.
+  // Three reads at start fill window slots 1 to 3. Then pixel 16W+15 in stage 2
+  // reads word W+3, which shifts in as that pixel leaves stage 4. The count
+  // wraps at 240, so the slots past pixel 1919 already hold the next line.
   logic [7:0] color_word;
   logic [1:0] preload;
   logic       color_shift;
@@ -245,7 +247,7 @@ module gather (
     );
   end
 
-  // output queue, deep enough for every pixel in flight
+  // output queue
   logic [32:0]  entry [DEPTH];
   logic [2:0]   write_pointer;
   logic [2:0]   read_pointer;

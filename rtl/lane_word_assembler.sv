@@ -112,7 +112,7 @@ module lane_word_assembler #(
     end
   end
 
-  // owed: the current word is complete, or the view is being filled to its end
+  // owed while the current word is complete or the view is filled to its end
   always_ff @(posedge clk) begin
     if (rst | start) begin
       owed <= 1'b0;

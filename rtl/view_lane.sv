@@ -28,6 +28,9 @@ module view_lane #(
   localparam int VIEW_BITS = (VIEWS > 1) ? $clog2(VIEWS) : 1;
   localparam logic [VIEW_BITS-1:0] LAST_VIEW = VIEW_BITS'(VIEWS - 1);
 
+  // a single view still needs a one-bit index, held at zero here
+  localparam logic [VIEW_BITS-1:0] VIEW_MASK = (VIEWS > 1) ? '1 : '0;
+
   logic lane_clk;
   logic hold;
 
@@ -80,7 +83,16 @@ module view_lane #(
   assign depth_req = busy & ~request_done & (reserved != 2'd3);
   assign request_view_last = (request_view == LAST_VIEW);
   assign request_view_next = request_view_last ? request_view : request_view + VIEW_BITS'(1);
-  assign next_request_reverse = gain[request_view_next][7];
+  assign next_request_reverse = gain[request_view_next & VIEW_MASK][7];
+
+  // the grant arrives late, so it only selects between precomputed values
+  logic                 request_wrap;
+  logic [7:0]           step_addr;
+  logic [7:0]           next_addr;
+
+  assign request_wrap = (request_count == 8'd239);
+  assign step_addr = gain[request_view & VIEW_MASK][7] ? depth_addr - 8'd1 : depth_addr + 8'd1;
+  assign next_addr = request_wrap ? (next_request_reverse ? 8'd239 : 8'd0) : step_addr;
 
   always_ff @(posedge lane_clk) begin
     if (rst) begin
@@ -94,14 +106,11 @@ module view_lane #(
       request_done <= 1'b0;
       depth_addr <= start_reverse ? 8'd239 : 8'd0;
     end else if (depth_grant) begin
-      if (request_count == 8'd239) begin
-        request_count <= '0;
+      request_count <= request_wrap ? 8'd0 : request_count + 8'd1;
+      depth_addr <= next_addr;
+      if (request_wrap) begin
         request_done <= request_view_last;
         request_view <= request_view_next;
-        depth_addr <= next_request_reverse ? 8'd239 : 8'd0;
-      end else begin
-        request_count <= request_count + 8'd1;
-        depth_addr <= gain[request_view][7] ? depth_addr - 8'd1 : depth_addr + 8'd1;
       end
     end
   end
@@ -119,11 +128,20 @@ module view_lane #(
   logic [1:0]  write_slot;
   logic [1:0]  read_slot;
   logic [1:0]  present;
+  logic [63:0] read_word;
 
   always_ff @(posedge lane_clk) begin
     if (depth_rvalid) begin
       depth_word[write_slot] <= depth_rdata;
     end
+  end
+
+  always_comb begin
+    case (read_slot)
+      2'd0: read_word = depth_word[0];
+      2'd1: read_word = depth_word[1];
+      default: read_word = depth_word[2];
+    endcase
   end
 
   always_ff @(posedge lane_clk) begin
@@ -150,7 +168,7 @@ module view_lane #(
   logic                 issue;
   logic [2:0]           byte_index;
 
-  assign pixel_reverse = gain[pixel_view][7];
+  assign pixel_reverse = gain[pixel_view & VIEW_MASK][7];
   assign issue = busy & ~pixel_done & (present != 2'd0) & ~hold;
   assign word_used = issue & (pixel_position[2:0] == 3'd7);
   assign byte_index = pixel_reverse ? ~pixel_position[2:0] : pixel_position[2:0];
@@ -174,7 +192,7 @@ module view_lane #(
     end
   end
 
-  // stage 0: depth
+  // stage 0, depth byte
   logic                 valid0;
   logic [7:0]           depth0;
   logic [10:0]          position0;
@@ -192,7 +210,7 @@ module view_lane #(
 
   always_ff @(posedge lane_clk) begin
     if (~hold) begin
-      depth0 <= depth_word[read_slot][8*byte_index +: 8];
+      depth0 <= read_word[8*byte_index +: 8];
       position0 <= pixel_position;
       view0 <= pixel_view;
       first0 <= (pixel_position == 11'd0);
@@ -200,7 +218,7 @@ module view_lane #(
     end
   end
 
-  // stage 1: gain times depth offset
+  // stage 1, gain times depth offset
   logic                 valid1;
   logic signed [16:0]   product1;
   logic [10:0]          position1;
@@ -221,7 +239,7 @@ module view_lane #(
 
   always_ff @(posedge lane_clk) begin
     if (~hold) begin
-      product1 <= $signed(gain[view0]) * depth_offset;
+      product1 <= $signed(gain[view0 & VIEW_MASK]) * depth_offset;
       position1 <= position0;
       view1 <= view0;
       first1 <= first0;
@@ -229,7 +247,7 @@ module view_lane #(
     end
   end
 
-  // stage 2: shift and clamp
+  // stage 2, shift and clamp
   logic                 valid2;
   logic signed [7:0]    disparity2;
   logic [10:0]          position2;
@@ -269,7 +287,9 @@ module view_lane #(
     end
   end
 
-  // stage 3: target position in scan order
+  // stage 3, target position
+  // A reverse view runs on mirrored positions (1919 - x), so the stages below
+  // treat both directions alike and only the written word is mirrored back.
   logic                 valid3;
   logic signed [7:0]    disparity3;
   logic signed [11:0]   target3;
@@ -283,7 +303,7 @@ module view_lane #(
   logic signed [11:0]   target;
 
   assign offset = 5'((9'(disparity2) + 9'sd8) >>> 4);
-  assign reverse2 = gain[view2][7];
+  assign reverse2 = gain[view2 & VIEW_MASK][7];
   assign target = $signed({1'b0, position2}) + (reverse2 ? -12'(offset) : 12'(offset));
 
   always_ff @(posedge lane_clk) begin
@@ -306,7 +326,7 @@ module view_lane #(
     end
   end
 
-  // stage 4: furthest position, compared and updated in one cycle
+  // stage 4, furthest position compared and updated in one cycle
   logic [11:0]          next_free;
   logic signed [7:0]    last_written;
   logic [11:0]          free_now;
@@ -368,7 +388,7 @@ module view_lane #(
     end
   end
 
-  // stage 5: word assembly
+  // stage 5, word assembly
   logic                 room;
   logic                 accept;
   logic                 emit;
