@@ -1,0 +1,1668 @@
+module view_renderer_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // geometry
+  localparam int ROW_PIXELS = 1920;
+  localparam int LINE_PIXELS = 3840;
+  localparam int PAIR_PIXELS = 7680;
+  localparam int DISPARITY_MIN = -128;
+  localparam int DISPARITY_MAX = 127;
+
+  // cases under tests/cases
+  localparam int CASE_TOTAL = 6;
+  localparam int WORKLOAD = 0;
+  localparam int EXTREMES = 1;
+  localparam int SIGN_CHANGE = 2;
+  localparam int FLAT_ENDS = 3;
+  localparam int LINE_LENGTHS = 4;
+  localparam int SHORT_FRAME = 5;
+  localparam int VIDEO_SPACE = 16384;
+  localparam int PANEL_SPACE = 65536;
+  localparam int REGS_SPACE = 64;
+  localparam int FRAMES_SPACE = 16;
+  localparam int CASE_ROWS = 16;
+  localparam int CASE_FRAMES = 8;
+
+  // register map
+  localparam int SETTING_DEPTH_ZERO = 8;
+  localparam int SETTING_SHIFT = 9;
+  localparam int SETTING_PHASE = 10;
+  localparam int SETTING_VIEW_STEP = 11;
+  localparam int SETTING_LINE_STEP = 12;
+  localparam logic [7:0] ADDRESS_COMMIT = 8'h10;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h11;
+  localparam logic [7:0] ADDRESS_FRAME_COUNT = 8'h12;
+  localparam logic [7:0] ADDRESS_ID = 8'h13;
+  localparam logic [31:0] ID_VALUE = 32'h5652_0100;
+  localparam int SETTING_COUNT = 13;
+  localparam int STATUS_OVERRUN = 0;
+  localparam int STATUS_ABORTED = 1;
+  localparam int STATUS_DONE = 2;
+  localparam int STATUS_PENDING = 8;
+  localparam int STATUS_CORE_RESET = 9;
+
+  // settings slots: case frames at case * CASE_FRAMES + frame, then the bench's own
+  localparam int SLOT_TOTAL = 64;
+  localparam int DEFAULT_SLOT = 60;
+  localparam int VARIANT_SLOT = 61;
+
+  // expected frames
+  localparam int EXPECT_SPACE = 262144;
+  localparam int FRAME_LIMIT = 64;
+  localparam int COMPLETE = 0;
+  localparam int ABORTABLE = 1;
+  localparam int CUTTABLE = 2;
+
+  // panel_ready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_ALTERNATE = 1;
+  localparam int READY_DROPS = 2;
+
+  localparam real VIDEO_HALF = 3.367;
+  localparam real REG_HALF = 10.0;
+
+  logic        core_clk;
+  logic        core_rst_n;
+  logic        video_clk;
+  logic        video_rst_n;
+  logic        reg_clk;
+  logic        reg_rst_n;
+  logic        video_valid;
+  logic        video_frame_start;
+  logic        video_line_start;
+  logic [29:0] video_rgb;
+  logic [7:0]  video_depth;
+  logic        reg_req;
+  logic        reg_write;
+  logic [7:0]  reg_addr;
+  logic [31:0] reg_wdata;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        panel_valid;
+  logic        panel_ready;
+  logic [29:0] panel_data;
+  logic        panel_frame_start;
+  logic        panel_line_start;
+  logic        scan_en;
+  logic        scan_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  view_renderer dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .video_clk(video_clk),
+    .video_rst_n(video_rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .video_valid(video_valid),
+    .video_frame_start(video_frame_start),
+    .video_line_start(video_line_start),
+    .video_rgb(video_rgb),
+    .video_depth(video_depth),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .panel_valid(panel_valid),
+    .panel_ready(panel_ready),
+    .panel_data(panel_data),
+    .panel_frame_start(panel_frame_start),
+    .panel_line_start(panel_line_start),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string test_name = "";
+  real core_period = 0.962;
+  int error_count = 0;
+
+  function automatic void fail(input string message);
+    error_count++;
+    $display("ERROR at %0.3f ns: %s", $realtime, message);
+    if (error_count >= 20) begin
+      $display("stopping after %0d errors", error_count);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endfunction
+
+  // clocks
+  // core and video run at exactly 7:1, so a fixed offset gives seven distinct core phases within a video period. the
+  // register clock's edges fall on odd picoseconds and the others' on even ones, so no two domains ever clock at the
+  // same instant and every simulator orders the crossings alike.
+  bit video_running = 1'b1;
+
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    core_clk = 1'b0;
+    #0.137;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    video_clk = 1'b0;
+    #1.911;
+    forever begin
+      #(VIDEO_HALF);
+      if (video_running) video_clk = ~video_clk;
+      else video_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    reg_clk = 1'b0;
+    #6.291;
+    forever begin
+      #(REG_HALF);
+      reg_clk = ~reg_clk;
+    end
+  end
+
+  // reset tracking
+  // each replica follows the domain's two-flop reset synchronizer, so the bench knows at which edges the domain
+  // logic is in reset (edges j + 2 to k + 1) without looking inside the design.
+  logic [1:0] core_sync = 2'b11;
+  logic [1:0] reg_sync = 2'b11;
+  bit core_reset_applied = 1'b0;
+  bit reg_reset_applied = 1'b0;
+  bit core_judged = 1'b0;
+  bit reg_judged = 1'b0;
+  bit reg_req_at_edge = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_reset_applied <= !core_sync[1];
+    if (!core_sync[1]) core_judged <= 1'b1;
+    core_sync <= {core_sync[0], core_rst_n};
+  end
+
+  always @(posedge reg_clk) begin
+    reg_reset_applied <= !reg_sync[1];
+    if (!reg_sync[1]) reg_judged <= 1'b1;
+    reg_sync <= {reg_sync[0], reg_rst_n};
+    reg_req_at_edge <= reg_req;
+  end
+
+  // case data
+  logic [39:0] video_memory [0:CASE_TOTAL*VIDEO_SPACE-1];
+  logic [31:0] panel_memory [0:CASE_TOTAL*PANEL_SPACE-1];
+  logic [47:0] regs_memory [0:CASE_TOTAL*REGS_SPACE-1];
+  logic [31:0] frames_memory [0:CASE_TOTAL*FRAMES_SPACE-1];
+
+  bit case_loaded [0:CASE_TOTAL-1];
+  int case_video_count [0:CASE_TOTAL-1];
+  int case_frames [0:CASE_TOTAL-1];
+  int case_frame_video [0:CASE_TOTAL-1][0:CASE_FRAMES];
+  int case_frame_first_row [0:CASE_TOTAL-1][0:CASE_FRAMES-1];
+  int case_frame_rows [0:CASE_TOTAL-1][0:CASE_FRAMES-1];
+  int case_frame_panel [0:CASE_TOTAL-1][0:CASE_FRAMES-1];
+  int case_frame_length [0:CASE_TOTAL-1][0:CASE_FRAMES-1];
+  bit case_frame_writes [0:CASE_TOTAL-1][0:CASE_FRAMES-1];
+  int case_row_start [0:CASE_TOTAL-1][0:CASE_ROWS-1];
+  int case_row_length [0:CASE_TOTAL-1][0:CASE_ROWS-1];
+  int case_row_total [0:CASE_TOTAL-1];
+  int settings_image [0:SLOT_TOTAL-1][0:SETTING_COUNT-1];
+
+  function automatic string case_name(input int index);
+    case (index)
+      WORKLOAD: return "workload";
+      EXTREMES: return "extremes";
+      SIGN_CHANGE: return "sign_change";
+      FLAT_ENDS: return "flat_ends";
+      LINE_LENGTHS: return "line_lengths";
+      default: return "short_frame";
+    endcase
+  endfunction
+
+  function automatic int setting_mask(input int address);
+    if (address < 9) return 32'hFF;
+    if (address == 9) return 32'hF;
+    return 32'hFFFF;
+  endfunction
+
+  function automatic void set_default_image(input int slot);
+    for (int a = 0; a < SETTING_COUNT; a++) settings_image[slot][a] = 0;
+    settings_image[slot][SETTING_DEPTH_ZERO] = 128;
+    settings_image[slot][SETTING_SHIFT] = 4;
+    settings_image[slot][SETTING_VIEW_STEP] = 32'h2000;
+    settings_image[slot][SETTING_LINE_STEP] = 32'h2000;
+  endfunction
+
+  function automatic void close_case_row(input int index, input int frame, input int start, input int length);
+    int row;
+    row = case_row_total[index];
+    if (row >= CASE_ROWS) begin
+      fail($sformatf("case %s has more than %0d rows", case_name(index), CASE_ROWS));
+      return;
+    end
+    case_row_start[index][row] = start;
+    case_row_length[index][row] = length;
+    case_row_total[index] = row + 1;
+    case_frame_rows[index][frame] = case_frame_rows[index][frame] + 1;
+  endfunction
+
+  task automatic load_case(input int index);
+    string folder;
+    int video_base;
+    int panel_base;
+    int regs_base;
+    int frames_base;
+    int frame;
+    int row_start;
+    int row_length;
+    bit row_open;
+    int offset;
+    logic [39:0] word;
+    logic [47:0] entry;
+
+    if (case_loaded[index]) return;
+    folder = {"tests/cases/", case_name(index), "/"};
+    video_base = index * VIDEO_SPACE;
+    panel_base = index * PANEL_SPACE;
+    regs_base = index * REGS_SPACE;
+    frames_base = index * FRAMES_SPACE;
+    $readmemh({folder, "video.hex"}, video_memory, video_base);
+    $readmemh({folder, "panel.hex"}, panel_memory, panel_base);
+    $readmemh({folder, "regs.hex"}, regs_memory, regs_base);
+    $readmemh({folder, "frames.hex"}, frames_memory, frames_base);
+
+    if ($isunknown(video_memory[video_base]) || video_memory[video_base] == 0 || int'(video_memory[video_base]) >= VIDEO_SPACE)
+      fail({"unreadable video.hex of case ", case_name(index)});
+    if ($isunknown(frames_memory[frames_base]) || frames_memory[frames_base] == 0 || frames_memory[frames_base] >= CASE_FRAMES)
+      fail({"unreadable frames.hex of case ", case_name(index)});
+    if ($isunknown(regs_memory[regs_base]) || int'(regs_memory[regs_base]) >= REGS_SPACE)
+      fail({"unreadable regs.hex of case ", case_name(index)});
+    if ($isunknown(panel_memory[panel_base]) || panel_memory[panel_base] >= PANEL_SPACE)
+      fail({"unreadable panel.hex of case ", case_name(index)});
+    if (error_count > 0) return;
+
+    // rows as the input stage forms them
+    case_video_count[index] = int'(video_memory[video_base]);
+    case_row_total[index] = 0;
+    frame = -1;
+    row_open = 1'b0;
+    row_start = 0;
+    row_length = 0;
+    for (int i = 1; i <= case_video_count[index]; i++) begin
+      word = video_memory[video_base + i];
+      if (word[39]) begin
+        if (frame >= 0 && row_open) close_case_row(index, frame, row_start, row_length);
+        frame++;
+        if (frame > CASE_FRAMES - 1) begin
+          fail({"too many frames in case ", case_name(index)});
+          return;
+        end
+        case_frame_video[index][frame] = video_base + i;
+        case_frame_first_row[index][frame] = case_row_total[index];
+        case_frame_rows[index][frame] = 0;
+        row_open = 1'b1;
+        row_start = video_base + i;
+        row_length = 1;
+      end else if (frame < 0) begin
+        row_open = 1'b0;
+      end else if (word[38]) begin
+        if (row_open) close_case_row(index, frame, row_start, row_length);
+        row_open = 1'b1;
+        row_start = video_base + i;
+        row_length = 1;
+      end else if (row_open) begin
+        row_length++;
+      end
+      if (row_open && row_length == ROW_PIXELS) begin
+        close_case_row(index, frame, row_start, row_length);
+        row_open = 1'b0;
+      end
+    end
+
+    // the closing frame start opens a frame that never completes
+    case_frames[index] = frame;
+    if (case_frames[index] != int'(frames_memory[frames_base]))
+      fail($sformatf("case %s: %0d frames in video.hex, %0d in frames.hex", case_name(index), case_frames[index],
+                     frames_memory[frames_base]));
+    offset = panel_base + 1;
+    for (int f = 0; f < case_frames[index]; f++) begin
+      case_frame_panel[index][f] = offset;
+      case_frame_length[index][f] = int'(frames_memory[frames_base + 1 + f]);
+      if (case_frame_length[index][f] != case_frame_rows[index][f] * PAIR_PIXELS)
+        fail($sformatf("case %s frame %0d: %0d panel pixels for %0d rows", case_name(index), f,
+                       case_frame_length[index][f], case_frame_rows[index][f]));
+      offset += case_frame_length[index][f];
+    end
+    if (offset - panel_base - 1 != int'(panel_memory[panel_base]))
+      fail($sformatf("case %s: panel.hex holds %0d pixels, frames.hex %0d", case_name(index), panel_memory[panel_base],
+                     offset - panel_base - 1));
+
+    // settings of each frame: register reset values, then every write up to that frame
+    for (int f = 0; f < CASE_FRAMES; f++) begin
+      case_frame_writes[index][f] = 1'b0;
+      if (f == 0) set_default_image(index * CASE_FRAMES);
+      else for (int a = 0; a < SETTING_COUNT; a++) settings_image[index * CASE_FRAMES + f][a] = settings_image[index * CASE_FRAMES + f - 1][a];
+      for (int i = 1; i <= int'(regs_memory[regs_base]); i++) begin
+        entry = regs_memory[regs_base + i];
+        if (int'(entry[47:40]) == f) begin
+          case_frame_writes[index][f] = 1'b1;
+          if (int'(entry[39:32]) < SETTING_COUNT)
+            settings_image[index * CASE_FRAMES + f][int'(entry[39:32])] = int'(entry[31:0]) & setting_mask(int'(entry[39:32]));
+        end
+      end
+    end
+    case_loaded[index] = 1'b1;
+  endtask
+
+  // reference arithmetic
+  // rebuilds expected frames that no case holds (frames cut or rebuilt by the reset runs). it is checked against the
+  // workload case's panel.hex before any run relies on it.
+  int model_row_start [0:7];
+  int model_row_length [0:7];
+  int model_row_count = 0;
+  int model_disparity [0:7][0:7][0:ROW_PIXELS-1];
+
+  function automatic logic [39:0] model_source(input int row, input int x);
+    int length;
+    length = model_row_length[row];
+    return video_memory[model_row_start[row] + ((x < length) ? x : length - 1)];
+  endfunction
+
+  function automatic int model_gain(input int slot, input int view);
+    int value;
+    value = settings_image[slot][view] & 255;
+    return (value >= 128) ? value - 256 : value;
+  endfunction
+
+  function automatic int model_disparity_of(input int depth, input int gain, input int depth_zero, input int shift);
+    int value;
+    value = (gain * (depth - depth_zero)) >>> shift;
+    if (value < DISPARITY_MIN) value = DISPARITY_MIN;
+    if (value > DISPARITY_MAX) value = DISPARITY_MAX;
+    return value;
+  endfunction
+
+  function automatic void model_warp(input int row, input int view, input int slot);
+    int gain;
+    int depth_zero;
+    int shift;
+    int furthest;
+    int last;
+    bit written;
+    int t;
+    int d;
+    int fill;
+    int first;
+    logic [39:0] word;
+
+    gain = model_gain(slot, view);
+    depth_zero = settings_image[slot][SETTING_DEPTH_ZERO] & 255;
+    shift = settings_image[slot][SETTING_SHIFT] & 15;
+    for (int p = 0; p < ROW_PIXELS; p++) model_disparity[row][view][p] = 0;
+    written = 1'b0;
+    last = 0;
+
+    if (gain >= 0) begin
+      furthest = -1;
+      for (int x = 0; x < ROW_PIXELS; x++) begin
+        word = model_source(row, x);
+        d = model_disparity_of(int'(word[7:0]), gain, depth_zero, shift);
+        t = x + ((d + 8) >>> 4);
+        if (t > furthest) begin
+          fill = (furthest == -1) ? d : ((last < d) ? last : d);
+          first = (furthest + 1 > 0) ? furthest + 1 : 0;
+          for (int p = first; p < t && p < ROW_PIXELS; p++) model_disparity[row][view][p] = fill;
+          if (t >= 0 && t < ROW_PIXELS) model_disparity[row][view][t] = d;
+          furthest = t;
+          last = d;
+          written = 1'b1;
+        end
+      end
+      if (written) begin
+        first = (furthest + 1 > 0) ? furthest + 1 : 0;
+        for (int p = first; p < ROW_PIXELS; p++) model_disparity[row][view][p] = last;
+      end
+    end else begin
+      furthest = ROW_PIXELS;
+      for (int x = ROW_PIXELS - 1; x >= 0; x--) begin
+        word = model_source(row, x);
+        d = model_disparity_of(int'(word[7:0]), gain, depth_zero, shift);
+        t = x + ((d + 8) >>> 4);
+        if (t < furthest) begin
+          fill = (furthest == ROW_PIXELS) ? d : ((last > d) ? last : d);
+          first = (t + 1 > 0) ? t + 1 : 0;
+          for (int p = first; p < furthest && p < ROW_PIXELS; p++) model_disparity[row][view][p] = fill;
+          if (t >= 0 && t < ROW_PIXELS) model_disparity[row][view][t] = d;
+          furthest = t;
+          last = d;
+          written = 1'b1;
+        end
+      end
+      if (written) begin
+        for (int p = 0; p < furthest && p < ROW_PIXELS; p++) model_disparity[row][view][p] = last;
+      end
+    end
+  endfunction
+
+  function automatic int model_channel(input logic [39:0] word, input int subpixel);
+    case (subpixel)
+      0: return int'(word[37:28]);
+      1: return int'(word[27:18]);
+      default: return int'(word[17:8]);
+    endcase
+  endfunction
+
+  // expected panel stream
+  logic [31:0] expect_memory [0:EXPECT_SPACE-1];
+  int expect_write = 0;
+  int frame_base [0:FRAME_LIMIT-1];
+  int frame_length [0:FRAME_LIMIT-1];
+  int frame_policy [0:FRAME_LIMIT-1];
+  int frame_seen [0:FRAME_LIMIT-1];
+  int frame_total = 0;
+
+  function automatic int add_frame(input int base, input int length, input int policy);
+    if (frame_total >= FRAME_LIMIT) begin
+      fail("expected frame table full");
+      return frame_total - 1;
+    end
+    frame_base[frame_total] = base;
+    frame_length[frame_total] = length;
+    frame_policy[frame_total] = policy;
+    frame_seen[frame_total] = 0;
+    frame_total++;
+    return frame_total - 1;
+  endfunction
+
+  // renders model_row_* with one settings slot into expect_memory and returns the first entry
+  function automatic int model_render(input int slot);
+    int base;
+    int phase;
+    int view_step;
+    int line_step;
+    int lower;
+    int y;
+    int acc;
+    int view;
+    int d;
+    int position16;
+    int whole;
+    int fraction;
+    int a_x;
+    int b_x;
+    int a;
+    int b;
+    int c;
+    int e;
+    int top;
+    int bottom;
+    int out256;
+    int value;
+    int fy;
+    logic [29:0] rgb;
+
+    base = expect_write;
+    if (base + model_row_count * PAIR_PIXELS > EXPECT_SPACE) begin
+      fail("expected pixel memory full");
+      return base;
+    end
+    for (int r = 0; r < model_row_count; r++)
+      for (int v = 0; v < 8; v++) model_warp(r, v, slot);
+
+    phase = settings_image[slot][SETTING_PHASE] & 32'hFFFF;
+    view_step = settings_image[slot][SETTING_VIEW_STEP] & 32'hFFFF;
+    line_step = settings_image[slot][SETTING_LINE_STEP] & 32'hFFFF;
+    for (int r = 0; r < model_row_count; r++) begin
+      lower = (r + 1 < model_row_count) ? r + 1 : r;
+      for (int line = 0; line < 2; line++) begin
+        y = 2 * r + line;
+        fy = 8 * line;
+        for (int x = 0; x < LINE_PIXELS; x++) begin
+          for (int s = 0; s < 3; s++) begin
+            acc = (phase + (3 * x + s) * view_step + y * line_step) & 32'hFFFF;
+            view = acc >> 13;
+            d = model_disparity[r][view][x >> 1];
+            position16 = 8 * x - d;
+            whole = position16 >>> 4;
+            fraction = position16 & 15;
+            a_x = (whole < 0) ? 0 : ((whole > ROW_PIXELS - 1) ? ROW_PIXELS - 1 : whole);
+            b_x = (whole + 1 < 0) ? 0 : ((whole + 1 > ROW_PIXELS - 1) ? ROW_PIXELS - 1 : whole + 1);
+            a = model_channel(model_source(r, a_x), s);
+            b = model_channel(model_source(r, b_x), s);
+            c = model_channel(model_source(lower, a_x), s);
+            e = model_channel(model_source(lower, b_x), s);
+            top = 16 * a + fraction * (b - a);
+            bottom = 16 * c + fraction * (e - c);
+            out256 = 16 * top + fy * (bottom - top);
+            value = (out256 + 128) >> 8;
+            rgb[29 - 10 * s -: 10] = value[9:0];
+          end
+          expect_memory[expect_write] = {(x == 0 && y == 0) ? 1'b1 : 1'b0, (x == 0) ? 1'b1 : 1'b0, rgb};
+          expect_write++;
+        end
+      end
+    end
+    return base;
+  endfunction
+
+  function automatic void model_use_row(input int index, input int start, input int length);
+    model_row_start[index] = start;
+    model_row_length[index] = length;
+    if (index + 1 > model_row_count) model_row_count = index + 1;
+  endfunction
+
+  // the bench's arithmetic must reproduce the reference model's case before it stands in for it
+  task automatic model_check(input int index);
+    int base;
+    int mismatches;
+    for (int f = 0; f < case_frames[index]; f++) begin
+      model_row_count = 0;
+      for (int r = 0; r < case_frame_rows[index][f]; r++)
+        model_use_row(r, case_row_start[index][case_frame_first_row[index][f] + r],
+                      case_row_length[index][case_frame_first_row[index][f] + r]);
+      base = model_render(index * CASE_FRAMES + f);
+      mismatches = 0;
+      for (int i = 0; i < case_frame_length[index][f]; i++)
+        if (expect_memory[base + i] !== panel_memory[case_frame_panel[index][f] + i]) begin
+          if (mismatches < 3)
+            fail($sformatf("bench arithmetic differs from case %s frame %0d at pixel %0d: %08h, case %08h",
+                           case_name(index), f, i, expect_memory[base + i], panel_memory[case_frame_panel[index][f] + i]));
+          mismatches++;
+        end
+      expect_write = base;
+      if (mismatches > 0) fail($sformatf("bench arithmetic: %0d mismatches in case %s frame %0d", mismatches, case_name(index), f));
+    end
+  endtask
+
+  function automatic int expect_case_frame(input int index, input int frame, input int policy);
+    int base;
+    base = expect_write;
+    if (base + case_frame_length[index][frame] > EXPECT_SPACE) begin
+      fail("expected pixel memory full");
+      return frame_total;
+    end
+    for (int i = 0; i < case_frame_length[index][frame]; i++) begin
+      expect_memory[expect_write] = panel_memory[case_frame_panel[index][frame] + i];
+      expect_write++;
+    end
+    return add_frame(base, case_frame_length[index][frame], policy);
+  endfunction
+
+  function automatic int expect_model_frame(input int slot, input int policy);
+    int base;
+    base = model_render(slot);
+    return add_frame(base, model_row_count * PAIR_PIXELS, policy);
+  endfunction
+
+  // panel checker
+  int check_frame = 0;
+  int check_pixel = 0;
+  int frames_complete = 0;
+  int frames_short = 0;
+  int accepted_total = 0;
+  int ready_mode = READY_ALWAYS;
+  int ready_switch_after = 0;
+  int stall_after = 0;
+  int stall_length = 0;
+  int stall_remaining = 0;
+  bit ready_forced_low = 1'b0;
+  int hold_frame = -1;
+  int hold_pixel = -1;
+  bit hold_reached = 1'b0;
+  bit ready_previous = 1'b0;
+  bit offered_waiting = 1'b0;
+  logic [31:0] offered_word = '0;
+  bit transfer_previous = 1'b0;
+  bit await_frame_start = 1'b0;
+  int abort_mark = -1;
+  int abort_entry = -1;
+
+  // row timing for FIGURE line_cycles (workload only)
+  bit measure_rows = 1'b0;
+  real video_entry_time [0:VIDEO_SPACE-1];
+  real pair_end_previous = 0.0;
+  int line_cycles_worst = 0;
+
+  function automatic bit may_end(input int frame, input int pixel);
+    if (frame_policy[frame] == CUTTABLE) return 1'b1;
+    if (frame_policy[frame] == ABORTABLE) return (pixel % LINE_PIXELS) == 0;
+    return 1'b0;
+  endfunction
+
+  function automatic void close_frame();
+    frame_seen[check_frame] = check_pixel;
+    if (check_pixel == frame_length[check_frame]) frames_complete++;
+    else frames_short++;
+    check_frame++;
+    check_pixel = 0;
+  endfunction
+
+  function automatic void measure_pair(input real accept_time);
+    int pair;
+    int row;
+    int ready_index;
+    real start_time;
+    int cycles;
+    pair = check_pixel / PAIR_PIXELS - 1;
+    if (check_frame >= case_frames[WORKLOAD]) return;
+    if (pair + 1 < case_frame_rows[WORKLOAD][check_frame]) begin
+      row = case_frame_first_row[WORKLOAD][check_frame] + pair + 1;
+      ready_index = case_row_start[WORKLOAD][row] + case_row_length[WORKLOAD][row] - 1;
+    end else begin
+      ready_index = case_frame_video[WORKLOAD][check_frame + 1];
+    end
+    start_time = video_entry_time[ready_index - WORKLOAD * VIDEO_SPACE];
+    if (pair_end_previous > start_time) start_time = pair_end_previous;
+    cycles = $rtoi((accept_time - start_time) / core_period + 0.5);
+    if (cycles > line_cycles_worst) line_cycles_worst = cycles;
+    pair_end_previous = accept_time;
+  endfunction
+
+  function automatic void accept_pixel(input logic [31:0] seen, input real accept_time);
+    logic [31:0] expected;
+    bit done;
+    done = 1'b0;
+    accepted_total++;
+    while (!done) begin
+      if (check_frame >= frame_total) begin
+        fail($sformatf("pixel %08h beyond the expected frames (%0d frames)", seen, frame_total));
+        done = 1'b1;
+      end else begin
+        expected = expect_memory[frame_base[check_frame] + check_pixel];
+        if (seen === expected) begin
+          done = 1'b1;
+        end else if (seen[31] === 1'b1 && may_end(check_frame, check_pixel)) begin
+          close_frame();
+        end else if (seen[31] === 1'b1 && check_pixel == 0 && check_frame + 1 < frame_total &&
+                     seen === expect_memory[frame_base[check_frame + 1]]) begin
+          fail($sformatf("frame %0d was not rendered, the next frame came instead", check_frame));
+          close_frame();
+        end else begin
+          fail($sformatf("frame %0d line %0d x %0d: expected %08h, seen %08h", check_frame, check_pixel / LINE_PIXELS,
+                         check_pixel % LINE_PIXELS, expected, seen));
+          done = 1'b1;
+        end
+      end
+    end
+    if (check_frame < frame_total) begin
+      check_pixel++;
+      if (measure_rows && check_pixel % PAIR_PIXELS == 0) measure_pair(accept_time);
+      if (check_frame == hold_frame && check_pixel == hold_pixel) begin
+        ready_forced_low = 1'b1;
+        hold_reached = 1'b1;
+      end
+      if (check_pixel == frame_length[check_frame]) close_frame();
+    end
+    if (seen[31] === 1'b1) await_frame_start = 1'b0;
+    if (stall_after > 0 && accepted_total == stall_after) stall_remaining = stall_length;
+    if (ready_switch_after > 0 && accepted_total == ready_switch_after) ready_mode = READY_DROPS;
+  endfunction
+
+  // one decision per core cycle: ready for the coming edge, then the pixel that this edge transfers
+  always @(negedge core_clk) begin
+    bit ready_next;
+    bit in_reset;
+    logic [31:0] word;
+
+    if (stall_remaining > 0) begin
+      ready_next = 1'b0;
+      stall_remaining--;
+    end else if (ready_forced_low) begin
+      ready_next = 1'b0;
+    end else begin
+      case (ready_mode)
+        READY_ALTERNATE: ready_next = !ready_previous;
+        READY_DROPS: ready_next = !ready_previous || ($urandom_range(3) != 0);
+        default: ready_next = 1'b1;
+      endcase
+    end
+    panel_ready = ready_next;
+    ready_previous = ready_next;
+
+    in_reset = !core_rst_n || core_sync != 2'b11 || core_reset_applied;
+    if (core_reset_applied) await_frame_start = 1'b1;
+    word = {panel_frame_start, panel_line_start, panel_data};
+
+    if (core_judged) begin
+      if ($isunknown(panel_valid)) begin
+        fail("panel_valid unknown");
+      end else if (panel_valid) begin
+        if ($isunknown(word)) fail($sformatf("panel_data or markers unknown while panel_valid is high: %08h", word));
+        if (core_reset_applied) fail("panel_valid high while the core is in reset");
+        if (await_frame_start && !in_reset && panel_frame_start !== 1'b1)
+          fail("pixel offered after a core reset before the first frame start");
+      end
+      if (offered_waiting && !in_reset) begin
+        if (panel_valid !== 1'b1) fail("panel_valid dropped before the pixel was transferred");
+        else if (word !== offered_word) fail($sformatf("offered pixel changed before transfer: %08h to %08h", offered_word, word));
+      end
+      if (transfer_previous && ready_next && !in_reset && panel_valid !== 1'b1 && check_frame < frame_total &&
+          check_pixel % PAIR_PIXELS != 0 && !(frame_policy[check_frame] != COMPLETE && check_pixel % LINE_PIXELS == 0))
+        fail($sformatf("gap in the panel stream within a pair of lines at frame %0d pixel %0d", check_frame, check_pixel));
+      if (panel_valid === 1'b1 && ready_next && !core_reset_applied) accept_pixel(word, $realtime + core_period / 2.0);
+      offered_waiting = panel_valid === 1'b1 && !ready_next && !in_reset;
+      offered_word = word;
+      transfer_previous = panel_valid === 1'b1 && ready_next && !in_reset;
+    end
+  end
+
+  // an aborted frame ends with the line that was in progress at the abort; near a line end either boundary will do
+  task automatic check_abort_prefix(input int frame, input string what);
+    int expected;
+    expected = (abort_mark / LINE_PIXELS + 1) * LINE_PIXELS;
+    if (abort_mark < 0) begin
+      fail({what, ": abort point not recorded"});
+    end else if (frame_seen[frame] != expected &&
+                 !(abort_mark % LINE_PIXELS >= LINE_PIXELS - 40 && frame_seen[frame] == expected + LINE_PIXELS)) begin
+      fail($sformatf("%s: aborted at output pixel %0d, so the frame should end after %0d pixels, it gave %0d", what,
+                     abort_mark, expected, frame_seen[frame]));
+    end
+  endtask
+
+  function automatic void cut_outstanding();
+    for (int f = check_frame; f < frame_total; f++) frame_policy[f] = CUTTABLE;
+  endfunction
+
+  task automatic wait_frames(input int count);
+    wait (check_frame >= count);
+  endtask
+
+  task automatic drain(input int cycles);
+    repeat (cycles) @(negedge core_clk);
+  endtask
+
+  task automatic checker_finish();
+    while (check_frame < frame_total) begin
+      if (!may_end(check_frame, check_pixel))
+        fail($sformatf("frame %0d: %0d of %0d pixels seen", check_frame, check_pixel, frame_length[check_frame]));
+      close_frame();
+    end
+  endtask
+
+  // register port monitor
+  bit reg_ack_previous = 1'b0;
+  int commit_acks = 0;
+  real last_ack_time = 0.0;
+
+  always @(negedge reg_clk) begin
+    if (reg_judged) begin
+      if ($isunknown(reg_ack)) begin
+        fail("reg_ack unknown");
+      end else begin
+        if (reg_ack && reg_reset_applied) fail("reg_ack high while the register port is in reset");
+        if (reg_ack && reg_ack_previous) fail("reg_ack high for more than one cycle");
+        if (reg_ack && !reg_req_at_edge) fail("reg_ack without a request");
+        if (reg_ack && $isunknown(reg_rdata)) fail("reg_rdata unknown in the acknowledge cycle");
+        if (!reg_ack && reg_rdata !== 32'h0) fail($sformatf("reg_rdata %08h outside an acknowledge cycle", reg_rdata));
+        if (reg_ack) last_ack_time = $realtime;
+      end
+    end
+    reg_ack_previous = reg_ack === 1'b1;
+  end
+
+  // register driver
+  // the request is raised at a falling edge, so the port first samples it at the next rising edge (edge n). an
+  // ordinary access is acknowledged at edge n and seen one falling edge later; the requester drops reg_req after
+  // edge n + 1, and the next request is first sampled at edge n + 3.
+  int ack_wait = 0;
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data, output logic [31:0] read_data,
+                            input bit raise_now = 1'b0, input int ack_limit = 8);
+    if (!raise_now) @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    ack_wait = 0;
+    do begin
+      @(negedge reg_clk);
+      ack_wait++;
+    end while (reg_ack !== 1'b1 && ack_wait < ack_limit);
+    read_data = reg_rdata;
+    if (reg_ack !== 1'b1)
+      fail($sformatf("no reg_ack within %0d cycles for %s of address %02h", ack_limit, write ? "a write" : "a read", address));
+    else if (address != ADDRESS_COMMIT || !write) begin
+      if (ack_wait != 1) fail($sformatf("reg_ack for address %02h after %0d cycles, expected 1", address, ack_wait));
+    end else begin
+      commit_acks++;
+    end
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = 8'h00;
+    reg_wdata = 32'h0;
+  endtask
+
+  task automatic reg_write_word(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    reg_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic reg_read_word(input logic [7:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, 32'h0, data);
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected, input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    reg_read_word(address, data);
+    if ((data & mask) !== (expected & mask))
+      fail($sformatf("%s: address %02h reads %08h, expected %08h under mask %08h", what, address, data, expected, mask));
+  endtask
+
+  task automatic write_settings(input int slot);
+    for (int a = 0; a < SETTING_COUNT; a++) reg_write_word(a[7:0], settings_image[slot][a]);
+  endtask
+
+  task automatic commit_settings(input bit expect_pending);
+    logic [31:0] data;
+    reg_access(1'b1, ADDRESS_COMMIT, 32'h0, data, 1'b0, 200);
+    if (expect_pending) reg_expect(ADDRESS_STATUS, 32'h1 << STATUS_PENDING, 32'h1 << STATUS_PENDING, "commit_pending after reg_ack");
+  endtask
+
+  task automatic wait_commit_pending(input string what);
+    logic [31:0] data;
+    int tries;
+    tries = 0;
+    do begin
+      reg_read_word(ADDRESS_STATUS, data);
+      tries++;
+    end while (data[STATUS_PENDING] !== 1'b1 && tries < 40);
+    if (data[STATUS_PENDING] !== 1'b1) fail({what, ": commit_pending never read 1"});
+  endtask
+
+  task automatic check_status(input int overrun, input int aborted, input int done, input int pending, input string what);
+    logic [31:0] data;
+    reg_read_word(ADDRESS_STATUS, data);
+    if (overrun >= 0 && data[STATUS_OVERRUN] !== overrun[0]) fail($sformatf("%s: STATUS %08h, overrun should be %0d", what, data, overrun));
+    if (aborted >= 0 && data[STATUS_ABORTED] !== aborted[0]) fail($sformatf("%s: STATUS %08h, frame_aborted should be %0d", what, data, aborted));
+    if (done >= 0 && data[STATUS_DONE] !== done[0]) fail($sformatf("%s: STATUS %08h, frame_done should be %0d", what, data, done));
+    if (pending >= 0 && data[STATUS_PENDING] !== pending[0]) fail($sformatf("%s: STATUS %08h, commit_pending should be %0d", what, data, pending));
+    if (data[STATUS_CORE_RESET] !== 1'b0) fail($sformatf("%s: STATUS %08h, core_in_reset should be 0", what, data));
+    if ((data & 32'hFFFF_FCF8) !== 32'h0) fail($sformatf("%s: STATUS %08h has unused bits set", what, data));
+  endtask
+
+  // video driver
+  // idle cycles carry junk, markers included, because the port must ignore everything while video_valid is low.
+  int video_row_pixels = 0;
+  int video_stop_at = 1 << 30;
+  int video_frame_sent = -1;
+  int video_frame_pixels = 0;
+  int committed_frame = -1;
+  real video_last_entry = 0.0;
+
+  task automatic video_drive(input logic [39:0] word);
+    video_valid = 1'b1;
+    video_frame_start = word[39];
+    video_line_start = word[38];
+    video_rgb = word[37:8];
+    video_depth = word[7:0];
+    video_last_entry = $realtime + VIDEO_HALF;
+  endtask
+
+  task automatic video_send(input logic [39:0] word);
+    @(negedge video_clk);
+    video_drive(word);
+  endtask
+
+  task automatic video_idle(input int cycles);
+    repeat (cycles) begin
+      @(negedge video_clk);
+      video_valid = 1'b0;
+      video_frame_start = 1'b1;
+      video_line_start = 1'b1;
+      video_rgb = ~video_rgb;
+      video_depth = video_depth + 8'd37;
+    end
+  endtask
+
+  // a row of the bench's own frames; the first pixel can go out at the current falling edge
+  task automatic send_row(input int start, input int length, input bit frame_start, input bit now = 1'b0);
+    logic [39:0] word;
+    video_row_pixels = 0;
+    for (int i = 0; i < length && i < video_stop_at; i++) begin
+      word = video_memory[start + i];
+      word[39] = frame_start && i == 0;
+      word[38] = i == 0;
+      if (now && i == 0) video_drive(word);
+      else video_send(word);
+      video_row_pixels = i + 1;
+    end
+    video_idle(1);
+  endtask
+
+  task automatic send_case_video(input int index, input int blanking);
+    logic [39:0] word;
+    int frame;
+    frame = -1;
+    for (int i = 1; i <= case_video_count[index]; i++) begin
+      word = video_memory[index * VIDEO_SPACE + i];
+      if (word[39] || word[38]) begin
+        if (i > 1) video_idle(blanking);
+        if (word[39]) begin
+          frame++;
+          if (frame < case_frames[index]) wait (committed_frame >= frame);
+          video_frame_sent = frame;
+          video_frame_pixels = 0;
+        end
+      end
+      video_send(word);
+      if (index * VIDEO_SPACE + i == abort_entry) abort_mark = check_pixel;
+      video_entry_time[i] = video_last_entry;
+      video_frame_pixels++;
+    end
+    video_idle(4);
+  endtask
+
+  task automatic send_case_registers(input int index);
+    logic [47:0] entry;
+    for (int f = 0; f < case_frames[index]; f++) begin
+      if (f > 0) wait (video_frame_sent >= f || (video_frame_sent == f - 1 && video_frame_pixels >= 64));
+      if (case_frame_writes[index][f]) begin
+        for (int i = 1; i <= int'(regs_memory[index * REGS_SPACE]); i++) begin
+          entry = regs_memory[index * REGS_SPACE + i];
+          if (int'(entry[47:40]) == f) reg_write_word(entry[39:32], entry[31:0]);
+        end
+        commit_settings(1'b1);
+      end
+      committed_frame = f;
+    end
+  endtask
+
+  // resets
+  task automatic pulse_core_reset(input int cycles);
+    @(negedge core_clk);
+    $display("core_rst_n low at %0.3f ns for %0d cycles", $realtime, cycles);
+    core_rst_n = 1'b0;
+    repeat (cycles) @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic power_up();
+    #200.0;
+    @(negedge video_clk);
+    video_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (20) @(negedge reg_clk);
+    reg_write_word(ADDRESS_STATUS, 32'h7);
+    check_status(0, 0, 0, -1, "after power-up");
+  endtask
+
+  // runs on the cases
+  task automatic run_case(input int index, input int blanking, input int first_policy);
+    int last;
+    for (int f = 0; f < case_frames[index]; f++) last = expect_case_frame(index, f, (f == 0) ? first_policy : COMPLETE);
+    committed_frame = -1;
+    video_frame_sent = -1;
+    fork
+      send_case_registers(index);
+      send_case_video(index, blanking);
+    join
+    wait_frames(last + 1);
+    drain(4000);
+  endtask
+
+  task automatic finish_case(input int index, input int overrun, input int aborted);
+    check_status(overrun, aborted, 1, 0, {"end of case ", case_name(index)});
+    reg_expect(ADDRESS_FRAME_COUNT, frames_complete, 32'hFFFF_FFFF, "FRAME_COUNT at the end");
+  endtask
+
+  task automatic test_workload();
+    measure_rows = 1'b1;
+    run_case(WORKLOAD, 280, COMPLETE);
+    finish_case(WORKLOAD, 0, 0);
+    if (line_cycles_worst == 0) fail("no row was measured");
+    if (line_cycles_worst > 15400) fail($sformatf("a row took %0d core cycles, more than the line period of 15,400", line_cycles_worst));
+    $display("FIGURE line_cycles %0d", line_cycles_worst);
+  endtask
+
+  // alternating for the first pair only: at half rate a pair takes a whole line period, and longer would overrun
+  task automatic test_backpressure();
+    ready_mode = READY_ALTERNATE;
+    ready_switch_after = PAIR_PIXELS;
+    run_case(WORKLOAD, 280, COMPLETE);
+    finish_case(WORKLOAD, 0, 0);
+  endtask
+
+  // with 16 clocks of blanking, row 3 arrives about 4,000 cycles before the stalled gather frees its color entry
+  task automatic test_stall();
+    stall_after = 2000;
+    stall_length = 10000;
+    abort_entry = case_row_start[WORKLOAD][3];
+    run_case(WORKLOAD, 16, ABORTABLE);
+    $display("stalled frame aborted after %0d of %0d pixels", frame_seen[0], frame_length[0]);
+    check_abort_prefix(0, "overrun in the stall");
+    finish_case(WORKLOAD, 1, 1);
+    reg_write_word(ADDRESS_STATUS, 32'h3);
+    check_status(0, 0, 1, 0, "after clearing overrun and frame_aborted");
+  endtask
+
+  task automatic test_case(input int index);
+    run_case(index, 16, COMPLETE);
+    finish_case(index, 0, 0);
+  endtask
+
+  // bench frames from workload rows
+  int workload_row_next = 0;
+
+  function automatic int next_workload_row();
+    int row;
+    row = workload_row_next;
+    workload_row_next = (workload_row_next + 1) % case_row_total[WORKLOAD];
+    return row;
+  endfunction
+
+  function automatic int expect_one_row(input int row, input int length, input int slot, input int policy);
+    model_row_count = 0;
+    model_use_row(0, case_row_start[WORKLOAD][row], length);
+    return expect_model_frame(slot, policy);
+  endfunction
+
+  task automatic send_workload_row(input int row, input int length, input bit frame_start, input bit now = 1'b0);
+    send_row(case_row_start[WORKLOAD][row], length, frame_start, now);
+  endtask
+
+  task automatic send_closing_pixel();
+    send_row(case_row_start[WORKLOAD][0], 1, 1'b1);
+    video_idle(4);
+  endtask
+
+  task automatic prepare_model_run();
+    load_case(WORKLOAD);
+    model_check(WORKLOAD);
+    set_default_image(DEFAULT_SLOT);
+    for (int a = 0; a < SETTING_COUNT; a++) settings_image[VARIANT_SLOT][a] = settings_image[WORKLOAD * CASE_FRAMES + 1][a];
+    settings_image[VARIANT_SLOT][SETTING_PHASE] = 32'h7777;
+    settings_image[VARIANT_SLOT][0] = 32'h35;
+    settings_image[VARIANT_SLOT][3] = 32'hC9;
+  endtask
+
+  // core reset sub-runs: 0 to 6 core phase, then these
+  localparam int CORE_STALL = 7;
+  localparam int CORE_VIDEO_STOPPED = 8;
+  localparam int CORE_LONG = 9;
+  localparam int CORE_AFTER_COMMIT = 10;
+  localparam int CORE_FIRST_FRAME = 11;
+
+  int core_slot = 0;
+
+  task automatic core_reset_action(input int kind);
+    real release_time;
+    int acks_before;
+    logic [31:0] data;
+
+    if (kind < CORE_STALL) begin
+      @(posedge video_clk);
+      repeat (kind) @(posedge core_clk);
+      pulse_core_reset(4);
+      cut_outstanding();
+      video_stop_at = video_row_pixels + 100;
+    end else if (kind == CORE_STALL) begin
+      ready_forced_low = 1'b1;
+      repeat (100) @(negedge video_clk);
+      pulse_core_reset(4);
+      cut_outstanding();
+      repeat (40) @(negedge core_clk);
+      ready_forced_low = 1'b0;
+      video_stop_at = video_row_pixels + 100;
+    end else if (kind == CORE_VIDEO_STOPPED) begin
+      video_running = 1'b0;
+      #50.0;
+      pulse_core_reset(4);
+      cut_outstanding();
+      #300.0;
+      video_running = 1'b1;
+      video_stop_at = video_row_pixels + 100;
+    end else if (kind == CORE_LONG) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      cut_outstanding();
+      video_stop_at = video_row_pixels + 100;
+      repeat (4) @(negedge reg_clk);
+      reg_read_word(ADDRESS_STATUS, data);
+      if (data[STATUS_CORE_RESET] !== 1'b1 || data[STATUS_ABORTED] !== 1'b1)
+        fail($sformatf("STATUS %08h during a core reset, core_in_reset and frame_aborted should be set", data));
+      reg_write_word(ADDRESS_STATUS, 32'h1 << STATUS_ABORTED);
+      reg_read_word(ADDRESS_STATUS, data);
+      if (data[STATUS_ABORTED] !== 1'b1) fail($sformatf("STATUS %08h, frame_aborted cleared while core_in_reset is set", data));
+      core_slot = WORKLOAD * CASE_FRAMES + 1;
+      write_settings(core_slot);
+      acks_before = commit_acks;
+      fork
+        commit_settings(1'b0);
+        begin
+          repeat (12) @(negedge reg_clk);
+          if (commit_acks != acks_before) fail("COMMIT acknowledged while the core is in reset");
+          @(negedge core_clk);
+          release_time = $realtime;
+          core_rst_n = 1'b1;
+        end
+      join
+      if (last_ack_time < release_time) fail("COMMIT acknowledged before the core left reset");
+    end else if (kind == CORE_AFTER_COMMIT) begin
+      core_slot = WORKLOAD * CASE_FRAMES;
+      write_settings(core_slot);
+      commit_settings(1'b0);
+      repeat (2) @(negedge core_clk);
+      pulse_core_reset(4);
+      cut_outstanding();
+      video_stop_at = video_row_pixels + 100;
+    end else begin
+      // the register reset values are committed, so the frame is the same whether or not the resend has arrived
+      core_slot = DEFAULT_SLOT;
+      write_settings(core_slot);
+      commit_settings(1'b0);
+      wait (video_row_pixels >= 900);
+      video_stop_at = video_row_pixels + 1;
+      pulse_core_reset(4);
+      cut_outstanding();
+      // edges k and k + 1 are the core's last in reset, and the flush completes within eight video edges after them.
+      // the frame start goes out at the next falling edge, so that the ninth video edge samples it.
+      repeat (2) @(posedge core_clk);
+      repeat (8) @(posedge video_clk);
+    end
+  endtask
+
+  task automatic core_reset_run(input int kind);
+    int row;
+    int trigger;
+    row = next_workload_row();
+    trigger = (kind == CORE_AFTER_COMMIT || kind == CORE_FIRST_FRAME) ? 300 : 800;
+    video_stop_at = 1 << 30;
+    video_row_pixels = 0;
+    fork
+      send_workload_row(row, ROW_PIXELS, 1'b1);
+      begin
+        wait (video_row_pixels >= trigger);
+        core_reset_action(kind);
+      end
+    join
+    video_stop_at = 1 << 30;
+
+    // the frame after the reset
+    row = next_workload_row();
+    void'(expect_one_row(row, ROW_PIXELS, core_slot, COMPLETE));
+    if (kind == CORE_FIRST_FRAME) begin
+      send_workload_row(row, ROW_PIXELS, 1'b1);
+      check_status(0, 1, -1, -1, $sformatf("after core reset run %0d", kind));
+      reg_expect(ADDRESS_FRAME_COUNT, 0, 32'hFFFF_FFFF, "FRAME_COUNT after a core reset");
+      reg_write_word(ADDRESS_STATUS, 32'h7);
+    end else begin
+      // the settings resend has no acknowledge, so the frame start waits 40 register cycles for it
+      video_idle(8);
+      repeat (40) @(negedge reg_clk);
+      check_status(0, 1, -1, -1, $sformatf("after core reset run %0d", kind));
+      reg_expect(ADDRESS_FRAME_COUNT, 0, 32'hFFFF_FFFF, "FRAME_COUNT after a core reset");
+      reg_write_word(ADDRESS_STATUS, 32'h7);
+      send_workload_row(row, ROW_PIXELS, 1'b1);
+    end
+  endtask
+
+  // panel_ready stays high through the resets (but for the stall), so the panel port is offered a transfer from edge
+  // k + 2, the first edge that accepts one
+  task automatic test_reset_core();
+    int row;
+    prepare_model_run();
+    core_slot = WORKLOAD * CASE_FRAMES;
+    write_settings(core_slot);
+    commit_settings(1'b1);
+    row = next_workload_row();
+    void'(expect_one_row(row, ROW_PIXELS, core_slot, COMPLETE));
+    send_workload_row(row, ROW_PIXELS, 1'b1);
+    for (int kind = 0; kind <= CORE_FIRST_FRAME; kind++) core_reset_run(kind);
+    send_closing_pixel();
+    wait_frames(frame_total);
+    drain(2000);
+    check_status(0, 0, 1, 0, "end of the core resets");
+    reg_expect(ADDRESS_FRAME_COUNT, 1, 32'hFFFF_FFFF, "FRAME_COUNT at the end");
+  endtask
+
+  // video resets
+  task automatic pulse_video_reset();
+    @(negedge video_clk);
+    video_rst_n = 1'b0;
+    repeat (4) @(negedge video_clk);
+    video_rst_n = 1'b1;
+  endtask
+
+  task automatic test_reset_video();
+    int rows [0:2];
+    int aborted;
+    int row_x;
+    int row_y;
+    prepare_model_run();
+    write_settings(WORKLOAD * CASE_FRAMES);
+    commit_settings(1'b1);
+
+    row_x = next_workload_row();
+    void'(expect_one_row(row_x, ROW_PIXELS, WORKLOAD * CASE_FRAMES, COMPLETE));
+    send_workload_row(row_x, ROW_PIXELS, 1'b1);
+    video_idle(16);
+
+    // a frame cut in its third row: the gather is in line 0 of the first pair, which must complete alone
+    for (int i = 0; i < 3; i++) rows[i] = next_workload_row();
+    model_row_count = 0;
+    model_use_row(0, case_row_start[WORKLOAD][rows[0]], ROW_PIXELS);
+    model_use_row(1, case_row_start[WORKLOAD][rows[1]], ROW_PIXELS);
+    aborted = expect_model_frame(WORKLOAD * CASE_FRAMES, ABORTABLE);
+    send_workload_row(rows[0], ROW_PIXELS, 1'b1);
+    video_idle(16);
+    send_workload_row(rows[1], ROW_PIXELS, 1'b0);
+    video_idle(16);
+    video_row_pixels = 0;
+    fork
+      send_workload_row(rows[2], 1000, 1'b0);
+      begin
+        wait (video_row_pixels >= 300);
+        abort_mark = check_pixel;
+        pulse_video_reset();
+      end
+    join
+    video_idle(16);
+    check_status(0, 1, -1, -1, "after a video reset in mid-frame");
+    reg_write_word(ADDRESS_STATUS, 32'h7);
+    drain(3000);
+
+    // frame start at edge k, k + 1 and k + 2 after the release, and only edge k + 2 accepts. the short rows are 700
+    // clocks apart, because a row that arrives within the warp of the row before it finds that depth buffer held.
+    for (int lead = 0; lead < 3; lead++) begin
+      if (lead > 0) wait_frames(frame_total);
+      row_x = next_workload_row();
+      row_y = next_workload_row();
+      if (lead == 2) void'(expect_one_row(row_x, 64, WORKLOAD * CASE_FRAMES, COMPLETE));
+      void'(expect_one_row(row_y, 64, WORKLOAD * CASE_FRAMES, COMPLETE));
+      pulse_video_reset();
+      if (lead > 0) video_idle(lead - 1);
+      send_workload_row(row_x, 64, 1'b1, lead == 0);
+      video_idle(700);
+      send_workload_row(row_y, 64, 1'b1);
+      video_idle(700);
+      send_closing_pixel();
+    end
+    wait_frames(frame_total);
+    drain(2000);
+    check_abort_prefix(aborted, "video reset in mid-frame");
+    check_status(0, -1, 1, 0, "end of the video resets");
+    reg_expect(ADDRESS_FRAME_COUNT, frames_complete, 32'hFFFF_FFFF, "FRAME_COUNT at the end");
+  endtask
+
+  // register resets
+  // the COMMIT is first sampled at edge n, and the register logic is in reset from edge n + 1 + delay, which sweeps
+  // the reset across the COMMIT's handshake with the core. the transfer register must reach the core unchanged. with
+  // hold_through the request stays high through the reset, so edge k + 2 takes it as a new COMMIT of the reset values.
+  task automatic register_reset_commit(input int delay, input bit hold_through, input int slot, output int applied);
+    int fall;
+    bit acked;
+    bit dropped;
+    string held;
+    string outcome;
+    logic [31:0] data;
+
+    write_settings(slot);
+    fall = delay - 1;
+    acked = 1'b0;
+    dropped = 1'b0;
+
+    // falling edge m comes just before edge n + m; the reset is low for edges n + fall to n + fall + 3
+    for (int step = -1; step <= fall + 4; step++) begin
+      @(negedge reg_clk);
+      if (step == fall) reg_rst_n = 1'b0;
+      if (step == 0) begin
+        reg_req = 1'b1;
+        reg_write = 1'b1;
+        reg_addr = ADDRESS_COMMIT;
+        reg_wdata = 32'h0;
+      end
+      if (step > 0 && !dropped) begin
+        if (acked) begin
+          reg_req = 1'b0;
+          dropped = 1'b1;
+        end else if (reg_ack === 1'b1) begin
+          acked = 1'b1;
+        end
+      end
+      if (step == fall + 2 && step > 0 && !acked && !dropped && !hold_through) begin
+        reg_req = 1'b0;
+        dropped = 1'b1;
+      end
+      if (step == fall + 4) reg_rst_n = 1'b1;
+    end
+
+    // edge k samples the release; the first access is sampled at edge k + 2
+    repeat (2) @(negedge reg_clk);
+    if (hold_through && !dropped && !acked) begin
+      ack_wait = 0;
+      do begin
+        @(negedge reg_clk);
+        ack_wait++;
+      end while (reg_ack !== 1'b1 && ack_wait < 200);
+      if (reg_ack !== 1'b1) fail("COMMIT held through a register reset was never acknowledged");
+      @(negedge reg_clk);
+      reg_req = 1'b0;
+      applied = DEFAULT_SLOT;
+    end else begin
+      if (!dropped) begin
+        reg_req = 1'b0;
+        @(negedge reg_clk);
+      end
+      if (delay % 2 == 1) begin
+        reg_access(1'b1, 8'h05, 32'h33, data, 1'b1);
+        reg_expect(8'h05, 32'h33, 32'hFFFF_FFFF, "GAIN5 written in the first cycle after a register reset");
+        reg_write_word(8'h05, 32'h0);
+      end else begin
+        reg_access(1'b0, ADDRESS_ID, 32'h0, data, 1'b1);
+        if (data !== ID_VALUE) fail($sformatf("ID reads %08h in the first cycle after a register reset", data));
+      end
+      applied = slot;
+    end
+
+    held = hold_through ? ", request held" : "";
+    outcome = acked ? "acknowledged before the reset" : "not acknowledged";
+    $display("register reset from %0d cycles after the COMMIT%s: %s, next frame with settings slot %0d", delay + 1, held,
+             outcome, applied);
+    for (int a = 0; a < SETTING_COUNT; a++)
+      reg_expect(a[7:0], settings_image[DEFAULT_SLOT][a], 32'hFFFF_FFFF, "working register after a register reset");
+    check_status(0, 0, -1, -1, "after a register reset");
+    wait_commit_pending("register reset");
+  endtask
+
+  task automatic test_reset_reg();
+    int slot;
+    int next_slot;
+    int row;
+    prepare_model_run();
+    slot = WORKLOAD * CASE_FRAMES;
+    write_settings(slot);
+    commit_settings(1'b1);
+    row = next_workload_row();
+    void'(expect_one_row(row, ROW_PIXELS, slot, COMPLETE));
+    for (int delay = 0; delay <= 7; delay++) begin
+      video_row_pixels = 0;
+      fork
+        send_workload_row(row, ROW_PIXELS, 1'b1);
+        if (delay < 7) begin
+          wait (video_row_pixels >= 100);
+          register_reset_commit(delay % 6, delay == 6, (delay % 2 == 0) ? WORKLOAD * CASE_FRAMES + 1 : WORKLOAD * CASE_FRAMES,
+                                next_slot);
+        end
+      join
+      video_idle(16);
+      if (delay < 7) begin
+        row = next_workload_row();
+        void'(expect_one_row(row, ROW_PIXELS, next_slot, COMPLETE));
+      end
+    end
+    send_closing_pixel();
+    wait_frames(frame_total);
+    drain(2000);
+    check_status(0, 0, 1, 0, "end of the register resets");
+    reg_expect(ADDRESS_FRAME_COUNT, frames_complete, 32'hFFFF_FFFF, "FRAME_COUNT at the end");
+  endtask
+
+  // registers
+  task automatic check_register_map();
+    logic [31:0] patterns [0:2];
+    logic [7:0] unused [0:6];
+    patterns[0] = 32'hFFFF_FFFF;
+    patterns[1] = 32'hA5A5_5A5A;
+    patterns[2] = 32'h5A5A_A5A5;
+    unused[0] = 8'h0D;
+    unused[1] = 8'h0E;
+    unused[2] = 8'h0F;
+    unused[3] = 8'h14;
+    unused[4] = 8'h3F;
+    unused[5] = 8'h80;
+    unused[6] = 8'hFF;
+
+    for (int a = 0; a < SETTING_COUNT; a++)
+      reg_expect(a[7:0], settings_image[DEFAULT_SLOT][a], 32'hFFFF_FFFF, "reset value");
+    reg_expect(ADDRESS_COMMIT, 0, 32'hFFFF_FFFF, "COMMIT read");
+    reg_expect(ADDRESS_FRAME_COUNT, 0, 32'hFFFF_FFFF, "FRAME_COUNT after power-up");
+    reg_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    for (int i = 0; i < 7; i++) reg_expect(unused[i], 0, 32'hFFFF_FFFF, "unmapped address");
+
+    for (int a = 0; a < SETTING_COUNT; a++) begin
+      for (int p = 0; p < 3; p++) begin
+        reg_write_word(a[7:0], patterns[p]);
+        reg_expect(a[7:0], patterns[p] & setting_mask(a), 32'hFFFF_FFFF, "working register");
+      end
+      reg_write_word(a[7:0], settings_image[DEFAULT_SLOT][a]);
+    end
+    for (int a = 0; a < SETTING_COUNT; a++)
+      reg_expect(a[7:0], settings_image[DEFAULT_SLOT][a], 32'hFFFF_FFFF, "working register restored");
+
+    reg_write_word(ADDRESS_FRAME_COUNT, 32'hFFFF_FFFF);
+    reg_expect(ADDRESS_FRAME_COUNT, 0, 32'hFFFF_FFFF, "FRAME_COUNT after a write");
+    reg_write_word(ADDRESS_ID, 32'h0);
+    reg_expect(ADDRESS_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    for (int i = 0; i < 7; i++) begin
+      reg_write_word(unused[i], 32'hFFFF_FFFF);
+      reg_expect(unused[i], 0, 32'hFFFF_FFFF, "unmapped address after a write");
+    end
+    reg_write_word(ADDRESS_STATUS, 32'hFFFF_FCF8);
+    check_status(0, 0, 0, -1, "after writing the read-only STATUS bits");
+  endtask
+
+  // events are released at a chosen register cycle against a W1C write of frame_done. the port cannot show which
+  // cycle the event reached, so the sweep holds the result to the four-cycle bound at both ends and to one step.
+  task automatic status_sweep(input int offset, input int count_before, output bit result);
+    logic [31:0] data;
+    real release_time;
+    wait (hold_reached);
+    reg_write_word(ADDRESS_STATUS, 32'h1 << STATUS_DONE);
+    reg_read_word(ADDRESS_STATUS, data);
+    if (data[STATUS_DONE] !== 1'b0) fail("frame_done set before the last pixel entered the panel output");
+
+    if (offset < 0) begin
+      fork
+        reg_access(1'b1, ADDRESS_STATUS, 32'h1 << STATUS_DONE, data, 1'b0);
+        begin
+          repeat (2) @(negedge reg_clk);
+          ready_forced_low = 1'b0;
+          release_time = $realtime;
+        end
+      join
+    end else begin
+      @(negedge reg_clk);
+      ready_forced_low = 1'b0;
+      release_time = $realtime;
+      repeat (offset) @(negedge reg_clk);
+      reg_access(1'b1, ADDRESS_STATUS, 32'h1 << STATUS_DONE, data, 1'b1);
+    end
+    hold_reached = 1'b0;
+    hold_frame = -1;
+
+    // a sticky bit is only certain four register cycles after its event
+    while ($realtime < release_time + 10.0 * REG_HALF) @(negedge reg_clk);
+    reg_read_word(ADDRESS_STATUS, data);
+    result = data[STATUS_DONE];
+    $display("status sweep: clear %0d cycles after the release, frame_done reads %0d", offset, result);
+    if (offset <= 0 && result !== 1'b1) fail($sformatf("frame_done lost by a clear %0d cycles before the event", -offset));
+    if (offset >= 5 && result !== 1'b0) fail($sformatf("frame_done survived a clear %0d cycles after the event", offset));
+    reg_expect(ADDRESS_FRAME_COUNT, count_before + 1, 32'hFFFF_FFFF, "FRAME_COUNT after the frame");
+  endtask
+
+  // FRAME_COUNT read back to back from the release of the frame's last pixels
+  task automatic count_reads(input int count_before);
+    logic [31:0] data;
+    logic [31:0] previous;
+    string values;
+    wait (hold_reached);
+    reg_expect(ADDRESS_FRAME_COUNT, count_before, 32'hFFFF_FFFF, "FRAME_COUNT before the last pixel");
+    @(negedge reg_clk);
+    ready_forced_low = 1'b0;
+    hold_reached = 1'b0;
+    hold_frame = -1;
+    previous = count_before;
+    values = "";
+    for (int i = 0; i < 10; i++) begin
+      reg_access(1'b0, ADDRESS_FRAME_COUNT, 32'h0, data, i == 0);
+      values = {values, $sformatf(" %0d", data)};
+      if (data !== count_before && data !== count_before + 1)
+        fail($sformatf("FRAME_COUNT read %0d while advancing from %0d", data, count_before));
+      if (previous == count_before + 1 && data !== previous) fail("FRAME_COUNT went back to the old count");
+      previous = data;
+    end
+    $display("FRAME_COUNT from the release:%s", values);
+    if (data !== count_before + 1) fail($sformatf("FRAME_COUNT %0d after the frame, expected %0d", data, count_before + 1));
+  endtask
+
+  task automatic test_registers();
+    int row;
+    int frame;
+    int tiny_start;
+    int done_before;
+    int offset;
+    bit result;
+    bit result_previous;
+    logic [31:0] data;
+    prepare_model_run();
+    check_register_map();
+
+    // COMMIT with the video clock stopped
+    video_running = 1'b0;
+    write_settings(WORKLOAD * CASE_FRAMES);
+    commit_settings(1'b1);
+    repeat (30) @(negedge reg_clk);
+    check_status(0, 0, 0, 1, "pending set while the video is stopped");
+    video_running = 1'b1;
+    repeat (4) @(negedge video_clk);
+
+    // two COMMITs within one frame: the second set applies
+    row = next_workload_row();
+    void'(expect_one_row(row, ROW_PIXELS, WORKLOAD * CASE_FRAMES, COMPLETE));
+    video_row_pixels = 0;
+    fork
+      send_workload_row(row, ROW_PIXELS, 1'b1);
+      begin
+        wait (video_row_pixels >= 1);
+        repeat (5) @(negedge reg_clk);
+        check_status(0, 0, 0, 0, "commit_pending after the frame start that applies it");
+        write_settings(WORKLOAD * CASE_FRAMES + 1);
+        commit_settings(1'b1);
+        write_settings(VARIANT_SLOT);
+        commit_settings(1'b1);
+      end
+    join
+    video_idle(16);
+    row = next_workload_row();
+    void'(expect_one_row(row, ROW_PIXELS, VARIANT_SLOT, COMPLETE));
+    send_workload_row(row, ROW_PIXELS, 1'b1);
+    video_idle(16);
+    wait_frames(1);
+    repeat (6) @(negedge reg_clk);
+    check_status(0, 0, 1, 0, "after the first frame");
+    reg_write_word(ADDRESS_STATUS, 32'h0);
+    check_status(0, 0, 1, 0, "after writing 0 to STATUS");
+
+    // single-pixel frames, each rendered as 7,680 pixels of its color. the last three pixels of each frame are held
+    // back by panel_ready, so the bench chooses the cycle of its frame_done event. frames 2, 6 and 10 carry the
+    // count from 3 to 4, 7 to 8 and 11 to 12, where several binary bits change.
+    tiny_start = case_row_start[WORKLOAD][2];
+    result_previous = 1'b1;
+    offset = -1;
+    for (int i = 0; i < 12; i++) begin
+      model_row_count = 0;
+      model_use_row(0, tiny_start + 97 * i, 1);
+      frame = expect_model_frame(VARIANT_SLOT, COMPLETE);
+      hold_frame = frame - 1;
+      hold_pixel = frame_length[frame - 1] - 3;
+      send_row(tiny_start + 97 * i, 1, 1'b1);
+      video_idle(4);
+      done_before = frames_complete;
+      if (i % 4 == 2) begin
+        count_reads(done_before);
+      end else begin
+        status_sweep(offset, done_before, result);
+        if (result && !result_previous) fail($sformatf("frame_done survived a clear at offset %0d but not earlier", offset));
+        result_previous = result;
+        offset++;
+      end
+    end
+    send_closing_pixel();
+    wait_frames(frame_total);
+    drain(2000);
+    check_status(0, 0, 1, 0, "end of the register run");
+    reg_expect(ADDRESS_FRAME_COUNT, frames_complete, 32'hFFFF_FFFF, "FRAME_COUNT at the end");
+  endtask
+
+  // main
+  initial begin
+    real watchdog_ns;
+
+    core_rst_n = 1'b0;
+    video_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    video_valid = 1'b0;
+    video_frame_start = 1'b0;
+    video_line_start = 1'b0;
+    video_rgb = 30'h2AA5_5AA5;
+    video_depth = 8'h80;
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = 8'h00;
+    reg_wdata = 32'h0;
+    panel_ready = 1'b0;
+    scan_en = 1'b0;
+    scan_mode = 1'b0;
+    scan_in = 16'h0;
+    for (int i = 0; i < CASE_TOTAL; i++) case_loaded[i] = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "";
+    case (test_name)
+      "workload", "backpressure": watchdog_ns = 400000.0;
+      "reset_core": watchdog_ns = 600000.0;
+      default: watchdog_ns = 300000.0;
+    endcase
+    fork
+      begin
+        #(watchdog_ns);
+        $display("ERROR at %0.3f ns: watchdog expired in run %s", $realtime, test_name);
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload", "backpressure", "stall": load_case(WORKLOAD);
+      "extremes": load_case(EXTREMES);
+      "sign_change": load_case(SIGN_CHANGE);
+      "flat_ends": load_case(FLAT_ENDS);
+      "line_lengths": load_case(LINE_LENGTHS);
+      "short_frame": load_case(SHORT_FRAME);
+      default: ;
+    endcase
+
+    power_up();
+    case (test_name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "stall": test_stall();
+      "reset_core": test_reset_core();
+      "reset_video": test_reset_video();
+      "reset_reg": test_reset_reg();
+      "registers": test_registers();
+      "extremes": test_case(EXTREMES);
+      "sign_change": test_case(SIGN_CHANGE);
+      "flat_ends": test_case(FLAT_ENDS);
+      "line_lengths": test_case(LINE_LENGTHS);
+      "short_frame": test_case(SHORT_FRAME);
+      default: fail({"unknown run '", test_name, "'"});
+    endcase
+
+    checker_finish();
+    $display("run %s: %0d frames complete, %0d cut short, %0d pixels checked", test_name, frames_complete, frames_short,
+             accepted_total);
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
