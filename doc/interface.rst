@@ -191,7 +191,7 @@ For a reset input, edge j is the first edge of its clock that samples it low and
      - ``panel_ready`` is used from edge k + 2. The first pixel after the reset is pixel 0 of line 0 of a frame, with ``panel_frame_start``, after the flush and a frame start.
    * - video
      - Pixels from edge j + 2 on are ignored, and earlier ones are lost in the flush.
-     - Edge k + 2, when the core has acknowledged the flush during the reset, which it does while ``core_clk`` runs and the core is out of reset. Otherwise the first edge at which the acknowledge is seen. Rendering starts with the first pixel that carries a frame start.
+     - Edge k + 5 while ``core_clk`` runs and the core is out of reset. The write side drops its flush request at edge k + 2, because the core acknowledged it during the reset, and sees the core's acknowledge fall at edge k + 4. With the core in reset or its clock stopped, the first edge after the acknowledge is seen to fall. Rendering starts with the first pixel that carries a frame start.
 
 Each reset also reaches the other ports:
 

@@ -1270,13 +1270,14 @@ module view_renderer_tb;
     reg_write_word(ADDRESS_STATUS, 32'h7);
     drain(3000);
 
-    // frame start at edge k, k + 1 and k + 2 after the release, and only edge k + 2 accepts. the short rows are 700
-    // clocks apart, because a row that arrives within the warp of the row before it finds that depth buffer held.
-    for (int lead = 0; lead < 3; lead++) begin
+    // frame start at edges k to k + 5 after the release. the flush handshake ends at edge k + 4, so only edge k + 5
+    // accepts. the short rows are 700 clocks apart, because a row that arrives within the warp of the row before it
+    // finds that depth buffer held.
+    for (int lead = 0; lead < 6; lead++) begin
       if (lead > 0) wait_frames(frame_total);
       row_x = next_workload_row();
       row_y = next_workload_row();
-      if (lead == 2) void'(expect_one_row(row_x, 64, WORKLOAD * CASE_FRAMES, COMPLETE));
+      if (lead == 5) void'(expect_one_row(row_x, 64, WORKLOAD * CASE_FRAMES, COMPLETE));
       void'(expect_one_row(row_y, 64, WORKLOAD * CASE_FRAMES, COMPLETE));
       pulse_video_reset();
       if (lead > 0) video_idle(lead - 1);
