@@ -26,11 +26,10 @@ module gray_count_sync #(
     end
   end
 
-  always_ff @(posedge source_clk) begin
-    if (!source_rst && source_increment) begin
-      assert ($countones(count_gray ^ count_next ^ (count_next >> 1)) == 1);
-    end
-  end
+  // The Gray copy must stay the Gray code of the count, so it moves one bit per increment. After an
+  // arbitrary start only reset makes the two agree, and the check runs once they do.
+  assert property (@(posedge source_clk)
+    count_gray == (count ^ (count >> 1)) |=> count_gray == (count ^ (count >> 1)));
 
   for (genvar bit_index = 0; bit_index < WIDTH; bit_index++) begin : g_bit
     sync_bit u_sync_count (

@@ -213,10 +213,54 @@ module input_stage (
     end
   end
 
+  // packer inputs
+  // The packers stand beside the memories, far from the FIFO. Their inputs are registered here so
+  // that the long wires run from flop to flop, and the packers work one cycle behind the row state.
+  logic        pack_take;
+  logic        pack_closing;
+  logic        pack_write;
+  logic        pack_complete;
+  logic [29:0] pack_color;
+  logic [7:0]  pack_depth;
+  logic [2:0]  pack_slot;
+  logic [6:0]  pack_keep;
+  logic        pack_use_pad;
+  logic        pack_use_last;
+  logic [7:0]  pack_addr;
+  logic [1:0]  pack_entry;
+  logic        pack_buffer;
+
+  always_ff @(posedge core_clk) begin
+    if (core_rst) begin
+      pack_take <= 1'b0;
+      pack_closing <= 1'b0;
+      pack_write <= 1'b0;
+      pack_complete <= 1'b0;
+    end else begin
+      pack_take <= pixel_take;
+      pack_closing <= closing;
+      pack_write <= write_next;
+      pack_complete <= complete_next;
+    end
+  end
+
+  // Slots that hold pixels of the word are kept, the rest take the fill pixel: the incoming eighth
+  // pixel of a full word, the last pixel of a short row, or the padder's pixel.
+  always_ff @(posedge core_clk) begin
+    pack_color <= pixel_color;
+    pack_depth <= pixel_depth;
+    pack_slot <= row_begin ? 3'd0 : row_x[2:0];
+    pack_keep <= {7{~write_pad}} & (row_begin ? keep_mask : 7'h7f);
+    pack_use_pad <= write_pad;
+    pack_use_last <= row_begin;
+    pack_addr <= write_pad ? pad_addr : row_x[10:3];
+    pack_entry <= write_pad ? pad_entry : row_entry;
+    pack_buffer <= write_pad ? pad_buffer : row_buffer;
+  end
+
   // packers
   logic        color_packer_clk;
   logic        depth_packer_clk;
-  logic [2:0]  slot_index;
   logic [29:0] slot_color [7];
   logic [7:0]  slot_depth [7];
   logic [29:0] last_color;
@@ -224,64 +268,57 @@ module input_stage (
   logic [29:0] pad_color;
   logic [7:0]  pad_depth;
 
-  assign slot_index = row_begin ? 3'd0 : row_x[2:0];
-
   clock_gate u_color_packer_gate (
     .clk         (core_clk),
-    .enable      (pixel_take | core_rst),
+    .enable      (pack_take | core_rst),
     .test_enable (scan_en),
     .gated_clk   (color_packer_clk)
   );
 
   clock_gate u_depth_packer_gate (
     .clk         (core_clk),
-    .enable      (pixel_take | core_rst),
+    .enable      (pack_take | core_rst),
     .test_enable (scan_en),
     .gated_clk   (depth_packer_clk)
   );
 
   always_ff @(posedge color_packer_clk) begin
     for (int slot = 0; slot < 7; slot++) begin
-      if (slot_index == 3'(slot)) begin
-        slot_color[slot] <= pixel_color;
+      if (pack_slot == 3'(slot)) begin
+        slot_color[slot] <= pack_color;
       end
     end
-    last_color <= pixel_color;
-    if (closing) begin
+    last_color <= pack_color;
+    if (pack_closing) begin
       pad_color <= last_color;
     end
   end
 
   always_ff @(posedge depth_packer_clk) begin
     for (int slot = 0; slot < 7; slot++) begin
-      if (slot_index == 3'(slot)) begin
-        slot_depth[slot] <= pixel_depth;
+      if (pack_slot == 3'(slot)) begin
+        slot_depth[slot] <= pack_depth;
       end
     end
-    last_depth <= pixel_depth;
-    if (closing) begin
+    last_depth <= pack_depth;
+    if (pack_closing) begin
       pad_depth <= last_depth;
     end
   end
 
   // word assembly
-  // Slots that hold pixels of the word are kept, the rest take the fill pixel: the incoming eighth
-  // pixel of a full word, the last pixel of a short row, or the padder's pixel.
-  logic [6:0]   keep;
   logic [29:0]  fill_color;
   logic [7:0]   fill_depth;
   logic [239:0] word_color;
   logic [63:0]  word_depth;
 
-  assign keep = {7{~write_pad}} & (row_begin ? keep_mask : 7'h7f);
-
   always_comb begin
-    fill_color = pixel_color;
-    fill_depth = pixel_depth;
-    if (write_pad) begin
+    fill_color = pack_color;
+    fill_depth = pack_depth;
+    if (pack_use_pad) begin
       fill_color = pad_color;
       fill_depth = pad_depth;
-    end else if (row_begin) begin
+    end else if (pack_use_last) begin
       fill_color = last_color;
       fill_depth = last_depth;
     end
@@ -289,8 +326,8 @@ module input_stage (
 
   always_comb begin
     for (int slot = 0; slot < 7; slot++) begin
-      word_color[30*slot +: 30] = keep[slot] ? slot_color[slot] : fill_color;
-      word_depth[8*slot +: 8] = keep[slot] ? slot_depth[slot] : fill_depth;
+      word_color[30*slot +: 30] = pack_keep[slot] ? slot_color[slot] : fill_color;
+      word_depth[8*slot +: 8] = pack_keep[slot] ? slot_depth[slot] : fill_depth;
     end
     word_color[239:210] = fill_color;
     word_depth[63:56] = fill_depth;
@@ -301,7 +338,7 @@ module input_stage (
 
   clock_gate u_write_gate (
     .clk         (core_clk),
-    .enable      (write_next | core_rst),
+    .enable      (pack_write | core_rst),
     .test_enable (scan_en),
     .gated_clk   (write_register_clk)
   );
@@ -309,9 +346,9 @@ module input_stage (
   always_ff @(posedge write_register_clk) begin
     write_color <= word_color;
     write_depth <= word_depth;
-    write_addr <= write_pad ? pad_addr : row_x[10:3];
-    write_entry <= write_pad ? pad_entry : row_entry;
-    write_buffer <= write_pad ? pad_buffer : row_buffer;
+    write_addr <= pack_addr;
+    write_entry <= pack_entry;
+    write_buffer <= pack_buffer;
   end
 
   always_ff @(posedge core_clk) begin
@@ -319,12 +356,12 @@ module input_stage (
       write_valid <= 1'b0;
       row_complete <= 1'b0;
     end else begin
-      write_valid <= write_next;
-      row_complete <= complete_next;
+      write_valid <= pack_write;
+      row_complete <= pack_complete;
     end
   end
 
   assign row_complete_entry = write_entry;
-  assign input_busy = row_open | pad_active | write_valid;
+  assign input_busy = row_open | pad_active | pack_write | write_valid;
 
 endmodule

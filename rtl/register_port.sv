@@ -62,6 +62,7 @@ module register_port (
   access_state_t state;
   logic          commit_idle;
   logic          commit_send;
+  logic          core_wants_settings;
   logic          access;
   logic          commit_access;
   logic          plain_access;
@@ -94,7 +95,8 @@ module register_port (
           end
         end
         COMMIT_SENT: begin
-          if (commit_idle) begin
+          // a commit overtaken by a core reset waits until the core has taken the set again
+          if (commit_idle && !core_wants_settings) begin
             state <= RELEASE;
             reg_ack <= 1'b1;
           end
@@ -140,7 +142,7 @@ module register_port (
   end
 
   // settings crossing
-  logic                      core_wants_settings;
+  logic                      core_in_reset;
   logic                      core_pending;
   logic [SETTINGS_WIDTH-1:0] shadow;
 
@@ -154,6 +156,7 @@ module register_port (
     .commit_send         (commit_send),
     .working             ({line_step, view_step, phase, shift, depth_zero, gain}),
     .commit_idle         (commit_idle),
+    .core_in_reset       (core_in_reset),
     .core_wants_settings (core_wants_settings),
     .core_pending        (core_pending),
     .core_clk            (core_clk),
@@ -228,8 +231,8 @@ module register_port (
 
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
-      joint_reset <= core_wants_settings;
-    end else if (!core_wants_settings) begin
+      joint_reset <= core_in_reset;
+    end else if (!core_in_reset) begin
       joint_reset <= 1'b0;
     end
   end
@@ -239,7 +242,7 @@ module register_port (
       sticky <= '0;
     end else begin
       sticky[0] <= overrun_pulse | (sticky[0] & ~sticky_clear[0]);
-      sticky[1] <= frame_aborted_pulse | (core_wants_settings & ~joint_reset) | (sticky[1] & ~sticky_clear[1]);
+      sticky[1] <= frame_aborted_pulse | (core_in_reset & ~joint_reset) | (sticky[1] & ~sticky_clear[1]);
       sticky[2] <= frame_done_pulse | (sticky[2] & ~sticky_clear[2]);
     end
   end
@@ -258,7 +261,7 @@ module register_port (
       ADDR_PHASE: read_value[15:0] = phase;
       ADDR_VIEW_STEP: read_value[15:0] = view_step;
       ADDR_LINE_STEP: read_value[15:0] = line_step;
-      ADDR_STATUS: read_value = {22'd0, core_wants_settings, core_pending, 5'd0, sticky};
+      ADDR_STATUS: read_value = {22'd0, core_in_reset, core_pending, 5'd0, sticky};
       ADDR_FRAME_COUNT: read_value[15:0] = frame_count;
       ADDR_ID: read_value = ID;
       default: ;

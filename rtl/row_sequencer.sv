@@ -35,6 +35,7 @@ module row_sequencer #(
   output logic             gather_start,
   output logic             gather_first_row,
   output logic             gather_set,
+  output logic             gather_cut,
   output logic [1:0]       upper_entry,
   output logic [1:0]       lower_entry,
   output logic [15:0]      map_phase,
@@ -305,11 +306,15 @@ module row_sequencer #(
       warp_buffer <= 1'b0;
       gather_first_row <= 1'b0;
       gather_set <= 1'b0;
+      gather_cut <= 1'b0;
       upper_entry <= '0;
       lower_entry <= '0;
     end else begin
       warp_start <= warp_go;
       gather_start <= gather_go;
+
+      // only a gather of the frame being aborted stops at its line end
+      gather_cut <= abort & gather_active & pick(entry_current, gather_entry);
 
       if (warp_go) begin
         warp_active <= 1'b1;

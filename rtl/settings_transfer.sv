@@ -9,6 +9,7 @@ module settings_transfer #(
   input  logic             commit_send,
   input  logic [WIDTH-1:0] working,
   output logic             commit_idle,
+  output logic             core_in_reset,
   output logic             core_wants_settings,
   output logic             core_pending,
 
@@ -27,11 +28,11 @@ module settings_transfer #(
 
   assign handshake_open = commit_toggle ^ commit_ack_sync;
   assign commit_idle = ~handshake_open;
-  assign resend = core_wants_settings & ~handshake_open & ~commit_send;
+  assign resend = core_wants_settings & ~core_in_reset & ~handshake_open & ~commit_send;
 
   // A register reset closes the handshake by copying the core's acknowledge, so no commit is left
-  // open and none is made up. The transfer register survives it, unless the core is also waiting
-  // for settings, which is the case when both domains are reset together.
+  // open and none is made up. The transfer register survives it, unless the register side sees
+  // the core in reset, as when both domains are reset together.
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       commit_toggle <= commit_ack_sync;
@@ -42,7 +43,7 @@ module settings_transfer #(
 
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
-      if (core_wants_settings && !handshake_open) begin
+      if (core_in_reset && !handshake_open) begin
         transfer <= DEFAULTS;
       end
     end else if (commit_send && !handshake_open) begin
@@ -52,10 +53,24 @@ module settings_transfer #(
 
   assert property (@(posedge reg_clk) disable iff (reg_rst) handshake_open |=> $stable(transfer));
 
+  // The acknowledge stays low through a register reset, so a reset of both domains always finds
+  // the core in reset and returns the transfer register to its defaults.
+  logic reset_ack;
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      reset_ack <= 1'b0;
+    end else begin
+      reset_ack <= core_in_reset;
+    end
+  end
+
   // core side
   logic             commit_sync;
   logic             commit_ack;
   logic             new_commit;
+  logic             reset_held;
+  logic             reset_ack_sync;
   logic             settings_wanted;
   logic             pending_valid;
   logic [WIDTH-1:0] pending;
@@ -74,6 +89,18 @@ module settings_transfer #(
     .q   (commit_ack_sync)
   );
 
+  sync_bit u_sync_reset_held (
+    .clk (reg_clk),
+    .d   (reset_held),
+    .q   (core_in_reset)
+  );
+
+  sync_bit u_sync_reset_ack (
+    .clk (core_clk),
+    .d   (reset_ack),
+    .q   (reset_ack_sync)
+  );
+
   sync_bit u_sync_settings_wanted (
     .clk (reg_clk),
     .d   (settings_wanted),
@@ -86,12 +113,16 @@ module settings_transfer #(
     .q   (core_pending)
   );
 
-  assign new_commit = commit_sync ^ commit_ack;
+  // After its own reset the core holds its reset indication until the register side has seen
+  // it, and takes no commit meanwhile. It then adopts the toggle as it stands, since its own
+  // acknowledge was reset and a stale difference is no commit. The register side sends the
+  // transfer register again once the indication has fallen.
+  assign new_commit = (commit_sync ^ commit_ack) & ~reset_held;
 
-  // After its own reset the core holds the defaults and asks for the transfer register again. Any
-  // commit answers that, since the transfer register always holds the latest one. The answer goes
-  // straight into the shadow while no frame has started since the reset, because nothing can have
-  // used the shadow yet, and a joint reset then leaves no pending set behind.
+  // The core holds the defaults and asks for the transfer register again. Any commit answers
+  // that, since the transfer register always holds the latest one. The answer goes straight into
+  // the shadow while no frame has started since the reset, because nothing can have used the
+  // shadow yet, and a joint reset then leaves no pending set behind.
   logic frame_seen;
   logic direct;
   logic pending_load;
@@ -104,10 +135,15 @@ module settings_transfer #(
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
       commit_ack <= 1'b0;
+      reset_held <= 1'b1;
       settings_wanted <= 1'b1;
       pending_valid <= 1'b0;
       frame_seen <= 1'b0;
     end else begin
+      if (reset_held && reset_ack_sync) begin
+        reset_held <= 1'b0;
+        commit_ack <= commit_sync;
+      end
       if (new_commit) begin
         commit_ack <= commit_sync;
         settings_wanted <= 1'b0;

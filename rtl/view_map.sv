@@ -3,6 +3,7 @@ module view_map (
   input  logic        rst,
   input  logic        start,
   input  logic        first_row,
+  input  logic        abort,
   input  logic [15:0] set_phase,
   input  logic [15:0] set_view_step,
   input  logic [15:0] set_line_step,
@@ -21,6 +22,9 @@ module view_map (
   // frame settings
   logic [15:0] pixel_step;
   logic [15:0] line_step;
+  logic [15:0] double_step;
+
+  assign double_step = {set_view_step[14:0], 1'b0};
 
   // accumulators of the position after the offered one
   logic [15:0] next_acc [3];
@@ -28,41 +32,46 @@ module view_map (
   logic        next_odd;
   logic        next_valid;
 
-  // accumulators of pixel 0 of the next line
+  // accumulators of pixel 0 of the coming line
   logic [15:0] line_acc [3];
 
-  // start values, row 0 of a frame from the ports
-  logic [15:0] double_step;
-  logic [15:0] quad_step;
-  logic [15:0] first_acc [3];
-  logic [15:0] first_next [3];
-  logic [15:0] first_line [3];
-  logic [15:0] start_acc [3];
+  // The start cycle only loads the frame's settings and line base. Positions begin one cycle
+  // later from a local flop, so no add follows the start pulse in the same cycle.
+  logic launch;
+  logic launch_frame;
 
-  logic next_line_end;
-  logic take;
-
-  assign double_step = {set_view_step[14:0], 1'b0};
-  assign quad_step = {set_view_step[13:0], 2'b00};
-
-  assign first_acc[0] = set_phase;
-  assign first_acc[1] = set_phase + set_view_step;
-  assign first_acc[2] = set_phase + double_step;
-  assign first_next[0] = set_phase + set_view_step + double_step;
-  assign first_next[1] = set_phase + quad_step;
-  assign first_next[2] = set_phase + set_view_step + quad_step;
-  assign first_line[0] = set_phase + set_line_step;
-  assign first_line[1] = set_phase + set_view_step + set_line_step;
-  assign first_line[2] = set_phase + double_step + set_line_step;
-
-  always_comb begin
-    for (int s = 0; s < 3; s++) begin
-      start_acc[s] = first_row ? first_acc[s] : line_acc[s];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      launch <= 1'b0;
+      launch_frame <= 1'b0;
+    end else begin
+      launch <= start;
+      launch_frame <= start & first_row;
     end
   end
 
+  // line cut
+  // An aborted frame ends with the line on offer, so no position follows that line's x = 3839.
+  logic stop;
+  logic cut;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stop <= 1'b0;
+    end else begin
+      stop <= abort | (stop & ~start);
+    end
+  end
+
+  assign cut = stop | abort;
+
+  logic next_line_end;
+  logic take;
+  logic offered_line_end;
+
   assign next_line_end = (next_x == LAST_X);
   assign take = pos_valid & advance;
+  assign offered_line_end = pos_valid & (pos_x == LAST_X);
 
   // settings latch
   always_ff @(posedge clk) begin
@@ -74,10 +83,14 @@ module view_map (
 
   // accumulators
   always_ff @(posedge clk) begin
-    if (start) begin
+    if (start & first_row) begin
+      line_acc[0] <= set_phase;
+      line_acc[1] <= set_phase + set_view_step;
+      line_acc[2] <= set_phase + double_step;
+    end else if (launch) begin
       for (int s = 0; s < 3; s++) begin
-        next_acc[s] <= first_row ? first_next[s] : line_acc[s] + pixel_step;
-        line_acc[s] <= first_row ? first_line[s] : line_acc[s] + line_step;
+        next_acc[s] <= line_acc[s] + pixel_step;
+        line_acc[s] <= line_acc[s] + line_step;
       end
     end else if (take & next_valid) begin
       if (next_line_end) begin
@@ -100,18 +113,20 @@ module view_map (
       next_valid <= 1'b0;
       next_x <= 12'd0;
       next_odd <= 1'b0;
-    end else if (start) begin
+    end else if (launch) begin
       next_valid <= 1'b1;
       next_x <= 12'd1;
       next_odd <= 1'b0;
     end else if (take & next_valid) begin
       if (next_line_end) begin
-        next_valid <= ~next_odd;
+        next_valid <= ~next_odd & ~cut;
         next_x <= 12'd0;
         next_odd <= 1'b1;
       end else begin
         next_x <= next_x + 12'd1;
       end
+    end else if (cut & offered_line_end) begin
+      next_valid <= 1'b0;
     end
   end
 
@@ -119,13 +134,14 @@ module view_map (
   always_ff @(posedge clk) begin
     if (rst) begin
       pos_valid <= 1'b0;
-    end else if (start) begin
+    end else if (launch) begin
       pos_valid <= 1'b1;
     end else if (take & ~next_valid) begin
       pos_valid <= 1'b0;
     end
   end
 
+  // A cut that arrives while x = 3839 of the first line is still on offer makes it the last.
   always_ff @(posedge clk) begin
     if (rst) begin
       pos_x <= 12'd0;
@@ -133,24 +149,26 @@ module view_map (
       pos_line_start <= 1'b0;
       pos_frame_start <= 1'b0;
       pos_last <= 1'b0;
-    end else if (start) begin
+    end else if (launch) begin
       pos_x <= 12'd0;
       pos_y_odd <= 1'b0;
       pos_line_start <= 1'b1;
-      pos_frame_start <= first_row;
+      pos_frame_start <= launch_frame;
       pos_last <= 1'b0;
     end else if (take & next_valid) begin
       pos_x <= next_x;
       pos_y_odd <= next_odd;
       pos_line_start <= (next_x == 12'd0);
       pos_frame_start <= 1'b0;
-      pos_last <= next_line_end & next_odd;
+      pos_last <= next_line_end & (next_odd | cut);
+    end else if (cut & offered_line_end) begin
+      pos_last <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (start) begin
-      pos_view <= {start_acc[2][15:13], start_acc[1][15:13], start_acc[0][15:13]};
+    if (launch) begin
+      pos_view <= {line_acc[2][15:13], line_acc[1][15:13], line_acc[0][15:13]};
     end else if (take & next_valid) begin
       pos_view <= {next_acc[2][15:13], next_acc[1][15:13], next_acc[0][15:13]};
     end

@@ -1,5 +1,5 @@
 module view_renderer #(
-  parameter int LANES = 4
+  parameter int LANES = 8
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,
@@ -153,6 +153,7 @@ module view_renderer #(
   logic             gather_start;
   logic             gather_first_row;
   logic             gather_set;
+  logic             gather_cut;
   logic [1:0]       upper_entry;
   logic [1:0]       lower_entry;
   logic [15:0]      map_phase;
@@ -193,6 +194,7 @@ module view_renderer #(
     .gather_start        (gather_start),
     .gather_first_row    (gather_first_row),
     .gather_set          (gather_set),
+    .gather_cut          (gather_cut),
     .upper_entry         (upper_entry),
     .lower_entry         (lower_entry),
     .map_phase           (map_phase),
@@ -434,6 +436,7 @@ module view_renderer #(
     .rst             (core_rst),
     .start           (gather_start),
     .first_row       (gather_first_row),
+    .abort           (gather_cut),
     .set_phase       (map_phase),
     .set_view_step   (map_view_step),
     .set_line_step   (map_line_step),
