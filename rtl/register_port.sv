@@ -120,8 +120,10 @@ module register_port (
       view_step <= SETTINGS_DEFAULTS[107:92];
       line_step <= SETTINGS_DEFAULTS[123:108];
     end else if (register_write) begin
-      if (reg_addr[7:3] == 5'd0) begin
-        gain[8*reg_addr[2:0] +: 8] <= reg_wdata[7:0];
+      for (int view = 0; view < 8; view++) begin
+        if (reg_addr == 8'(view)) begin
+          gain[8*view +: 8] <= reg_wdata[7:0];
+        end
       end
       if (reg_addr == ADDR_DEPTH_ZERO) begin
         depth_zero <= reg_wdata[7:0];
@@ -252,8 +254,10 @@ module register_port (
 
   always_comb begin
     read_value = '0;
-    if (reg_addr[7:3] == 5'd0) begin
-      read_value[7:0] = gain[8*reg_addr[2:0] +: 8];
+    for (int view = 0; view < 8; view++) begin
+      if (reg_addr == 8'(view)) begin
+        read_value[7:0] = gain[8*view +: 8];
+      end
     end
     unique case (reg_addr)
       ADDR_DEPTH_ZERO: read_value[7:0] = depth_zero;
