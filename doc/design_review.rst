@@ -4,7 +4,9 @@ View renderer design review
 
 Before any design work, the architecture was reviewed by reviewers who had no part in it and were given only the requirements and the architecture. They worked concrete cases through it step by step, recomputed its budgets, and reported only faults that they could show with a failing case. Each finding was checked against the architecture and the kit's files before it was accepted, and the fixes below are part of *View renderer specification* and *View renderer interface*.
 
-A serious fault gives wrong output, stops the renderer or misses a rule or target. A minor one is confined to a corner case or to a check that would fail. None of the covering runs has landed yet.
+A serious fault gives wrong output, stops the renderer or misses a rule or target. A minor one is confined to a corner case or to a check that would fail. R16 was found during implementation, after the review.
+
+Every bench run named below passes on the RTL in the sign-off command's bench check, where all twelve runs end in BENCH PASS and the workload run gives ``bench_line_cycles`` 7,704. The gate-level runs and the other sign-off checks wait for the first whole sign-off run. The checks marked "result pending" have not yet run on the current design.
 
 .. list-table::
    :header-rows: 1
@@ -19,86 +21,93 @@ A serious fault gives wrong output, stops the renderer or misses a rule or targe
      - The kit's macro models merge a write into the old word with an OR. Disparity 0x05 written at set 0 for row 0 and 0xF8 for row 2 reads back as 0xFD, and a white pixel in a ring entry stays white when black is written three rows later, so every panel line from line 4 on is wrong.
      - serious
      - The project's own model of each macro, with the same name and pins, a write that replaces the word and an unknown output while not enabled, named as the macro's model in sign-off.
-     - | planned: the macro-model test (``make test-sram``)
-       | planned: bench run test=workload on RTL and netlists
+     - | the macro-model test, ``make test-sram`` (passes)
+       | bench run test=workload
    * - R2
      - At panel x = 3838 with D = 0 the right neighbour is pixel 1920, in color word 240, which is never written. ``panel_data`` is unknown on the last pixels of every line in four-state simulation.
      - minor
      - Both horizontal neighbours are clamped to 0 to 1919 separately.
-     - planned: bench run test=flat_ends, with the assertion that ``panel_data`` is known while ``panel_valid`` is high
+     - bench run test=flat_ends, with the assertion in ``panel_output`` that ``panel_data`` is known while ``panel_valid`` is high
    * - R3
      - With both Gray pointers at 13, a four-cycle core reset (3.85 ns) zeroes the read pointer and keeps the write pointer, so the core reads 13 stale words. The pulse falls between two video edges in 43% of phases, a stopped ``video_clk`` never resets the write side, and a video reset alone changes three bits of the write pointer at once.
      - serious
      - A flush request held by the reset side until the other side acknowledges, a synchronizer each way, both pointers at zero before either side resumes, and the core waits for a frame start.
-     - | planned: bench run test=reset_core
-       | planned: bench run test=reset_video
-       | planned: the FIFO assertions on depth and on one Gray bit per clock
+     - | bench run test=reset_core
+       | bench run test=reset_video
+       | the assertions in ``async_fifo`` on depth and on one Gray bit per clock
    * - R4
      - A frame of 1,078 rows leaves gather 1077 waiting for row 1078 while it holds the ring entry that the next frame's row 0 needs, and the panel stops until a reset. A 10,000-cycle stall of ``panel_ready`` exceeds the 9,680 cycles that the ring tolerates, and a line of 2,200 pixels wraps the 8-bit word address and overwrites the start of its row.
      - serious
      - Rows close at the line marker or at 1,920 pixels, a frame start ends the frame and releases every busy flag, and an input row whose resources are held is dropped whole with overrun and frame aborted set.
-     - | planned: bench run test=short_frame
-       | planned: bench run test=line_lengths
-       | planned: bench run test=stall
+     - | bench run test=short_frame
+       | bench run test=line_lengths
+       | bench run test=stall
    * - R5
      - The transfer register was freed only at the next frame start, up to 16.7 ms away, so a second COMMIT waited or was lost, and with the video stopped it never got ``reg_ack``. A register reset with a commit open loaded defaults into the core or applied an old commit later, and after a core reset nothing sent the settings again.
      - serious
      - The core copies the transfer register into a pending set within a few cycles and acknowledges, the last commit wins, a status bit shows a pending set, a register reset keeps the transfer register, and the core asks for the settings again after its reset.
-     - | planned: bench run test=registers
-       | planned: bench run test=reset_reg
-       | planned: bench run test=reset_core
+     - | bench run test=registers
+       | bench run test=reset_reg
+       | bench run test=reset_core
    * - R6
      - A core reset during a ``panel_ready`` stall leaves the tap-path clock gates closed, so their valid bits miss the synchronous reset and a pixel of the aborted frame leaves with ``panel_valid`` high. From power-up those bits stay unknown through the reset.
      - serious
      - The domain's synchronized reset is ORed into every clock gate's enable, and every pipeline valid bit is reset.
-     - | planned: bench run test=reset_core
-       | planned: the four-state simulation from unknown with each reset at its minimum
+     - | bench run test=reset_core
+       | the four-state simulation, ``make check-xprop`` (result pending)
    * - R7
      - A one-cycle overrun event in the core is caught by a 50 MHz synchronizer about 5% of the time, a binary frame count read across 0x7F to 0x80 can return any value, and sticky bits kept in the core are cleared by the core reset that they should report.
      - serious
      - Events cross as toggles, sticky bits live in the register domain with write-one-to-clear and set winning over clear, a held core-in-reset indication sets frame aborted, and the frame count is Gray-coded.
-     - | planned: bench run test=registers
-       | planned: bench run test=stall
+     - | bench run test=registers
+       | bench run test=stall
    * - R8
      - If the output registers hold on a registered copy of ``panel_ready``, the sequence ready = 1, 0, 1, 1 overwrites one pixel and sends another twice.
      - minor
      - ``panel_ready`` drives the output registers' hold enable in the same cycle, within its 547 ps.
-     - planned: bench run test=backpressure
+     - bench run test=backpressure
    * - R9
      - With a two-stage reset synchronizer the video domain is still in reset at the first edges after ``video_rst_n`` rises, and a frame start there is lost without notice.
      - minor
      - The specification gives the first edge at which each port accepts a transfer after its reset.
-     - planned: bench run test=reset_video
+     - bench run test=reset_video
    * - R10
      - With synchronous resets and clock gates enabled by ``scan_en``, nothing reads ``scan_mode``. The structure check fails on an unread input, and its case analysis matches nothing.
      - minor
      - ``scan_mode`` holds every SRAM's ``ce_in`` low.
-     - planned: the sign-off structure and exceptions checks
+     - the sign-off structure and exceptions checks (pending the first whole sign-off run)
    * - R11
      - An M7 track beside a reserved one is 32 nm from it, so a trunk wire on that track cannot keep double spacing to a chip route.
      - serious
      - Vertical trunk wires on M7 are drawn off the track grid, centred between two reserved tracks (96 nm from each), and the report counts reserved tracks as occupied.
-     - | planned: the manufacturability report on the routed database
-       | planned: sign-off clock slew and skew
+     - | ``make check-manufacturability`` on the routed design (result pending)
+       | ``make check-skew`` (result pending)
    * - R12
      - The first sketch put four lanes in a band 16 um tall under D0 to D3 (about 1,775 um2 for 2,500 um2 of cells) and the tap paths under C0 and C1 at over 100%, while the south-east stood empty.
      - serious
      - Lanes in the west beside the depth buffers, color window and tap paths in the south-east beside the color macros, the band and channels for word registers and lane write pipelines, and no region above 60% of its row area, padding included.
-     - | planned: the floorplan check in CI with region densities of the trial placement
-       | planned: the global-route congestion map
+     - | ``make check-floorplan`` on the placed design (passes)
+       | the congestion report of the global route in ``make route`` (result pending)
    * - R13
      - The first outline left 0.3 points of headroom at 50% utilization, before the hold buffers at about 2,000 SRAM inputs, taps, scan, the clock trees and repair, which add 20 to 35% to the cell area.
      - serious
      - The outline is sized from the cell area of the first routed run and fixed at RTL freeze.
-     - planned: the utilization check on the first routed run
+     - ``make check-utilization`` on the routed design (result pending)
    * - R14
      - The padding rule was read as counting signal pins only, but NAND2xp5 has five pins in its LEF (A, B, Y, VDD, VSS), so the rule as written pads it.
      - serious
      - Every LEF pin counts, supply pins included, which also meets the signal-pin reading. About 40,000 cells are padded, at about 1,200 um2 of empty sites.
-     - planned: the manufacturability report on placement and on the routed database
+     - ``make check-manufacturability`` on the placed and the routed design (result pending)
    * - R15
      - With ``scan_en`` held at 1, timing analysis passes no clock through a gate whose test enable is held, so the flow never repairs the gated flops' shift paths, which sign-off times at about -23 ps on many hops at the fast corner.
      - minor
      - The flow's constraints leave ``scan_en`` and ``scan_mode`` free, and only the sign-off modes hold them.
-     - | planned: sign-off hold in mode shift at the fast corner
-       | planned: the flow check in CI that no register is unclocked
+     - | sign-off hold in mode shift at the fast corner (pending the first whole sign-off run)
+       | ``make check-scan`` (result pending)
+       | the scan stitch of ``make place``, which stops on a scan flop without a clock (passes)
+   * - R16
+     - The kit's technology LEF marks M7 with LEF58_RIGHTWAYONGRIDONLY, so the off-grid vertical trunk wires that R11's fix relies on break a LEF rule.
+     - serious
+     - Open, to be decided by the clock-tree stage.
+     - | ``make check-manufacturability`` (result pending)
+       | the sign-off routing check (pending the first whole sign-off run)

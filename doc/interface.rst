@@ -92,6 +92,8 @@ The input stage forms rows as follows:
 
 A frame of R rows gives 2R panel lines. A frame that ends with a frame start is a complete frame and is counted as done.
 
+Short rows in direct succession are a limit of the input stage. A short row is padded to 1,920 pixels in core cycles that the following row leaves free. While every row with its blanking lasts at least 35 video clocks, no pixel is lost. If a short row is followed by a row that lasts fewer than 35 video clocks with its blanking, the input stage can stop reading the FIFO until the padding is done, and pixels that arrive while the FIFO is full are lost without status. The bound is derived in *View renderer specification*, section "Input stage".
+
 
 Panel stream
 ============
@@ -117,7 +119,7 @@ n + 2   ``reg_req`` sampled low                                          idle
 n + 3   earliest next request                                            a read returns the value written at edge n
 ======  ===============================================================  ==========================================================
 
-A write to COMMIT differs. At edge n the working registers are copied into the transfer register, and ``reg_ack`` follows only after the core has copied the transfer register into its pending set, a few register cycles later while the core runs out of reset. The transfer register does not change while the core has not yet taken it.
+A write to COMMIT differs. At edge n the working registers are copied into the transfer register, and ``reg_ack`` follows only after the core has copied the transfer register into its pending set, a few register cycles later while the core runs out of reset. The transfer register does not change while the core has not yet taken it. If it is still on its way to the core at edge n, as when the register side sends it again after a core reset, the copy waits until the core has taken it.
 
 An access to an address outside the map is acknowledged as an ordinary access. It reads 0, and a write is ignored.
 
@@ -155,7 +157,9 @@ GAIN0 to LINE_STEP are working registers. A read returns the working value, whic
 Settings
 --------
 
-A COMMIT places the settings in the core's pending set, and the pending set becomes the core's set at the next frame start that the core accepts. Each unit takes the core's set when it starts row 0 of a frame and keeps it for the whole frame, including the last row rendered after the next frame start. ``commit_pending`` reads 1 from the COMMIT's ``reg_ack`` until the frame start that applies the set, and 0 again within three register cycles after it. The core raises its pending flag no later than it acknowledges, so a STATUS read after the ``reg_ack`` shows the bit set unless that frame start has already passed.
+A COMMIT places the settings in the core's pending set, and the pending set becomes the core's set at the next frame start that reaches the core, including one whose row is dropped as an overrun. The core copies its set one cycle after an accepted frame start and keeps the copy with the frame's row 0. Every unit takes the copy when it starts row 0, so the whole frame is rendered with it, including the last row rendered after the next frame start. ``commit_pending`` reads 1 from the COMMIT's ``reg_ack`` until the frame start that applies the set, and 0 again within three register cycles after it. The core raises its pending flag no later than it acknowledges, so a STATUS read after the ``reg_ack`` shows the bit set unless that frame start has already passed.
+
+After a core reset the core asks for the settings again, and the register side sends the transfer register once it has seen the core leave reset, a few register cycles later. A set that reaches the core this way before the first frame start after the reset goes straight into the core's set, with no pending set. This also holds for a COMMIT written while the core is in reset, and ``commit_pending`` then stays 0. A frame that starts before the set has arrived is rendered with the register reset values, and the set becomes pending and is applied at the next frame start.
 
 Status and frame count
 ----------------------
@@ -163,7 +167,7 @@ Status and frame count
 The core reports three events, and each sets its sticky bit within four register cycles:
 
 * overrun, when an input row is dropped because its color entry or depth buffer is held.
-* frame_aborted, when a frame is aborted by an overrun or by a flush that the video side requested, and for as long as ``core_in_reset`` reads 1.
+* frame_aborted, when a frame is aborted by an overrun or by a video reset, and for as long as ``core_in_reset`` reads 1. A core reset that the register side first sees during its own reset, as at power-up when all resets are asserted together, does not set the bit.
 * frame_done, when the last pixel of a frame has entered the panel output, which can be before the last one or two pixels have left the port.
 
 A sticky bit is cleared by writing 1 to it and is not affected by writing 0. ``core_in_reset`` rises within three register cycles after the core enters reset and falls once the core has left reset and the register side has acknowledged its reset indication, so it reads 1 for at least one register cycle after any core reset, however short.
@@ -196,7 +200,7 @@ For a reset input, edge j is the first edge of its clock that samples it low and
 Each reset also reaches the other ports:
 
 * A core reset flushes the video FIFO. Video pixels are lost from the core's entry into reset until the flush completes, within eight ``video_clk`` edges after the core leaves reset. The core renders from the first frame start that it accepts after the flush. FRAME_COUNT returns to 0, and frame_aborted is set. A COMMIT in progress is acknowledged after the core has left reset and taken the set.
-* A video reset aborts the frame in progress, unless all of its rows have been received. The panel completes the line in progress and then waits for the next frame. The register port is not affected.
+* A video reset aborts the frame in progress, and the panel completes the line in progress and then waits for the next frame. A frame is in progress from its frame start until the next one, so the reset aborts it even when all 1,080 of its rows have been received. Its rows not yet rendered are lost, and frame_aborted is set even when the whole frame has already been sent and counted. The register port is not affected.
 * A register reset returns the working registers and sticky bits to their reset values and leaves the video and panel streams and the core's settings unchanged. An event that reaches the register side while it is in reset is not recorded.
 
 
@@ -220,7 +224,7 @@ Requests that meet
    * - The register domain is reset while a COMMIT waits for the core.
      - The core still takes the transfer register, unchanged, and applies it at the next frame start. That COMMIT gets no ``reg_ack``. A request still high at edge k + 2 is a new access, and a COMMIT then commits the working registers' reset values.
    * - The core is reset after a COMMIT.
-     - The core restarts with the register reset values and receives the transfer register again as a pending set, so the first frame after the reset is rendered with the last committed settings.
+     - The core restarts with the register reset values and receives the transfer register again, so the first frame that starts after the set has arrived is rendered with the last committed settings. A frame that starts earlier is rendered with the register reset values.
    * - The register reset is asserted while the register side sees the core in reset, as at power-up when all resets are asserted together.
      - The transfer register returns to the register reset values, and the core starts with them.
    * - A STATUS write clears a bit in the same register cycle as a new event for that bit.
@@ -239,3 +243,5 @@ Requests that meet
      - They cannot meet on one macro, because the row sequencer gives each entry to one writer at a time and never to a reader while it is written. For the last row of a frame one read serves both rows.
    * - A frame start arrives during a flush or before the port accepts pixels after a reset.
      - It is ignored with its frame, and rendering starts at the next frame start.
+   * - A frame start arrives after an aborted frame while that frame's rows are still held, which lasts until the warp and gather in progress have ended.
+     - Its row is dropped as an overrun, overrun and frame_aborted are set, and rendering starts at the following frame start.

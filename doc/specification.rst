@@ -82,7 +82,7 @@ Units
 Unit                           Module                           Work per cycle                                                                             Planned cells
 =============================  ===============================  =========================================================================================  =============
 Input stage                    ``input_stage``                  crosses one pixel from ``video_clk``, packs color and depth words                           3,000
-View lanes                     ``view_lane``, LANES copies      warps one source pixel of one view                                                         4,500 each
+View lanes                     ``view_lane``, eight copies      warps one source pixel of one view                                                         4,500 each
 View-map stage                 ``view_map``                     gives the views, target position and fractions of one panel pixel                           1,500
 Gather stage                   ``gather``                       keeps a 32-pixel window of two color rows and forms three bilinear taps                    22,000
 Register port                  ``register_port``                serves one register access on ``reg_clk`` and holds the settings                           3,000
@@ -90,40 +90,79 @@ Row sequencer, panel output    ``row_sequencer``,               hands row resour
                                ``panel_output``
 =============================  ===============================  =========================================================================================  =============
 
-The planned total with four lanes is 49,000 cells before scan, clock trees and repair. The sign-off limit is 100,000 cells.
+The plan assumed four lanes and 49,000 cells before scan, clock trees and repair. The trial synthesis gave about 3,900 cells for each lane and 48,777 cells in all with eight lanes, as given under Lane count. The sign-off limit is 100,000 cells.
 
 Input stage
 -----------
 
-An asynchronous FIFO with Gray-coded pointers carries 40-bit words (frame start, line start, 30 bits of RGB and 8 bits of depth) into the core clock. The FIFO is 8 words deep. The core reads one word per cycle whenever one is present and does not stall, because the color entry and depth buffer being filled are read by no other unit. A word written at a video edge is therefore read within about four core cycles, less than one video cycle. The write side sees the read pointer through a two-stage synchronizer, up to three video cycles late, so it sees at most four words in use. A depth of eight words, a power of two that leaves four words of margin, keeps the write side from finding the FIFO full.
+An asynchronous FIFO with Gray-coded pointers carries 40-bit words (frame start, line start, 30 bits of RGB and 8 bits of depth) into the core clock. The FIFO is 8 words deep, and each word has a clock gate of its own on the video side. Each pointer crosses through three stages. The core reads one word per cycle whenever one is present, so a word written at a video edge is read within about five core cycles, less than one video cycle. The write side sees the read pointer up to four video cycles late, so it sees at most five words in use. A depth of eight words, a power of two that leaves three words of margin, keeps the write side from finding the FIFO full.
+
+A short row is padded in the cycles that the packers leave free. The pixel stream is held only when a second short row closes while the padding of the first is still under way, which cannot happen while every row with its blanking lasts at least 35 video clocks (245 core cycles against at most 239 padded words). A hold longer than about eight video clocks fills the FIFO, and the write side then drops pixels without status.
 
 The color packer stands beside the color ring and the depth packer beside the depth buffers, so only the pixel stream crosses the block. Each packer writes one word for every eight pixels.
 
 View lanes
 ----------
 
-Lane l serves views l, l + LANES and so on, one view after the other, so each disparity macro has a single writer. A lane latches the settings it uses when it starts row 0 of a frame. The disparity computation ahead of the furthest-position update and the word assembly after it are pipelined. The compare and update of F itself takes one cycle, which is fixed by the architecture. A lane assembles sixteen positions into a 128-bit word and writes whole words, because the macros have no write mask. Words wait in the lane's write queue while the gather reads the disparity macros, and the lane holds its scan while the queue is full.
+Lane l serves views l, l + LANES and so on, one view after the other. With eight lanes each lane serves one view, and each disparity macro has a single writer. A lane takes the gains, DEPTH_ZERO and SHIFT when it starts row 0 of a frame, from the copy of the frame's settings that travels with that row (see Register port).
 
-Each lane reads its depth words through ``depth_arbiter``, a round-robin arbiter with one grant per cycle, which returns the data two cycles after the grant. A row needs 8 x 240 = 1,920 depth reads whatever LANES is, so the depth buffer's port is busy for 1,920 cycles of the warp. With eight lanes that is every cycle.
+A lane issues one pixel per cycle while a depth word is at hand. The disparity computation ahead of the furthest-position update and the word assembly after it are pipelined, and the compare and update of F itself takes one cycle, which is fixed by the architecture:
+
+=====  =====================================================================================
+Stage  Work
+=====  =====================================================================================
+0      the pixel's depth byte is selected from the buffered depth word
+1      gain times the depth offset (17-bit product)
+2      shift and clamp to the 8-bit disparity
+3      target position
+4      F compared and updated, the value for the holes chosen
+5      word assembly, a completed word passed to the write queue
+=====  =====================================================================================
+
+From stage 3 on, a reverse view runs on mirrored positions (1919 - x), so stages 4 and 5 treat both directions alike, and only a completed word is mirrored back in address and byte order. A lane assembles sixteen positions into a 128-bit word and writes whole words, because the macros have no write mask. A pixel that completes two words passes the second one in the next cycle, and at the end of each view the lane writes the remaining words of the row with Dprev. Words wait in the lane's write queue of two words while the gather reads the disparity macros. All stages hold while a second word or a row end is being written and while the queue is full.
+
+Each lane requests its depth words in scan order, up to three ahead of use, through ``depth_arbiter``, a round-robin arbiter with one grant per cycle, which returns the data two cycles after the grant. A row needs 8 x 240 = 1,920 depth reads whatever LANES is. With eight lanes the depth buffer's port is therefore busy in every cycle of the warp, and its rate of one word per cycle sets the warp time.
 
 View-map stage
 --------------
 
-The view-map stage offers panel positions in order, with the panel x, the parity of the line, the line and frame markers and the three subpixels' views, and the gather takes one position per cycle. It latches ``phase``, ``view_step`` and ``line_step`` at row 0 of a frame.
+The view-map stage offers panel positions in order, with the panel x, the parity of the line, the line and frame markers and the three subpixels' views, and the gather takes one position per cycle. It latches ``phase``, ``view_step`` and ``line_step`` when it starts row 0 of a frame, from the copy that travels with that row. When the row sequencer cuts a frame, the view map marks x = 3839 of the line on offer as the last position, so the gather ends at the end of that line.
 
 Gather stage
 ------------
 
-Every disparity macro is read at the same address (set x 128 + p / 16) once per 32 cycles, because p advances by one in two cycles. The 16-entry word is registered beside its macro, and a 16:1 select by p is made there, once for each view, because the three subpixels of a panel pixel share one target position. Only eight 8-bit disparities cross to the three tap paths, and each tap path takes its view's disparity through an 8:1 select.
+The gather takes a position from the view map only while its output queue of eight entries has room for every pixel in flight, that is, while fewer than eight pixels have been taken and not yet passed to the panel output. Its pipeline therefore never stalls, and memory data always meet their pixel at a fixed stage. With the panel output ready, the gather sustains one pixel per cycle.
 
-The target position p lies in color word w = p / 8, and its neighbours within p - 8 to p + 9 lie in words w - 1 to w + 2. The color window therefore holds four words (32 pixels) of each of the two rows, plus one prefetched word of each row, and slides by one word every 16 cycles. Both rows are read in the same cycle from their separate macros. Window slots outside words 0 to 239 hold no pixel and are not selected, since the neighbours are clamped. Each tap path selects the four neighbours of its channel, which makes twelve 32:1 selectors of 10 bits in all, and forms the filter above.
+=====  =====================================================================================
+Stage  Work
+=====  =====================================================================================
+1      position registered
+2      16:1 select of each view's disparity beside its macro, color read when due
+3      8:1 select of the view's disparity in each tap path, neighbour indices and fraction
+4      32:1 selects of the four neighbours from the color window
+5      sums and slope of the two rows
+6      one multiply and the rounding, pixel written to the output queue
+7      pixel offered to the panel output
+=====  =====================================================================================
 
-The gather sustains one panel pixel per cycle while the panel accepts one, and takes at most 12 cycles from taking a position to presenting its pixel, because the panel formatter's line timing assumes that latency.
+A pixel is offered 7 cycles after its position was taken, as the gather latency check (``make check-latency``) measured on every pixel of a row pair. The limit is 12 cycles, because the panel formatter's line timing assumes that latency.
+
+Every disparity macro is read at the same address (set x 128 + p / 16) once per 32 panel pixels, because p advances by one every two pixels. The word for pixels x = 32w to 32w + 31 is read when the position of pixel 32w - 1 is taken, and it lands in the word registers beside the macros just after that pixel has used the old word. These 1,024 registers have a clock gate of their own, which opens only in the cycle after a read. The 16:1 select by p is made beside each macro, once for each view, because the three subpixels of a panel pixel share one target position. Only eight 8-bit disparities cross to the three tap paths, and each tap path takes its view's disparity through an 8:1 select.
+
+The target position p lies in color word w = p / 8, and its neighbours within p - 8 to p + 9 lie in words w - 1 to w + 2. The color window holds exactly these four words (32 pixels) of each of the two rows, with no word read ahead. Three reads at the start of a row pair load words 0 to 2. Then the pixel at x = 16w + 15, the last one in color word w, reads word w + 3 in stage 2, and that word shifts into the window as the pixel leaves stage 4. Both rows are read in the same cycle from their separate macros. The word count wraps at 240, so the words read past the end of the first line are the first words of the second. Window slots outside words 0 to 239 hold no pixel of the row and are not selected, since the neighbours are clamped. Each tap path selects the four neighbours of its channel, which makes twelve 32:1 selectors of 10 bits in all.
+
+Each tap path computes the filter of the Sampling section with one multiply. On an odd line (fy = 8) the result equals::
+
+    out = (16*(a + c) + fx*((b + d) - (a + c)) + 16) >> 5
+
+and an even line (fy = 0) uses the upper row in place of the lower one.
 
 Register port
 -------------
 
-The register port serves accesses on ``reg_clk`` and keeps the working registers, the transfer register and the sticky status bits. A COMMIT copies the working registers into the transfer register, which stays unchanged until the core has copied it into its pending set. The pending set becomes the core's shadow set at the next frame start, and each unit latches from the shadow set when it starts row 0 of a frame, so one frame is always rendered with one set. The core reports overrun, frame aborted and frame done as toggles, and keeps the frame count in Gray code. The protocol and its outcomes are given in *View renderer interface*.
+The register port serves accesses on ``reg_clk`` and keeps the working registers, the transfer register and the sticky status bits. A COMMIT copies the working registers into the transfer register, which stays unchanged until the core has copied it into its pending set. The pending set becomes the core's shadow set at the next frame start that reaches the core.
+
+The settings of a frame travel with its row 0. One cycle after the frame start has reached the shadow set, the row sequencer copies the set into registers kept with that row, the lane settings beside its depth buffer and the view-map settings beside its color entry. The lanes and the view map take this copy when they start row 0. Row 0's warp or gather can start after the next frame start has already changed the shadow set, and the copy keeps one frame rendered with one set. The core reports overrun, frame aborted and frame done as toggles, and keeps the frame count in Gray code. The protocol and its outcomes are given in *View renderer interface*.
 
 Row sequencer and panel output
 ------------------------------
@@ -133,7 +172,19 @@ The row sequencer hands three resources of each row from unit to unit, with a bu
 Lane count
 ----------
 
-LANES is the sizing parameter. It is planned at 4. The architecture allows 2 to 8 lanes, and since the lanes must serve equal numbers of views, LANES divides 8, which leaves 2, 4 and 8. A warp takes 8 / LANES x 1,920 cycles plus the pipeline fill, which is 3,840 cycles at 4 lanes, 7,680 at 2 and 1,920 at 8. LANES is set after the trial synthesis to the value whose cell count comes nearest 50,000.
+LANES is the sizing parameter and is set to 8. The architecture allows 2 to 8 lanes, and since the lanes must serve equal numbers of views, LANES divides 8, which leaves 2, 4 and 8. A warp takes 8 / LANES x 1,920 cycles plus the pipeline fill, which is 7,680 cycles at 2 lanes, 3,840 at 4 and about 1,940 at 8.
+
+LANES takes the value whose cell count in synthesis comes nearest the planned 50,000. The run record "Trial synthesis of the lane counts" synthesized all three values from one state of the RTL:
+
+=====  ======  ==========================
+LANES  Cells   Standard-cell area (um2)
+=====  ======  ==========================
+2      25,312  4,102.1
+4      33,603  5,203.8
+8      48,777  7,323.3
+=====  ======  ==========================
+
+Eight lanes come nearest, 2.4% below 50,000. No logic was added or removed to reach the planned count.
 
 
 Memories
@@ -177,15 +228,15 @@ after row r is complete                                lanes warp row r for all 
 after row r + 1 is complete and warp r is done         gather renders panel lines 2r, 2r + 1  color rows r and r + 1, disparity set of row r       panel stream
 =====================================================  =====================================  ===================================================  =====================================
 
-With four lanes the warp takes 3,840 cycles and the gather 2 x 3,840 = 7,680 cycles, both within the period. Taking A as the cycle in which the last pixel of row r is accepted, the resources of row r are held as follows in steady state:
+With eight lanes the warp takes about 1,940 cycles and the gather 2 x 3,840 = 7,680 cycles plus its fill, both within the period. Taking A as the cycle in which the last pixel of row r is accepted, the resources of row r are held as follows in steady state:
 
 * The gather of row r starts at A + 15,400 and ends at A + 23,080. The disparity set of row r is needed again by warp r + 2 at A + 30,800, which leaves 15,400 - 7,680 = 7,720 cycles of slack. A longer delay only postpones warp r + 2, which catches up within the period.
 * The color entry of row r is needed again by the first pixel of row r + 3 at A + 30,800 + 1,960. A panel stall within the gather of row r can therefore total 15,400 + 1,960 - 7,680 = 9,680 cycles, less the gather's fill and the FIFO crossing, before the input stage finds that entry held.
-* The depth buffer of row r is needed again by the first pixel of row r + 2 at A + 17,360, and warp r ends at A + 3,840. A stall of the gather two rows earlier would have to exceed 7,720 + 13,520 = 21,240 cycles to reach it, so the color ring sets the limit.
+* The depth buffer of row r is needed again by the first pixel of row r + 2 at A + 17,360, and warp r ends at about A + 1,940. A stall of the gather two rows earlier would have to exceed 7,720 + 15,420 = 23,140 cycles to reach it, so the color ring sets the limit.
 
 The video input cannot be held back, so a row that finds its resources held is dropped, as given under Frames and rows. Each disparity macro is read 240 times per row pair (120 words on each of two panel lines), one cycle in 32 while the gather runs, and a lane writes one word per 16 pixels on average, so the write queues do not slow the warp. Any horizontal blanking, including none, keeps within these budgets, because a row cannot arrive in fewer than 1,920 x 7 = 13,440 core cycles.
 
-The testbench's workload run measures the largest number of core cycles that any row took in the warp or in the gather and prints it as ``FIGURE line_cycles``. It must not exceed 15,400.
+The testbench's workload run measures the largest number of core cycles that any row took in the warp or in the gather and prints it as ``FIGURE line_cycles``. It must not exceed 15,400. The sign-off command's bench check reports it as ``bench_line_cycles``, 7,704 cycles on the current RTL, which is the gather of a row pair.
 
 
 Frames and rows
@@ -197,7 +248,9 @@ The row sequencer gives each accepted row the next color ring entry (a pointer t
 
 The last row of a frame is row 1079, or the last complete row when a frame start arrives. A frame start closes the row in progress, so that row is complete and becomes the last row. The last row is rendered with itself as its lower neighbour, and the frame's remaining busy flags are released once that render is done. A frame of a single row is therefore rendered as two panel lines.
 
-When a row's first pixel finds its color entry or depth buffer still held, the whole row is dropped and the overrun and frame-aborted events are raised. The gather completes the panel line in progress, the frame's remaining rows are dropped, no further line of that frame is emitted, and the renderer resumes at the next frame start, which releases every busy flag of the aborted frame once that line is done. A flush requested by the video side aborts the frame in progress in the same way, with no overrun event, unless all 1,080 rows of that frame have been received.
+When a row's first pixel finds its color entry or depth buffer still held, the whole row is dropped and the overrun and frame-aborted events are raised. The row sequencer then cuts the frame. A gather of that frame ends at the end of the panel line in progress, the frame's remaining rows are dropped, and no further line of that frame is emitted. The busy flags of the aborted frame's rows are released together once no warp, gather or input write is under way, and the renderer resumes at the next frame start. A frame start that arrives before that release finds the rows still held and is dropped as an overrun.
+
+A flush requested by the video side aborts the frame in progress in the same way, with no overrun event. A frame is in progress from its frame start until the next one, so a flush aborts it even when all 1,080 rows of that frame have been received. The rows not yet rendered are then lost, and the frame-aborted event is raised even when the whole frame has already been emitted and counted.
 
 A frame is done, and the frame count advances, when its last pixel has entered the panel output. An aborted frame is not counted.
 
@@ -228,7 +281,7 @@ Each domain has its own active-low reset input (``core_rst_n``, ``video_rst_n``,
    * - Reset alone
      - Effect
    * - core
-     - All core units return to idle and all busy flags are released. The panel output drops a pixel that has not been taken. The core requests a flush of the video FIFO. The shadow and pending settings return to the register reset values, and the core then asks the register side to send the transfer register again, which arrives as a pending set and is applied at the first frame start. The frame count returns to 0. The core holds its reset indication until the register side has seen it, so even a four-cycle reset sets the frame-aborted status bit. After the flush the core waits for a frame start.
+     - All core units return to idle and all busy flags are released. The panel output drops a pixel that has not been taken. The core requests a flush of the video FIFO. The shadow and pending settings return to the register reset values, and the core then asks the register side to send the transfer register again. While no frame has started since the reset, the set goes straight into the shadow set, and otherwise it arrives as a pending set. The frame count returns to 0. The core holds its reset indication until the register side has seen it, so even a four-cycle reset sets the frame-aborted status bit. After the flush the core waits for a frame start.
    * - video
      - The write side of the FIFO requests a flush and ignores ``video_valid`` until the flush is complete. The core aborts the frame in progress, as given under Frames and rows, and waits for a frame start. Registers and settings are not affected.
    * - register
@@ -242,7 +295,22 @@ The flush is a request held by the side that was reset until the other side ackn
 Clock gating
 ============
 
-Clock gates are placed in the RTL through the wrapper ``clock_gate`` (ports ``clk``, ``enable``, ``test_enable``, ``gated_clk``), which holds one ICGx1_ASAP7_75t_L. The test enable is ``scan_en``. The domain's synchronized reset is ORed into every gate's enable, so that a synchronous reset reaches the gated flops. Gates are placed on each view lane, which is idle for most of the line period, on each of the three tap paths, on the color window and on the color and depth packers, which makes LANES + 6 gates.
+Clock gates are placed in the RTL through the wrapper ``clock_gate`` (ports ``clk``, ``enable``, ``test_enable``, ``gated_clk``), which holds one ICGx1_ASAP7_75t_L. The test enable is ``scan_en``. The domain's synchronized reset is ORed into every gate's enable, so that a synchronous reset reaches the gated flops. The RTL holds LANES + 26 = 34 gates, and the netlist of ``make synth`` holds 34 ICGx1 cells:
+
+=====================  ==========================================================================  =====
+Unit                   Gated registers                                                             Gates
+=====================  ==========================================================================  =====
+view lanes             each lane, which is idle for most of the line period                        8
+gather                 each tap path, the color window, the disparity word registers               5
+input stage            the color packer, the depth packer, the write register                      3
+video FIFO             each of the eight words, on ``video_clk``                                   8
+depth arbiter          the read data register                                                      1
+row sequencer          the frame settings kept with rows (two for lanes, three for the view map)   7
+                       and the two registers that hand them to the units
+settings transfer      the pending and shadow sets                                                 2
+=====================  ==========================================================================  =====
+
+Eight gates are on ``video_clk``, 26 on ``core_clk`` and none on ``reg_clk``.
 
 
 Scan
@@ -268,7 +336,7 @@ Data flows from west to east. The video input, the register port and the scan po
      | port     |       |    |  |    |    |  |    |        |  |        |          |
      |----------| depth |----------------------------------------------|  panel   |
      | lanes    |       |  word registers and lane write pipelines     |  output  |
-     | 0 to 3   |       |----------------------------------------------|          |
+     | 0 to 7   |       |----------------------------------------------|          |
      |----------|       | D4 |ch| D5 | D6 |ch| D7 |   C2   | color window and     |
      | video in |       |    |  |    |    |  |    |        | tap paths            |
      +-----------------------------------------------------------------------------+
@@ -276,7 +344,7 @@ Data flows from west to east. The video input, the register port and the scan po
      Dk  disparity macro of view k       Ck  color ring macro
      ch  20 um pin channel
 
-The depth buffers stand at the west with their pins toward the lanes, which fill the west zone beside them together with the input stage and the register port. The disparity macros stand upright (84 um tall) along the north and south edges in facing pairs, mirrored so that their pin edges face a 20 um channel that opens into the central band. View k's macro is in the column of view k + 4, so the two macros of a lane share a column. At a height of 196 um the band between the two macro rows is 196 - 2 x 84 = 28 um, less the halos. The word registers and 16:1 selects of each view sit in the channels next to the pins, and the lanes' write pipelines run east along the band. The color macros stand at the east, two in the north row facing each other across a channel and one in the south row. The color window and tap paths fill the south-east area beside them, next to the panel output.
+The depth buffers stand at the west with their pins toward the lanes, which fill the west zone beside them together with the input stage and the register port. The disparity macros stand upright (84 um tall) along the north and south edges in facing pairs, mirrored so that their pin edges face a 20 um channel that opens into the central band. View k + 4's macro stands in the column of view k. At a height of 196 um the band between the two macro rows is 196 - 2 x 84 = 28 um, less the halos. The word registers and 16:1 selects of each view sit in the channels next to the pins, and the lanes' write pipelines run east along the band. The color macros stand at the east, two in the north row facing each other across a channel and one in the south row. The color window and tap paths fill the south-east area beside them, next to the panel output.
 
 Macros keep a halo of at least 2 um and abut the core edge, because rows narrower than 14 um beside a macro get no taps. Soft blockages keep logic out of the channel mouths. These positions are a first plan that the trial placement decides. No region may hold more than 60% of its row area in cells, padding included.
 
@@ -290,7 +358,7 @@ Reserved tracks
    M7 is vertical with a pitch of 64 nm. The tracks are numbered from 0 at the die's west edge, track i lying at 16 + 64i nm on the kit's grid. Each track whose number is a multiple of three is reserved for chip routes that cross the block. The block draws no M7 shape on a reserved track, and its abstract leaves those tracks open while it covers the rest of M7. A third of M7 is therefore lost to the block.
 
 Clock trunks
-   The trunk of a clock is every net from its port to the inputs of its last level of buffers or gates. Trunk wires run only on M6 and M7, apart from the vias at their pins, with at least twice the minimum spacing (64 nm) to every other shape, and a reserved M7 track counts as occupied by a chip route. An on-grid M7 track beside a reserved one leaves only 32 nm to it, so vertical trunk wires are drawn off the track grid, centred between two reserved tracks. A minimum-width wire there is 96 nm from each reserved track centre and keeps 64 nm of spacing to both. The kit allows this on M7, whose LEF has no on-grid rule, unlike M2 to M6. Leaf clock nets route on M2 to M5.
+   The trunk of a clock is every net from its port to the inputs of its last level of buffers or gates. Trunk wires run only on M6 and M7, apart from the vias at their pins, with at least twice the minimum spacing (64 nm) to every other shape, and a reserved M7 track counts as occupied by a chip route. An on-grid M7 track beside a reserved one leaves only 32 nm to it, so vertical trunk wires are drawn off the track grid, centred between two reserved tracks. A minimum-width wire there is 96 nm from each reserved track centre and keeps 64 nm of spacing to both. The kit's technology LEF, however, marks M7 with LEF58_RIGHTWAYONGRIDONLY, like M2 to M6, so an off-grid M7 wire breaks a rule of the kit. This conflict is open, and the clock-tree stage decides the fix (*View renderer design review*, R16). Leaf clock nets route on M2 to M5.
 
 Padding
    Every flip-flop, clock gate and cell with five or more pins in its LEF, supply pins included, has one empty site on each side in every placement step. Every gate of two or more inputs is padded (NAND2xp5 has A, B, Y, VDD and VSS), and inverters and buffers are not. With about 40,000 padded cells at 2 x 0.054 x 0.27 um2 each, the padding costs about 1,200 um2 of empty sites, which the region densities allow for.
@@ -338,4 +406,4 @@ The sign-off limits are kept in ``signoff/view_renderer.limits.toml``. Utilizati
    * - layers
      - signals on M1 to M7 less the reserved M7 tracks, power on M8 and M9
 
-The cell count, cell area, utilization, skew and every timing figure are measured on the trial synthesis and the first routed run, and none has been measured yet. Scripts in the project measure what sign-off does not: utilization, core skew, the SLVT share, the gather latency, the manufacturability report, a scan shift through every chain and a four-state simulation in which no control output is unknown after reset.
+The cell count and cell area of the trial synthesis are given under Lane count. Utilization, skew and the timing figures are measured on the routed design, and the results table of the README gives their state. Scripts in the project measure what sign-off does not: utilization, core skew, the SLVT share, the gather latency, the manufacturability report, a scan shift through every chain and a four-state simulation in which no control output is unknown after reset.
