@@ -1,0 +1,50 @@
+# inputs, to be overridden for another stage (CHECK_DEF=build/pnr/4_place.def for the placed design)
+
+CHECKS_DIR ?= build/checks
+CHECK_DEF ?= $(PNR_DIR)/final/6_final.def
+CHECK_NETLIST ?= $(PNR_DIR)/final/6_final.v
+CHECK_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+CHECK_SDC ?= constraints/view_renderer_func.sdc
+MANUFACTURABILITY_REPORT ?= $(CHECKS_DIR)/manufacturability.rpt
+
+# limits of the specification that sign-off does not hold
+CORE_SKEW_MAX_PS := 80
+GATHER_LATENCY_MAX_CYCLES := 12
+SHIFT_PERIOD_NS := 10
+LEAF_CLOCK_LAYERS := M2-M5
+
+OPENROAD_BANNER := ^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components
+
+CHECK_TARGETS := check-utilization check-skew check-slvt check-latency check-manufacturability check-scan check-xprop
+
+.PHONY: checks check-utilization check-skew check-slvt check-manufacturability
+
+# every check runs, and the list of those that failed ends the output
+checks:
+	@failed=""; \
+	for check in $(CHECK_TARGETS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks passed: $(CHECK_TARGETS)"
+
+check-utilization:
+	$(OPENROAD) -python -no_init -exit scripts/utilization.py $(CHECK_DEF) --platform $(PLATFORM_COPY) \
+	  --max-utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) 2>&1 | grep -v "$(OPENROAD_BANNER)"; \
+	  exit $${PIPESTATUS[0]}
+
+check-skew:
+	@mkdir -p $(CHECKS_DIR)/skew
+	DEF_FILE=$(CHECK_DEF) PLATFORM_DIR=$(PLATFORM_COPY) SDC_FILE=$(CHECK_SDC) MAX_SKEW_PS=$(CORE_SKEW_MAX_PS) \
+	  WORK_DIR=$(CHECKS_DIR)/skew $(OPENROAD) -no_init -exit scripts/clock_skew.tcl > $(CHECKS_DIR)/skew/skew.log 2>&1; \
+	  status=$$?; grep -h "^read \|^SS\|^FF\|tree:\|^FIGURE\|^MISS\|^PASS\|^FAIL\|^clock skew\|Error" $(CHECKS_DIR)/skew/skew.log; \
+	  exit $$status
+
+check-slvt:
+	$(PYTHON) scripts/slvt_share.py $(CHECK_NETLIST) --top $(TOP) --max-percent $(SLVT_MAX_PERCENT)
+
+check-manufacturability:
+	@mkdir -p $(dir $(MANUFACTURABILITY_REPORT))
+	$(OPENROAD) -python -no_init -exit scripts/manufacturability.py $(CHECK_DEF) --platform $(PLATFORM_COPY) \
+	  --design design.json --leaf-layers $(LEAF_CLOCK_LAYERS) --report $(MANUFACTURABILITY_REPORT) 2>&1 | grep -v "$(OPENROAD_BANNER)"; \
+	  exit $${PIPESTATUS[0]}
