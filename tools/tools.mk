@@ -115,3 +115,11 @@ $(EQUIV_DIR)/placed.pass: $(EQUIV_DIR)/placed.sha256
 
 # layout-program commands that OpenROAD lacks, sourced by name from the flow's stages
 LAYOUT_HOOKS := tools/laypnr
+
+# macro models: a write replaces the word, an idle macro reads unknown
+.PHONY: test-sram
+test-sram:
+	$(SIMULATE) tb/sram/fakeram7_256x256.sv tb/sram/fakeram_256x128.sv tb/sram/fakeram_256x64.sv \
+	  tb/sram_model_tb.sv --top sram_model_tb > build/test_sram.log 2>&1 || { cat build/test_sram.log; exit 1; }
+	@tail -n 1 build/test_sram.log
+	@grep -q "^BENCH PASS$$" build/test_sram.log
