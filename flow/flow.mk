@@ -111,3 +111,121 @@ check-floorplan: $(PNR_DIR)/4_place.odb
 	$(OPENROAD) -python -no_init scripts/check_floorplan.py --platform $(PLATFORM_COPY) \
 	  --def $(PNR_DIR)/4_place.def --floorplan $(PNR_DIR)/floorplan/floorplan.json \
 	  --chains $(PNR_DIR)/scan_chains.txt --place $(PNR_DIR)/place/place.json
+
+# The back-end stages run on 8 threads. Each writes its database and DEF into its own folder.
+BACKEND_THREADS := 8
+LAYOUT_HOOKS ?=
+BACKEND_ENV := THREADS=$(BACKEND_THREADS) PLATFORM_DIR=$(PLATFORM_COPY) DESIGN=$(DESIGN) HOOK_DIR=$(LAYOUT_HOOKS)
+BACKEND_COMMON := flow/read_corners.tcl flow/reports.tcl flow/clock_nets.tcl flow/padding.tcl
+HOOK_FILES = $(if $(LAYOUT_HOOKS),$(wildcard $(LAYOUT_HOOKS)/*.tcl))
+
+# routed shapes against the manufacturability rules, appended to the stage's summary
+RULE_CHECK = $(PYTHON) flow/check_rules.py --lef $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef \
+  --rules $(PLATFORM_COPY)/rules/rules.json
+
+define backend_run
+	@mkdir -p $(2)
+	$(BACKEND_ENV) STAGE_DIR=$(2) $(3) $(LAYOUT) -no_init -exit $(1) > $(2)/$(notdir $(basename $(1))).log 2>&1 \
+	  || { tail -n 30 $(2)/$(notdir $(basename $(1))).log; exit 1; }
+	@cat $(2)/summary.txt
+endef
+
+.PHONY: cts route eco final
+
+# clock trees
+# Core skew at the registers must stay within 80 ps; the bound leaves room for routing.
+CTS_MAX_SKEW := 50
+# ps at the slow corner, so that the clock pins stay under 60 ps at the typical one
+CTS_MAX_SLEW := 60
+SETUP_MARGIN := 10
+# hold repair aims this far past zero, for the step from estimated to extracted wires
+HOLD_MARGIN := 5
+CTS_VARS := CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_MAX_SLEW=$(CTS_MAX_SLEW) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+
+cts: $(PNR_DIR)/cts/5_cts.odb
+
+$(PNR_DIR)/cts/inputs.sha256: FORCE | $(PNR_DIR)/4_place.odb
+	$(call pnr_stamp,cat $(PNR_DIR)/place/inputs.sha256; echo $(BACKEND_ENV) $(CTS_VARS); \
+	  sha256sum flow/cts.tcl $(BACKEND_COMMON) $(HOOK_FILES) $(FLOW_SDC) $(SIGNOFF_SDC_HELPER))
+
+$(PNR_DIR)/cts/5_cts.odb: $(PNR_DIR)/cts/inputs.sha256
+	rm -f $@
+	$(call backend_run,flow/cts.tcl,$(@D),PLACE_DB=$(PNR_DIR)/4_place.odb SDC_FILE=$(FLOW_SDC) $(CTS_VARS))
+
+$(PNR_DIR)/cts/5_cts.def: $(PNR_DIR)/cts/5_cts.odb ;
+
+# global and detailed routing, fill and the routed timing
+# Detailed routing starts only if setup slack at global route, scan ports aside, is at least this.
+ROUTE_MIN_SLACK := -20
+ROUTE_VARS := SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) ROUTE_MIN_SLACK=$(ROUTE_MIN_SLACK)
+
+route: $(PNR_DIR)/route/5_route.odb
+
+$(PNR_DIR)/route/inputs.sha256: FORCE | $(PNR_DIR)/cts/5_cts.odb
+	$(call pnr_stamp,cat $(PNR_DIR)/cts/inputs.sha256; echo $(ROUTE_VARS); \
+	  sha256sum flow/route.tcl flow/check_rules.py)
+
+$(PNR_DIR)/route/5_route.odb: $(PNR_DIR)/route/inputs.sha256
+	rm -f $@
+	$(call backend_run,flow/route.tcl,$(@D),CTS_DB=$(PNR_DIR)/cts/5_cts.odb SDC_FILE=$(FLOW_SDC) $(ROUTE_VARS))
+	$(RULE_CHECK) --def $(@D)/5_route.def --clock-nets $(@D)/clock_nets.txt --out $(@D)/rules.rpt \
+	  >> $(@D)/summary.txt
+	@tail -n 1 $(@D)/summary.txt
+
+$(PNR_DIR)/route/5_route.def: $(PNR_DIR)/route/5_route.odb ;
+
+# repair of the last violations on the routed database, and fill again
+ECO_VARS := HOLD_MARGIN=$(HOLD_MARGIN)
+
+eco: $(PNR_DIR)/eco/5_eco.odb
+
+$(PNR_DIR)/eco/inputs.sha256: FORCE | $(PNR_DIR)/route/5_route.odb
+	$(call pnr_stamp,cat $(PNR_DIR)/route/inputs.sha256; echo $(ECO_VARS); sha256sum flow/eco.tcl flow/check_rules.py)
+
+$(PNR_DIR)/eco/5_eco.odb: $(PNR_DIR)/eco/inputs.sha256
+	rm -f $@
+	$(call backend_run,flow/eco.tcl,$(@D),ROUTE_DB=$(PNR_DIR)/route/5_route.odb SDC_FILE=$(FLOW_SDC) $(ECO_VARS))
+	$(RULE_CHECK) --def $(@D)/5_eco.def --clock-nets $(@D)/clock_nets.txt --out $(@D)/rules.rpt \
+	  >> $(@D)/summary.txt
+	@tail -n 1 $(@D)/summary.txt
+
+$(PNR_DIR)/eco/5_eco.def: $(PNR_DIR)/eco/5_eco.odb ;
+
+# final views, the rule report, the GDS and the picture
+FINAL_DIR := $(PNR_DIR)/final
+PYTHON_EXE ?= python3
+CELL_GDS := $(addprefix $(PLATFORM_COPY)/gds/,asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
+GDS_LEFS := $(addprefix $(PLATFORM_COPY)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_256x256.lef fakeram_256x128.lef fakeram_256x64.lef)
+
+final: $(FINAL_DIR)/6_final.gds $(FINAL_DIR)/route.png
+
+$(FINAL_DIR)/inputs.sha256: FORCE | $(PNR_DIR)/eco/5_eco.odb
+	$(call pnr_stamp,cat $(PNR_DIR)/eco/inputs.sha256; sha256sum flow/finish.tcl flow/check_rules.py)
+
+$(FINAL_DIR)/6_final.odb: $(FINAL_DIR)/inputs.sha256
+	rm -f $@
+	$(call backend_run,flow/finish.tcl,$(@D),ECO_DB=$(PNR_DIR)/eco/5_eco.odb SDC_FILE=$(FLOW_SDC))
+	$(RULE_CHECK) --def $(@D)/6_final.def --clock-nets $(@D)/clock_nets.txt --out $(@D)/rules.rpt \
+	  >> $(@D)/summary.txt
+	@tail -n 1 $(@D)/summary.txt
+
+$(FINAL_DIR)/6_final.def $(FINAL_DIR)/6_final.v: $(FINAL_DIR)/6_final.odb ;
+
+$(FINAL_DIR)/gds.sha256: FORCE | $(FINAL_DIR)/6_final.odb
+	$(call pnr_stamp,cat $(FINAL_DIR)/inputs.sha256; sha256sum flow/merge_gds.py $(CELL_GDS))
+
+$(FINAL_DIR)/6_final.gds: $(FINAL_DIR)/gds.sha256
+	rm -f $@
+	$(PYTHON_EXE) flow/merge_gds.py --def $(FINAL_DIR)/6_final.def --tech $(PLATFORM_COPY)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --top $(DESIGN) --out $@ \
+	  > $(FINAL_DIR)/merge.log 2>&1 || { tail -n 20 $(FINAL_DIR)/merge.log; exit 1; }
+	@cat $(FINAL_DIR)/merge.log
+
+$(FINAL_DIR)/image.sha256: FORCE | $(FINAL_DIR)/6_final.odb
+	$(call pnr_stamp,cat $(FINAL_DIR)/inputs.sha256; sha256sum flow/draw_route.tcl)
+
+$(FINAL_DIR)/route.png: $(FINAL_DIR)/image.sha256
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_COPY) DEF_FILE=$(FINAL_DIR)/6_final.def IMAGE_FILE=$@ \
+	  $(OPENROAD) -no_init -exit flow/draw_route.tcl > $(FINAL_DIR)/draw.log 2>&1 \
+	  || { tail -n 20 $(FINAL_DIR)/draw.log; exit 1; }
