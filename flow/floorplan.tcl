@@ -43,32 +43,15 @@ foreach inst [$block getInsts] {
 set west_share [expr {$register_area > 0 ? $west_register_area / $register_area : 0.55}]
 
 # outline
-# scan, trees, hold buffers and repair grow the synthesized cells; the factor holds
-# until the first routed run measures it
+# fixed at RTL freeze from the first routed run: 724 rows by 5,792 sites (312.768 x 195.480 um,
+# 1.6:1) gave 49.9% utilization routed, cells, taps and macros over the core
 set growth $::env(CELL_GROWTH)
 set target_util $::env(CORE_UTILIZATION)
-set aspect $::env(CORE_ASPECT)
 set row_height 0.27
 set site_width 0.054
-set tap_cell_area 0.02916
-# two endcaps for each of about 2.5 row pieces a row between the macros
-set tap_spacing 50.0
-set core_area [expr {($cell_area * $growth + $macro_area) / $target_util}]
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_height [expr {sqrt($core_area / $aspect)}]
-  set core_width [expr {$core_height * $aspect}]
-  set taps [expr {($core_height / $row_height) * ($core_width / $tap_spacing + 5)}]
-  set core_area [expr {($cell_area * $growth + $macro_area + $taps * $tap_cell_area) / $target_util}]
-}
-
-# north macros are flipped, so the row count keeps their pins on the M4 tracks (rows = 4 mod 8)
-set rows [expr {int(round($core_height / $row_height))}]
-set rows [expr {$rows - (($rows - 4) % 8 + 8) % 8}]
-if {abs(($rows + 8) * $row_height - $core_height) < abs($rows * $row_height - $core_height)} {
-  incr rows 8
-}
+set rows 724
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {round($core_height * $aspect / $site_width) * $site_width}]
+set core_width [expr {5792 * $site_width}]
 set margin_x 1.08
 set margin_y 2.16
 set core_x0 $margin_x
@@ -241,7 +224,7 @@ set record [json_object \
   macro_area_um2 [format %.1f $macro_area] \
   growth $growth \
   target_utilization $target_util \
-  aspect $aspect \
+  aspect [format %.4f [expr {$core_width / $core_height}]] \
   core [json_array $core_x0 $core_y0 $core_x1 $core_y1] \
   core_width_um [format %.3f $core_width] \
   core_height_um [format %.3f $core_height] \

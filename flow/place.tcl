@@ -28,6 +28,11 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]
+
+# every endpoint constrained, every register clocked, no loop
+if {![check_setup -verbose]} {
+  error "the constraints leave endpoints unconstrained or registers unclocked"
+}
 elapsed "scan stitch"
 
 # global placement counts the padding of every cell, a little more than the listed masters need;

@@ -1,0 +1,110 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too. Setup slack is at the slow corner (SS) with the flow's constraints unless the row says sign-off, hold is at the fast corner (FF), and area counts standard cells without taps or fill. Overflow is the global router's, DRC the router's own checker. The commit is the one whose RTL and scripts made the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - commit
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 1
+     - synthesis, LANES 2, 4 and 8
+     - see record
+     - 0 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,323
+     - synthesis_lanes.rst
+   * - 2
+     - placement, LANES 4
+     - 19ff20b
+     - +42.1
+     - 0
+     - not run
+     - 0 (trial)
+     - n/a
+     - n/a
+     - placement.rst
+   * - 3
+     - placement, LANES 8
+     - 9c41dd2
+     - +19.3
+     - 0
+     - not run
+     - 0 (trial)
+     - n/a
+     - n/a
+     - placement.rst
+   * - 4
+     - clock tree, LANES 8
+     - 9c41dd2
+     - -45.9
+     - -64,780
+     - +5.6
+     - n/a
+     - n/a
+     - 9,015
+     - first_route.rst
+   * - 5
+     - detailed route
+     - 9c41dd2
+     - -2.4
+     - -5.7
+     - -2.1
+     - 0
+     - 0
+     - 9,219
+     - first_route.rst
+   * - 6
+     - ECO on the routed database
+     - 9c41dd2
+     - +4.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 9,265
+     - first_route.rst
+   * - 7
+     - sign-off, layout and timing groups
+     - 9c41dd2
+     - +10.0 (sign-off)
+     - n/a
+     - +9.1 (sign-off)
+     - n/a
+     - 0
+     - 9,265
+     - first_route.rst
+   * - 8
+     - trunk trial, off-grid M7, LANES 4
+     - 19ff20b
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 381
+     - n/a
+     - trunk_rule.rst
+   * - 9
+     - bench, coverage, mutants
+     - 9a37043
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants.rst
+
+Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept.
