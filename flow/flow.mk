@@ -29,7 +29,7 @@ PLACE_SCRIPTS := flow/place.tcl flow/read_kit.tcl flow/padding.tcl flow/pin_side
 
 RUN_ENV := THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_COPY) DESIGN=$(DESIGN)
 
-.PHONY: platform floorplan pdn place check-floorplan FORCE
+.PHONY: platform floorplan pdn place check-floorplan picture FORCE
 FORCE:
 
 # A stamp holds a hash of everything a stage reads and is rewritten only when that changes, so a
@@ -229,3 +229,9 @@ $(FINAL_DIR)/route.png: $(FINAL_DIR)/image.sha256
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_COPY) DEF_FILE=$(FINAL_DIR)/6_final.def IMAGE_FILE=$@ \
 	  $(OPENROAD) -no_init -exit flow/draw_route.tcl > $(FINAL_DIR)/draw.log 2>&1 \
 	  || { tail -n 20 $(FINAL_DIR)/draw.log; exit 1; }
+
+# the small picture that the README shows, committed in runs/
+picture: $(FINAL_DIR)/6_final.def
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_COPY) DEF_FILE=$(FINAL_DIR)/6_final.def IMAGE_FILE=runs/route.png \
+	  IMAGE_WIDTH=640 $(OPENROAD) -no_init -exit flow/draw_route.tcl > $(FINAL_DIR)/picture.log 2>&1 \
+	  || { tail -n 20 $(FINAL_DIR)/picture.log; exit 1; }

@@ -30,7 +30,7 @@ checks:
 
 check-utilization:
 	$(OPENROAD) -python -no_init -exit scripts/utilization.py $(CHECK_DEF) --platform $(PLATFORM_COPY) \
-	  --max-utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) 2>&1 | grep -v "$(OPENROAD_BANNER)"; \
+	  --utilization $(CORE_UTILIZATION) --aspect $(CORE_ASPECT) 2>&1 | grep -v "$(OPENROAD_BANNER)"; \
 	  exit $${PIPESTATUS[0]}
 
 check-skew:

@@ -12,7 +12,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--platform", required=True)
-    parser.add_argument("--max-utilization", type=float, required=True, help="fraction of the core area")
+    parser.add_argument("--utilization", type=float, required=True, help="target, fraction of the core area")
+    # the target is stated to the whole percent, so half a point either way meets it
+    parser.add_argument("--utilization-tolerance", type=float, default=0.005)
     parser.add_argument("--aspect", type=float, required=True, help="core width over height")
     parser.add_argument("--aspect-tolerance", type=float, default=0.01)
     args = parser.parse_args()
@@ -63,16 +65,17 @@ def main():
     print(f"FIGURE utilization_pct {100 * utilization:.2f}")
 
     misses = []
-    if utilization > args.max_utilization:
-        misses.append(f"utilization {100 * utilization:.2f}% above {100 * args.max_utilization:g}%")
+    if abs(utilization - args.utilization) > args.utilization_tolerance:
+        misses.append(f"utilization {100 * utilization:.2f}% not within {100 * args.utilization_tolerance:g} points "
+                      f"of {100 * args.utilization:g}%")
     if abs(aspect / args.aspect - 1) > args.aspect_tolerance:
         misses.append(f"core aspect {aspect:.3f}:1 (width over height), not {args.aspect:g}:1")
     if unplaced:
         misses.append(f"{len(unplaced)} instances not placed, such as {unplaced[0]}")
     for miss in misses:
         print(f"MISS  {miss}")
-    print(f"{'FAIL' if misses else 'PASS'}: utilization {100 * utilization:.2f}% against at most "
-          f"{100 * args.max_utilization:g}%, core {aspect:.3f}:1 against {args.aspect:g}:1")
+    print(f"{'FAIL' if misses else 'PASS'}: utilization {100 * utilization:.2f}% against "
+          f"{100 * args.utilization:g}%, core {aspect:.3f}:1 against {args.aspect:g}:1")
     return 1 if misses else 0
 
 
