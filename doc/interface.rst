@@ -167,7 +167,7 @@ Status and frame count
 The core reports three events, and each sets its sticky bit within four register cycles:
 
 * overrun, when an input row is dropped because its color entry or depth buffer is held.
-* frame_aborted, when a frame is aborted by an overrun or by a video reset, and for as long as ``core_in_reset`` reads 1. A core reset that the register side first sees during its own reset, as at power-up when all resets are asserted together, does not set the bit.
+* frame_aborted, when a frame is aborted by an overrun or by a video reset, and for as long as ``core_in_reset`` reads 1. A core reset that overlaps the end of a register reset does not set the bit, because the register side clears its sticky bits as it leaves reset and takes the core's reset indication as part of a joint reset, as at power-up when all resets are asserted together.
 * frame_done, when the last pixel of a frame has entered the panel output, which can be before the last one or two pixels have left the port.
 
 A sticky bit is cleared by writing 1 to it and is not affected by writing 0. ``core_in_reset`` rises within three register cycles after the core enters reset and falls once the core has left reset and the register side has acknowledged its reset indication, so it reads 1 for at least one register cycle after any core reset, however short.

@@ -46,6 +46,7 @@ module view_renderer_tb;
   localparam int SLOT_TOTAL = 64;
   localparam int DEFAULT_SLOT = 60;
   localparam int VARIANT_SLOT = 61;
+  localparam int STEEP_SLOT = 62;
 
   // expected frames
   localparam int EXPECT_SPACE = 262144;
@@ -138,6 +139,7 @@ module view_renderer_tb;
   // register clock's edges fall on odd picoseconds and the others' on even ones, so no two domains ever clock at the
   // same instant and every simulator orders the crossings alike.
   bit video_running = 1'b1;
+  bit core_running = 1'b1;
 
   initial begin
     real period;
@@ -146,7 +148,8 @@ module view_renderer_tb;
     #0.137;
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      if (core_running) core_clk = ~core_clk;
+      else core_clk = 1'b0;
     end
   end
 
@@ -935,10 +938,24 @@ module view_renderer_tb;
     video_idle(1);
   endtask
 
+  // core clock pauses
+  // the FIFO is left to drain before the pause, so it holds exactly the six pixels sent while the core clock is
+  // stopped. pauses 241 pixels apart start at every write position of the FIFO in turn.
+  bit core_pauses = 1'b0;
+  localparam int PAUSE_PIXELS = 6;
+
+  function automatic bit pause_due(input int row_pixel);
+    return core_pauses && row_pixel % 240 == 120 + row_pixel / 240;
+  endfunction
+
   task automatic send_case_video(input int index, input int blanking);
     logic [39:0] word;
     int frame;
+    int row_pixel;
+    int pause_left;
     frame = -1;
+    row_pixel = 0;
+    pause_left = 0;
     for (int i = 1; i <= case_video_count[index]; i++) begin
       word = video_memory[index * VIDEO_SPACE + i];
       if (word[39] || word[38]) begin
@@ -949,8 +966,23 @@ module view_renderer_tb;
           video_frame_sent = frame;
           video_frame_pixels = 0;
         end
+        row_pixel = 0;
+      end
+      if (pause_due(row_pixel)) begin
+        video_idle(4);
+        core_running = 1'b0;
+        pause_left = PAUSE_PIXELS;
       end
       video_send(word);
+      row_pixel++;
+      if (pause_left > 0) begin
+        pause_left--;
+        if (pause_left == 0) begin
+          video_idle(2);
+          core_running = 1'b1;
+          video_idle(5);
+        end
+      end
       if (index * VIDEO_SPACE + i == abort_entry) abort_mark = check_pixel;
       video_entry_time[i] = video_last_entry;
       video_frame_pixels++;
@@ -996,7 +1028,7 @@ module view_renderer_tb;
   endtask
 
   // runs on the cases
-  task automatic run_case(input int index, input int blanking, input int first_policy);
+  task automatic run_case(input int index, input int blanking, input int first_policy, input int overrun = -1);
     int last;
     for (int f = 0; f < case_frames[index]; f++) last = expect_case_frame(index, f, (f == 0) ? first_policy : COMPLETE);
     committed_frame = -1;
@@ -1005,6 +1037,7 @@ module view_renderer_tb;
       send_case_registers(index);
       send_case_video(index, blanking);
     join
+    if (overrun >= 0) check_status(overrun, -1, -1, -1, {"after the video of case ", case_name(index)});
     wait_frames(last + 1);
     drain(4000);
   endtask
@@ -1042,11 +1075,98 @@ module view_renderer_tb;
     finish_case(WORKLOAD, 1, 1);
     reg_write_word(ADDRESS_STATUS, 32'h3);
     check_status(0, 0, 1, 0, "after clearing overrun and frame_aborted");
+
+    // again at the nominal blanking, with a stall of 9,000 cycles in the second pair, which is within the 9,680 that
+    // a pair can absorb. the closing pixel above becomes a frame of one row at the first frame start, and the case's
+    // writes assume the register reset values.
+    abort_entry = -1;
+    model_check(WORKLOAD);
+    set_default_image(DEFAULT_SLOT);
+    write_settings(DEFAULT_SLOT);
+    model_row_count = 0;
+    model_use_row(0, WORKLOAD * VIDEO_SPACE + case_video_count[WORKLOAD], 1);
+    void'(expect_model_frame(WORKLOAD * CASE_FRAMES + case_frames[WORKLOAD], COMPLETE));
+    stall_after = accepted_total + 2 * PAIR_PIXELS + 200;
+    stall_length = 9000;
+    run_case(WORKLOAD, 280, COMPLETE, 0);
+    finish_case(WORKLOAD, 0, 0);
   endtask
 
   task automatic test_case(input int index);
     run_case(index, 16, COMPLETE);
     finish_case(index, 0, 0);
+  endtask
+
+  // steep rows
+  // every 32 pixels, at an x of 7 modulo 16, views 0 and 2 see a far pixel followed by a near one as a jump of 17
+  // positions, so one pixel completes two words and the lane holds for a cycle. the five pixels behind it step down through the disparities
+  // that still land 8 pixels ahead, so each of them moves the result if its position slips. the held lanes fall
+  // behind the others and finish their depth reads alone, while their neighbours scan the other way.
+  function automatic void build_steep_row(input int start, input int phase, input int seed);
+    int step;
+    int depth;
+    int red;
+    int green;
+    int blue;
+    for (int x = 0; x < ROW_PIXELS; x++) begin
+      step = (x - phase) & 31;
+      depth = (step < 6) ? 213 - step : (x * 37 + seed) % 48;
+      red = x[0] ? 1023 : 0;
+      green = (x * 53 + seed * 7) % 1024;
+      blue = x[1] ? 0 : 1023;
+      video_memory[start + x] = {2'b00, red[9:0], green[9:0], blue[9:0], depth[7:0]};
+    end
+  endfunction
+
+  task automatic steep_frame(input int index);
+    int closing;
+    int first;
+    int gains [0:7];
+    gains = '{32'h18, 32'hEC, 32'h18, 32'hF4, 32'h09, 32'hF9, 32'h05, 32'hFD};
+    model_check(index);
+
+    // the case's closing pixel becomes a frame of one row at the next frame start
+    closing = index * VIDEO_SPACE + case_video_count[index];
+    model_row_count = 0;
+    model_use_row(0, closing, 1);
+    void'(expect_model_frame(index * CASE_FRAMES + case_frames[index], COMPLETE));
+
+    first = closing + 1;
+    if (first + 2 * ROW_PIXELS > (index + 1) * VIDEO_SPACE) fail("no room for the steep rows");
+    build_steep_row(first, 7, 1);
+    build_steep_row(first + ROW_PIXELS, 23, 2);
+    set_default_image(STEEP_SLOT);
+    for (int v = 0; v < 8; v++) settings_image[STEEP_SLOT][v] = gains[v];
+    write_settings(STEEP_SLOT);
+    commit_settings(1'b1);
+
+    model_row_count = 0;
+    model_use_row(0, first, ROW_PIXELS);
+    model_use_row(1, first + ROW_PIXELS, ROW_PIXELS);
+    void'(expect_model_frame(STEEP_SLOT, COMPLETE));
+    send_row(first, ROW_PIXELS, 1'b1);
+    video_idle(16);
+    send_row(first + ROW_PIXELS, ROW_PIXELS, 1'b0);
+    video_idle(16);
+    send_row(first, 1, 1'b1);
+    video_idle(4);
+    wait_frames(frame_total);
+    drain(4000);
+    check_status(0, 0, 1, 0, "end of the steep rows");
+    reg_expect(ADDRESS_FRAME_COUNT, frames_complete, 32'hFFFF_FFFF, "FRAME_COUNT after the steep rows");
+  endtask
+
+  task automatic test_extremes();
+    test_case(EXTREMES);
+    steep_frame(EXTREMES);
+  endtask
+
+  // the core clock stops while pixels arrive, and the FIFO must hold them all
+  task automatic test_line_lengths();
+    core_pauses = 1'b1;
+    run_case(LINE_LENGTHS, 16, COMPLETE);
+    core_pauses = 1'b0;
+    finish_case(LINE_LENGTHS, 0, 0);
   endtask
 
   // bench frames from workload rows
@@ -1405,6 +1525,49 @@ module view_renderer_tb;
     drain(2000);
     check_status(0, 0, 1, 0, "end of the register resets");
     reg_expect(ADDRESS_FRAME_COUNT, frames_complete, 32'hFFFF_FFFF, "FRAME_COUNT at the end");
+    register_reset_in_core_reset();
+  endtask
+
+  // a register reset while the register side sees the core in reset returns the transfer register to the reset
+  // values, so the committed set is lost and the core starts with the reset values
+  task automatic register_reset_in_core_reset();
+    logic [31:0] data;
+    int tries;
+    int row;
+    write_settings(WORKLOAD * CASE_FRAMES + 1);
+    commit_settings(1'b1);
+
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    tries = 0;
+    do begin
+      reg_read_word(ADDRESS_STATUS, data);
+      tries++;
+    end while (data[STATUS_CORE_RESET] !== 1'b1 && tries < 10);
+    if (data[STATUS_CORE_RESET] !== 1'b1) fail("core_in_reset never read 1 during a core reset");
+
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    repeat (6) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    repeat (4) @(negedge reg_clk);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    // the resend has no acknowledge, so the frame start waits for it
+    repeat (40) @(negedge reg_clk);
+    check_status(0, -1, 0, 0, "after a register reset within a core reset");
+    reg_expect(ADDRESS_FRAME_COUNT, 0, 32'hFFFF_FFFF, "FRAME_COUNT after a core reset");
+    reg_write_word(ADDRESS_STATUS, 32'h7);
+    row = next_workload_row();
+    void'(expect_one_row(row, ROW_PIXELS, DEFAULT_SLOT, COMPLETE));
+    send_workload_row(row, ROW_PIXELS, 1'b1);
+    video_idle(16);
+    send_closing_pixel();
+    wait_frames(frame_total);
+    drain(2000);
+    check_status(0, 0, 1, 0, "end of the register reset within a core reset");
+    reg_expect(ADDRESS_FRAME_COUNT, 1, 32'hFFFF_FFFF, "FRAME_COUNT at the end");
   endtask
 
   // registers
@@ -1619,6 +1782,7 @@ module view_renderer_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "";
     case (test_name)
       "workload", "backpressure": watchdog_ns = 400000.0;
+      "stall": watchdog_ns = 500000.0;
       "reset_core": watchdog_ns = 600000.0;
       default: watchdog_ns = 300000.0;
     endcase
@@ -1650,10 +1814,10 @@ module view_renderer_tb;
       "reset_video": test_reset_video();
       "reset_reg": test_reset_reg();
       "registers": test_registers();
-      "extremes": test_case(EXTREMES);
+      "extremes": test_extremes();
       "sign_change": test_case(SIGN_CHANGE);
       "flat_ends": test_case(FLAT_ENDS);
-      "line_lengths": test_case(LINE_LENGTHS);
+      "line_lengths": test_line_lengths();
       "short_frame": test_case(SHORT_FRAME);
       default: fail({"unknown run '", test_name, "'"});
     endcase
