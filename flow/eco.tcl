@@ -24,20 +24,24 @@ extract_parasitics -ext_model_file $rules_file -for_timing
 report_stage_timing $stage_dir before_eco
 set setup_slack [worst_slack -max -corner slow]
 set hold_slack [worst_slack -min -corner fast]
-puts [format "before the ECO: setup %.1f ps at slow, hold %.1f ps at fast" $setup_slack $hold_slack]
+# slew is judged on extracted wires, which global routing only estimates; 5% of the limit is kept as margin
+set slew_margin 5
+set slew_slack [expr {100.0 * [sta::max_slew_check_slack_limit]}]
+puts [format "before the ECO: setup %.1f ps at slow, hold %.1f ps at fast, slew slack %.1f%% of the limit" \
+  $setup_slack $hold_slack $slew_slack]
 
 # repair on the routed database
 # Cells that are neither new nor resized are locked, so that only the changed ones move; the nets
 # on their pins lose their wires and are routed again.
 set changed_nets 0
-if {$setup_slack < 0 || $hold_slack < 0} {
+if {$setup_slack < 0 || $hold_slack < 0 || $slew_slack < $slew_margin} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
   remove_fillers
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $slew_margin
   repair_timing -setup -setup_margin 0 -skip_cell_moves
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -skip_cell_moves
   set touched {}

@@ -135,8 +135,9 @@ endef
 # clock trees
 # Core skew at the registers must stay within 80 ps; the bound leaves room for routing.
 CTS_MAX_SKEW := 50
-# ps at the slow corner, so that the clock pins stay under 60 ps at the typical one
-CTS_MAX_SLEW := 60
+# ps, below the 60 ps that sign-off allows at the typical corner: with 60 here the routed tree reached
+# 64 ps at seven pins of the disparity word registers behind their clock gate
+CTS_MAX_SLEW := 45
 SETUP_MARGIN := 10
 # hold repair aims this far past zero, for the step from estimated to extracted wires
 HOLD_MARGIN := 5

@@ -20,4 +20,16 @@ number kind     mutant
 107    control  view lane: ``start`` inverted in the settings latch
 ====== ======== ========================================================================================
 
-The bench is being extended for these survivors. The mutation check takes about 12 minutes in CI.
+The bench was then extended, and a third run (on commit 282756b) caught 30 of the 30 mutants drawn over all modules and 17 of the 20 in control logic. Five of the eight survivors now fail a run:
+
+====== ============= ==========================================================================================
+number run           how the run shows it
+====== ============= ==========================================================================================
+7      extremes      two lanes fall behind after far-to-near jumps and read depth alone, so a wrong grant shows
+13     line_lengths  the core clock stops while six pixels enter the FIFO, at every write position in turn
+93     reset_reg     a register reset while the core is held in reset must leave the reset values in force
+104    stall         a 9,000-cycle stall that the color ring absorbs must give no overrun
+106    extremes      a pixel that writes two words holds the lane, and the pixel behind it must keep its place
+====== ============= ==========================================================================================
+
+The other three are judged impossible to show at the ports against the specification. Mutant 96 can only add a re-send while the register side sees the core in reset, and that toggle reaches the core together with the reset acknowledge, so it is taken as stale and changes nothing. Mutant 101 flips the disparity-set pointer in idle cycles, but a warp still takes a free set for its lanes and its gather alike and starts at most one cycle later. Mutant 107 makes one lane load SHIFT in every busy cycle instead of the start cycle, and the value it loads stays constant for the whole warp. The twelve runs take about 25 s together, and the mutation check about 12 minutes.
