@@ -106,5 +106,25 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - n/a
      - n/a
      - mutants.rst
+   * - 10
+     - whole sign-off
+     - 633c37b
+     - +21.9 (sign-off)
+     - n/a
+     - +7.4 (sign-off)
+     - 0
+     - 0
+     - 9,464
+     - signoff_first.rst
+   * - 11
+     - ECO with slew repair; sign-off clocks, electrical, slack, routing
+     - 13a8125
+     - +25.5 (sign-off)
+     - 0
+     - +6.4 (sign-off)
+     - 0
+     - 0
+     - 9,292
+     - signoff_first.rst
 
 Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept.

@@ -13,16 +13,16 @@ Run 10 is the first whole ``signoff run`` of the routed design, on the RTL and s
     figures: synth_cells=48932 die_area_um2=62923 core_area_um2=61140 cell_area_um2=9464.4 power_mw=70.752
              setup_slack_ns=0.021913 hold_slack_ns=0.007395
 
-Both misses are slews. The ECO stage ran only when setup or hold were negative, and the flow's own slew repair worked on estimated wires, so one hold buffer's output stayed 2% over Liberty's limit once the wires were extracted. The tree builder aimed at 60 ps, the very limit that sign-off applies at the typical corner, and the seven leaf pins over it sit on the disparity word registers behind their clock gate. The fix builds the tree to 45 ps and lets the ECO stage also repair slew on the extracted wires whenever it comes within 5% of the limit (commit 13a8125). Run 11 judged the rebuilt layout in the groups clocks, electrical, slack and routing.
+Both misses are slews. The ECO stage ran only when setup or hold were negative, and the flow's own slew repair worked on estimated wires, so one hold buffer's output stayed 2% over Liberty's limit once the wires were extracted. The tree builder aimed at 60 ps, the very limit that sign-off applies at the typical corner, and the seven leaf pins over it sit on the disparity word registers behind their clock gate. The fix builds the tree to 45 ps and lets the ECO stage also repair slew on the extracted wires whenever it comes within 5% of the limit (commit 13a8125). Run 11 judged the rebuilt layout in the groups clocks, electrical, slack and routing, and all four passed (30 minutes at six cores).
 
 ================================ ====================== ======================
 figure                           run 10                 run 11
 ================================ ====================== ======================
-setup slack, worst mode, corner  +21.9 ps (func, SS)    see README
-hold slack, worst mode, corner   +7.4 ps (FF)           see README
-clock slew at typical            64.1 ps                see README
-slew misses at SS                1 pin                  see README
-core skew (sign-off)             46.2 ps                see README
+setup slack, worst mode, corner  +21.9 ps (func, SS)    +25.5 ps (func, SS)
+hold slack, worst mode, corner   +7.4 ps (FF)           +6.4 ps (FF)
+clock slew at typical            64.1 ps                50.8 ps
+slew misses at SS                1 pin                  0
+core skew (sign-off)             46.2 ps                53.5 ps
 power at the workload            70.8 mW                not run
 static IR drop                   0.52% (3.6 mV)         not run
 ================================ ====================== ======================
