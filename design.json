@@ -81,7 +81,11 @@
       "+test=sign_change",
       "+test=flat_ends",
       "+test=line_lengths",
-      "+test=short_frame"
+      "+test=short_frame",
+      "+test=frame_cuts",
+      "+test=power_cycle",
+      "+test=reset_settings",
+      "+test=reset_events"
     ]
   },
   "spec": "doc/specification.rst",

@@ -924,7 +924,8 @@ module view_renderer_tb;
   endtask
 
   // a row of the bench's own frames; the first pixel can go out at the current falling edge
-  task automatic send_row(input int start, input int length, input bit frame_start, input bit now = 1'b0);
+  task automatic send_row(input int start, input int length, input bit frame_start, input bit now = 1'b0,
+                          input int trail = 1);
     logic [39:0] word;
     video_row_pixels = 0;
     for (int i = 0; i < length && i < video_stop_at; i++) begin
@@ -935,7 +936,7 @@ module view_renderer_tb;
       else video_send(word);
       video_row_pixels = i + 1;
     end
-    video_idle(1);
+    video_idle(trail);
   endtask
 
   // core clock pauses
@@ -1185,8 +1186,9 @@ module view_renderer_tb;
     return expect_model_frame(slot, policy);
   endfunction
 
-  task automatic send_workload_row(input int row, input int length, input bit frame_start, input bit now = 1'b0);
-    send_row(case_row_start[WORKLOAD][row], length, frame_start, now);
+  task automatic send_workload_row(input int row, input int length, input bit frame_start, input bit now = 1'b0,
+                                   input int trail = 1);
+    send_row(case_row_start[WORKLOAD][row], length, frame_start, now, trail);
   endtask
 
   task automatic send_closing_pixel();
@@ -1757,6 +1759,201 @@ module view_renderer_tb;
     reg_expect(ADDRESS_FRAME_COUNT, frames_complete, 32'hFFFF_FFFF, "FRAME_COUNT at the end");
   endtask
 
+
+  // frames cut short
+  // frames of 4, 1, 5 and 2 rows follow each other without blanking, so the warp of each frame's last row and the
+  // gather of the row before it run after the next frame start, and the new row 0 takes the next color entry. the
+  // single-row frame's row is closed by the next frame start, so it is warped and gathered after that start. a set
+  // committed during each frame is pending at the cut and must apply from the next frame only. the short rows leave
+  // each color entry free in time: the single row is 1,200 pixels, and a gather takes about 1,100 video cycles.
+  int cut_rows [0:3][0:7];
+  int cut_counts [0:3];
+  int cut_last [0:3];
+  int cut_frame_sent = -1;
+
+  function automatic int cut_length(input int frame, input int row);
+    return (row == cut_counts[frame] - 1) ? cut_last[frame] : ROW_PIXELS;
+  endfunction
+
+  task automatic test_frame_cuts();
+    int slots [0:3];
+    prepare_model_run();
+    cut_counts = '{4, 1, 5, 2};
+    cut_last = '{1920, 1200, 1920, 700};
+    slots = '{WORKLOAD * CASE_FRAMES, WORKLOAD * CASE_FRAMES + 1, VARIANT_SLOT, DEFAULT_SLOT};
+    for (int f = 0; f < 4; f++) begin
+      model_row_count = 0;
+      for (int r = 0; r < cut_counts[f]; r++) begin
+        cut_rows[f][r] = next_workload_row();
+        model_use_row(r, case_row_start[WORKLOAD][cut_rows[f][r]], cut_length(f, r));
+      end
+      void'(expect_model_frame(slots[f], COMPLETE));
+    end
+    write_settings(slots[0]);
+    commit_settings(1'b1);
+
+    cut_frame_sent = -1;
+    fork
+      for (int f = 0; f < 4; f++) begin
+        for (int r = 0; r < cut_counts[f]; r++) begin
+          if (r == 0) cut_frame_sent = f;
+          send_workload_row(cut_rows[f][r], cut_length(f, r), r == 0, 1'b0, 0);
+        end
+      end
+      for (int f = 1; f < 4; f++) begin
+        wait (cut_frame_sent == f - 1);
+        repeat (2) @(negedge reg_clk);
+        write_settings(slots[f]);
+        commit_settings(1'b1);
+        if (cut_frame_sent != f - 1) fail($sformatf("COMMIT for frame %0d ended after that frame had started", f));
+      end
+    join
+    send_closing_pixel();
+    wait_frames(frame_total);
+    drain(2000);
+    check_status(0, 0, 1, 0, "end of the cut frames");
+    reg_expect(ADDRESS_FRAME_COUNT, frames_complete, 32'hFFFF_FFFF, "FRAME_COUNT after the cut frames");
+  endtask
+
+  // power cycles
+  // the transfer register has no reset of its own, so each cycle gives it and the COMMIT toggle random values before
+  // all three resets are asserted together for exactly four reg_clk edges, at four phases of reg_clk. the first
+  // frame, sent without a COMMIT, must be rendered with the register reset values.
+  task automatic power_cycle(input int phase);
+    int rows [0:1];
+    logic [31:0] data;
+    @(posedge reg_clk);
+    #(1.0 + 4.5 * phase);
+    dut.u_register_port.u_settings_transfer.transfer = {$urandom, $urandom, $urandom, $urandom};
+    dut.u_register_port.u_settings_transfer.commit_toggle = 1'($urandom);
+    cut_outstanding();
+    core_rst_n = 1'b0;
+    video_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    #(1.0 + 4.5 * phase);
+    core_rst_n = 1'b1;
+    video_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    repeat (40) @(negedge reg_clk);
+
+    for (int a = 0; a < SETTING_COUNT; a++)
+      reg_expect(a[7:0], settings_image[DEFAULT_SLOT][a], 32'hFFFF_FFFF, "working register after a power cycle");
+    check_status(0, 0, 0, 0, $sformatf("after the power cycle at phase %0d", phase));
+    reg_expect(ADDRESS_FRAME_COUNT, 0, 32'hFFFF_FFFF, "FRAME_COUNT after a power cycle");
+
+    rows[0] = next_workload_row();
+    rows[1] = next_workload_row();
+    model_row_count = 0;
+    model_use_row(0, case_row_start[WORKLOAD][rows[0]], ROW_PIXELS);
+    model_use_row(1, case_row_start[WORKLOAD][rows[1]], ROW_PIXELS);
+    void'(expect_model_frame(DEFAULT_SLOT, COMPLETE));
+    send_workload_row(rows[0], ROW_PIXELS, 1'b1);
+    video_idle(16);
+    send_workload_row(rows[1], ROW_PIXELS, 1'b0);
+    video_idle(16);
+    send_closing_pixel();
+    wait_frames(frame_total);
+    drain(2000);
+    check_status(0, 0, 1, 0, $sformatf("after the frame of power cycle %0d", phase));
+    reg_expect(ADDRESS_FRAME_COUNT, 1, 32'hFFFF_FFFF, "FRAME_COUNT after the first frame of a power cycle");
+  endtask
+
+  task automatic test_power_cycle();
+    prepare_model_run();
+    for (int phase = 0; phase < 4; phase++) power_cycle(phase);
+  endtask
+
+  // frame starts soon after a core reset
+  // the flush ends within eight video edges after the release, but the resent set needs several register cycles to
+  // arrive. frames that start in between must be rendered with the committed set. row 0 of each has a single pixel,
+  // so it is complete long before the set arrives.
+  task automatic test_reset_settings();
+    int rows [0:1];
+    int leads [0:5];
+    int slot;
+    prepare_model_run();
+    leads = '{0, 3, 6, 10, 14, 20};
+    slot = WORKLOAD * CASE_FRAMES + 1;
+    write_settings(slot);
+    commit_settings(1'b1);
+    for (int i = 0; i < 6; i++) begin
+      rows[0] = next_workload_row();
+      rows[1] = next_workload_row();
+      model_row_count = 0;
+      model_use_row(0, case_row_start[WORKLOAD][rows[0]], 1);
+      model_use_row(1, case_row_start[WORKLOAD][rows[1]], ROW_PIXELS);
+      void'(expect_model_frame(slot, COMPLETE));
+
+      // same timing as the first-frame run of the core resets, then the lead in video edges
+      pulse_core_reset(4);
+      cut_outstanding();
+      repeat (2) @(posedge core_clk);
+      repeat (8 + leads[i]) @(posedge video_clk);
+      send_workload_row(rows[0], 1, 1'b1, 1'b0, 0);
+      send_workload_row(rows[1], ROW_PIXELS, 1'b0);
+      video_idle(16);
+      send_closing_pixel();
+      wait_frames(frame_total);
+      drain(2000);
+      check_status(0, 1, 1, 0, $sformatf("after the frame %0d video edges behind the flush", leads[i]));
+      reg_write_word(ADDRESS_STATUS, 32'h7);
+    end
+  endtask
+
+  // core resets and status
+  // a four-cycle core reset is shorter than a reg_clk period, and each phase must still set frame_aborted. the event
+  // toggles restart from 0 at a core reset, which after an odd number of events must not read as a new event.
+  task automatic test_reset_events();
+    int rows [0:3];
+    int slot;
+    prepare_model_run();
+    slot = WORKLOAD * CASE_FRAMES;
+    write_settings(slot);
+    commit_settings(1'b1);
+
+    for (int phase = 0; phase < 8; phase++) begin
+      @(posedge reg_clk);
+      #(0.5 + 2.5 * phase);
+      pulse_core_reset(4);
+      repeat (40) @(negedge reg_clk);
+      check_status(0, 1, 0, 0, $sformatf("after a four-cycle core reset at phase %0d", phase));
+      reg_write_word(ADDRESS_STATUS, 32'h7);
+      check_status(0, 0, 0, 0, "after clearing frame_aborted");
+    end
+
+    // one frame done, then one overrun: the third short row finds its depth buffer held by the warp of the first
+    for (int i = 0; i < 4; i++) rows[i] = next_workload_row();
+    void'(expect_one_row(rows[0], ROW_PIXELS, slot, COMPLETE));
+    send_workload_row(rows[0], ROW_PIXELS, 1'b1);
+    video_idle(400);
+    send_workload_row(rows[1], 64, 1'b1, 1'b0, 0);
+    send_workload_row(rows[2], 64, 1'b0, 1'b0, 0);
+    send_workload_row(rows[3], 64, 1'b0);
+    wait_frames(frame_total);
+    drain(2000);
+    check_status(1, 1, 1, 0, "after one frame and one overrun");
+    reg_write_word(ADDRESS_STATUS, 32'h7);
+    check_status(0, 0, 0, 0, "after clearing the events");
+
+    pulse_core_reset(4);
+    repeat (40) @(negedge reg_clk);
+    check_status(0, 1, 0, 0, "after a core reset that follows one frame and one overrun");
+    reg_expect(ADDRESS_FRAME_COUNT, 0, 32'hFFFF_FFFF, "FRAME_COUNT after the core reset");
+    reg_write_word(ADDRESS_STATUS, 32'h7);
+
+    // events are still recorded after the reset
+    rows[0] = next_workload_row();
+    void'(expect_one_row(rows[0], ROW_PIXELS, slot, COMPLETE));
+    send_workload_row(rows[0], ROW_PIXELS, 1'b1);
+    video_idle(16);
+    send_closing_pixel();
+    wait_frames(frame_total);
+    drain(2000);
+    check_status(0, 0, 1, 0, "end of the event run");
+    reg_expect(ADDRESS_FRAME_COUNT, 1, 32'hFFFF_FFFF, "FRAME_COUNT at the end");
+  endtask
+
   // main
   initial begin
     real watchdog_ns;
@@ -1819,6 +2016,10 @@ module view_renderer_tb;
       "flat_ends": test_case(FLAT_ENDS);
       "line_lengths": test_line_lengths();
       "short_frame": test_case(SHORT_FRAME);
+      "frame_cuts": test_frame_cuts();
+      "power_cycle": test_power_cycle();
+      "reset_settings": test_reset_settings();
+      "reset_events": test_reset_events();
       default: fail({"unknown run '", test_name, "'"});
     endcase
 
