@@ -79,7 +79,7 @@ Reset            Clock          Minimum low time        Port to synchronizer, ``
 ``reg_rst_n``    ``reg_clk``    4 edges, 80 ns          20 ns
 ===============  =============  ======================  ================================
 
-In mode ``shift`` the bound is 10 ns for all three. The resets may be asserted in any order and together. At power-up all three should be asserted together with their clocks running, which returns every setting to its reset value. A core or video reset flushes the video FIFO through a handshake between the two domains, which completes only while both clocks run. The first edges at which each port accepts a transfer after its reset are given in *View renderer interface*, section "Resets at the ports".
+In mode ``shift`` the bound is 10 ns for all three. The resets may be asserted in any order and together. At power-up all three must be asserted together with their clocks running, and ``reg_rst_n`` must stay low for at least four ``reg_clk`` edges after ``core_rst_n`` has gone low. The register side then sees the core in reset and returns the transfer register, which a register reset alone keeps, to its reset value. A core or video reset flushes the video FIFO through a handshake between the two domains, which completes only while both clocks run. The first edges at which each port accepts a transfer after its reset are given in *View renderer interface*, section "Resets at the ports".
 
 
 Reserved M7 tracks

@@ -159,7 +159,7 @@ Settings
 
 A COMMIT places the settings in the core's pending set, and the pending set becomes the core's set at the next frame start that reaches the core, including one whose row is dropped as an overrun. The core copies its set one cycle after an accepted frame start and keeps the copy with the frame's row 0. Every unit takes the copy when it starts row 0, so the whole frame is rendered with it, including the last row rendered after the next frame start. ``commit_pending`` reads 1 from the COMMIT's ``reg_ack`` until the frame start that applies the set, and 0 again within three register cycles after it. The core raises its pending flag no later than it acknowledges, so a STATUS read after the ``reg_ack`` shows the bit set unless that frame start has already passed.
 
-After a core reset the core asks for the settings again, and the register side sends the transfer register once it has seen the core leave reset, a few register cycles later. A set that reaches the core this way before the first frame start after the reset goes straight into the core's set, with no pending set. This also holds for a COMMIT written while the core is in reset, and ``commit_pending`` then stays 0. A frame that starts before the set has arrived is rendered with the register reset values, and the set becomes pending and is applied at the next frame start.
+After a core reset the core asks for the settings again, and the register side sends the transfer register once it has seen the core leave reset, a few register cycles later. The set that reaches the core this way goes straight into the core's set, with no pending set, and ``commit_pending`` stays 0. This also holds for a COMMIT written while the core is in reset. Frames can start before the set has arrived, since the flush ends first, but no row is warped or rendered until it is there, and every frame that started since the reset is rendered with it. The first frame after a core reset therefore always shows the last committed settings.
 
 Status and frame count
 ----------------------
@@ -179,6 +179,8 @@ Resets at the ports
 ===================
 
 For a reset input, edge j is the first edge of its clock that samples it low and edge k the first that samples it high again. The reset must be low for at least four edges while the clock runs. The domain's logic is in reset at edges j + 2 to k + 1.
+
+The transfer register has no reset value of its own, because a register reset alone must keep it. At power-up all three resets must therefore be asserted together, with every clock running, and ``reg_rst_n`` must stay low for at least four ``reg_clk`` edges after ``core_rst_n`` has gone low. The register side then sees the core in reset during its own reset and loads the register reset values into the transfer register, so the core starts with them.
 
 .. list-table::
    :header-rows: 1
@@ -224,7 +226,7 @@ Requests that meet
    * - The register domain is reset while a COMMIT waits for the core.
      - The core still takes the transfer register, unchanged, and applies it at the next frame start. That COMMIT gets no ``reg_ack``. A request still high at edge k + 2 is a new access, and a COMMIT then commits the working registers' reset values.
    * - The core is reset after a COMMIT.
-     - The core restarts with the register reset values and receives the transfer register again, so the first frame that starts after the set has arrived is rendered with the last committed settings. A frame that starts earlier is rendered with the register reset values.
+     - The core receives the transfer register again, and every frame from the first one after the flush is rendered with the last committed settings, including a frame that started before the set arrived.
    * - The register reset is asserted while the register side sees the core in reset, as at power-up when all resets are asserted together.
      - The transfer register returns to the register reset values, and the core starts with them.
    * - A STATUS write clears a bit in the same register cycle as a new event for that bit.

@@ -244,7 +244,9 @@ Frames and rows
 
 The input stage closes a row at its 1,920th pixel or at the next pixel that carries a line start or a frame start, whichever comes first. Pixels after the 1,920th are dropped until the next line start, so a word address stays within 239. A short row is padded to 1,920 pixels with its last pixel, color and depth alike. A row has at least one pixel, since the pixel that carries the line start belongs to it. Rows are counted from 0 at each frame start. Rows received before the first frame start after a reset or a flush are dropped, and so are rows after row 1079 until the next frame start.
 
-The row sequencer gives each accepted row the next color ring entry (a pointer that advances with each accepted row), the next depth buffer and the next disparity set, and checks the color entry and depth buffer when the row's first pixel is accepted. Warp r starts when row r is complete and its disparity set is free. Gather r starts when row r + 1 is complete, or row r is the last row of its frame, and warp r and gather r - 1 are done. The depth buffer is released when warp r is done, and the color entry and disparity set when gather r is done.
+The row sequencer gives each accepted row the next color ring entry (a pointer that advances with each accepted row), the next depth buffer and the next disparity set, and checks the color entry and depth buffer when the row's first pixel is accepted. Warp r starts when row r is complete and its disparity set is free, and after a core reset not before the resent settings have arrived. Gather r starts when row r + 1 is complete, or row r is the last row of its frame, and warp r and gather r - 1 are done. The depth buffer is released when warp r is done, and the color entry and disparity set when gather r is done.
+
+The three pointers run on across frame starts, and a frame start releases no busy flag. Row 0 of a new frame therefore takes the entry after the last row of the frame before, whatever that frame's row count, and the two frames are both rendered whole while the last rows of the first are still warped and gathered. The settings travel with row 0, as given under Register port, so those last rows keep the earlier frame's settings.
 
 The last row of a frame is row 1079, or the last complete row when a frame start arrives. A frame start closes the row in progress, so that row is complete and becomes the last row. The last row is rendered with itself as its lower neighbour, and the frame's remaining busy flags are released once that render is done. A frame of a single row is therefore rendered as two panel lines.
 
@@ -281,13 +283,13 @@ Each domain has its own active-low reset input (``core_rst_n``, ``video_rst_n``,
    * - Reset alone
      - Effect
    * - core
-     - All core units return to idle and all busy flags are released. The panel output drops a pixel that has not been taken. The core requests a flush of the video FIFO. The shadow and pending settings return to the register reset values, and the core then asks the register side to send the transfer register again. While no frame has started since the reset, the set goes straight into the shadow set, and otherwise it arrives as a pending set. The frame count returns to 0. The core holds its reset indication until the register side has seen it, so even a four-cycle reset sets the frame-aborted status bit. After the flush the core waits for a frame start.
+     - All core units return to idle and all busy flags are released. The panel output drops a pixel that has not been taken. The core requests a flush of the video FIFO. The shadow and pending settings return to the register reset values, and the core then asks the register side to send the transfer register again. The set that answers goes straight into the shadow set. Frames that start before it arrives have copied the reset values into their rows, so all row copies take the shadow again one cycle after it arrives, and no warp starts before that. The frame count returns to 0. The core holds its reset indication until the register side has seen it, so even a four-cycle reset sets the frame-aborted status bit. After the flush the core waits for a frame start.
    * - video
      - The write side of the FIFO requests a flush and ignores ``video_valid`` until the flush is complete. The core aborts the frame in progress, as given under Frames and rows, and waits for a frame start. Registers and settings are not affected.
    * - register
      - The working registers and sticky status bits return to their reset values. The transfer register is kept, a commit that the core has not yet taken still reaches it, and the core's settings stay in force. The frame count, the pending-commit bit and the core-in-reset bit keep showing the core's state.
 
-When the register domain is reset while it sees the core in reset, as at power-up when all resets are asserted together, the transfer register also returns to the register reset values. The core then starts with the register reset values, and no unknown setting reaches it.
+When the register domain is reset while it sees the core in reset, as at power-up when all resets are asserted together, the transfer register also returns to the register reset values. The core then starts with the register reset values, and no unknown setting reaches it. This needs ``reg_rst_n`` low for at least four ``reg_clk`` edges after ``core_rst_n`` has gone low, which *View renderer interface* requires at power-up.
 
 The flush is a request held by the side that was reset until the other side acknowledges it, with a synchronizer in each direction, so a core reset shorter than a video cycle is still seen by the video side. While the flush is open the write side ignores ``video_valid`` and the read side treats the FIFO as empty. Both pointers return to zero before either side resumes. If the other side's clock is stopped, the flush stays open until that clock runs again.
 

@@ -21,7 +21,9 @@ module register_port (
   output logic [3:0]  set_shift,
   output logic [15:0] set_phase,
   output logic [15:0] set_view_step,
-  output logic [15:0] set_line_step
+  output logic [15:0] set_line_step,
+  output logic        set_reload,
+  output logic        set_ready
 );
 
   localparam logic [7:0] ADDR_DEPTH_ZERO = 8'h08;
@@ -164,7 +166,9 @@ module register_port (
     .core_clk            (core_clk),
     .core_rst            (core_rst),
     .frame_start         (frame_start_event),
-    .shadow              (shadow)
+    .shadow              (shadow),
+    .shadow_reload       (set_reload),
+    .shadow_ready        (set_ready)
   );
 
   assign set_gain = shadow[63:0];

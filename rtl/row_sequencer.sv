@@ -22,6 +22,8 @@ module row_sequencer #(
   input  logic [15:0]      set_phase,
   input  logic [15:0]      set_view_step,
   input  logic [15:0]      set_line_step,
+  input  logic             set_reload,
+  input  logic             set_ready,
 
   output logic             warp_start,
   output logic             warp_first_row,
@@ -146,7 +148,7 @@ module row_sequencer #(
   // no unit starts while a frame is being aborted, nor in the cycle that aborts it
   assign abort = line_abort | flush_abort;
 
-  assign warp_go = ~warp_active & ~discard_pending & ~abort
+  assign warp_go = set_ready & ~warp_active & ~discard_pending & ~abort
                  & pick(entry_busy, warp_pointer) & pick(entry_complete, warp_pointer)
                  & ~pick(entry_warp_started, warp_pointer) & ~set_busy[set_next];
 
@@ -354,6 +356,8 @@ module row_sequencer #(
   // Row 0 of a frame can start its warp or gather after the next frame start has already moved
   // new settings into the shadow. Each frame's settings are therefore kept with the depth buffer
   // and the color entry of its row 0, taken one cycle after its frame start reached the shadow.
+  // Frames that start after a core reset and before the resent set has arrived copy the reset
+  // values, so every copy takes the shadow again when that set arrives.
   logic       capture;
   logic [1:0] capture_entry;
   logic       capture_buffer;
@@ -378,7 +382,7 @@ module row_sequencer #(
     logic        settings_clk;
     logic [75:0] settings;
 
-    assign settings_enable = (capture & (capture_buffer == 1'(buffer))) | rst;
+    assign settings_enable = (capture & (capture_buffer == 1'(buffer))) | set_reload | rst;
 
     clock_gate u_lane_settings_gate (
       .clk         (clk),
@@ -399,7 +403,7 @@ module row_sequencer #(
     logic        settings_clk;
     logic [47:0] settings;
 
-    assign settings_enable = (capture & (capture_entry == 2'(entry))) | rst;
+    assign settings_enable = (capture & (capture_entry == 2'(entry))) | set_reload | rst;
 
     clock_gate u_map_settings_gate (
       .clk         (clk),

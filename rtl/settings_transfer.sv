@@ -16,7 +16,9 @@ module settings_transfer #(
   input  logic             core_clk,
   input  logic             core_rst,
   input  logic             frame_start,
-  output logic [WIDTH-1:0] shadow
+  output logic [WIDTH-1:0] shadow,
+  output logic             shadow_reload,
+  output logic             shadow_ready
 );
 
   // register side
@@ -120,16 +122,16 @@ module settings_transfer #(
   assign new_commit = (commit_sync ^ commit_ack) & ~reset_held;
 
   // The core holds the defaults and asks for the transfer register again. Any commit answers
-  // that, since the transfer register always holds the latest one. The answer goes straight into
-  // the shadow while no frame has started since the reset, because nothing can have used the
-  // shadow yet, and a joint reset then leaves no pending set behind.
-  logic frame_seen;
+  // that, since the transfer register always holds the latest one. The answer always goes straight
+  // into the shadow: frames may have started since the reset, but no unit has started a row, so
+  // the rows of those frames take the answer again in the next cycle (shadow_reload), and units
+  // start only once that is done (shadow_ready).
   logic direct;
   logic pending_load;
   logic shadow_load;
 
-  assign direct = new_commit & settings_wanted & ~frame_seen & ~frame_start;
-  assign pending_load = new_commit & (~settings_wanted | frame_seen | frame_start);
+  assign direct = new_commit & settings_wanted;
+  assign pending_load = new_commit & ~settings_wanted;
   assign shadow_load = direct | (frame_start & pending_valid);
 
   always_ff @(posedge core_clk) begin
@@ -138,7 +140,8 @@ module settings_transfer #(
       reset_held <= 1'b1;
       settings_wanted <= 1'b1;
       pending_valid <= 1'b0;
-      frame_seen <= 1'b0;
+      shadow_reload <= 1'b0;
+      shadow_ready <= 1'b0;
     end else begin
       if (reset_held && reset_ack_sync) begin
         reset_held <= 1'b0;
@@ -149,7 +152,8 @@ module settings_transfer #(
         settings_wanted <= 1'b0;
       end
       pending_valid <= pending_load | (pending_valid & ~frame_start);
-      frame_seen <= frame_seen | frame_start;
+      shadow_reload <= direct;
+      shadow_ready <= shadow_ready | shadow_reload;
     end
   end
 

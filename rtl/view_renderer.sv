@@ -67,6 +67,8 @@ module view_renderer #(
   logic [15:0] set_phase;
   logic [15:0] set_view_step;
   logic [15:0] set_line_step;
+  logic        set_reload;
+  logic        set_ready;
 
   register_port u_register_port (
     .scan_en             (scan_en),
@@ -89,7 +91,9 @@ module view_renderer #(
     .set_shift           (set_shift),
     .set_phase           (set_phase),
     .set_view_step       (set_view_step),
-    .set_line_step       (set_line_step)
+    .set_line_step       (set_line_step),
+    .set_reload          (set_reload),
+    .set_ready           (set_ready)
   );
 
   // input stage
@@ -183,6 +187,8 @@ module view_renderer #(
     .set_phase           (set_phase),
     .set_view_step       (set_view_step),
     .set_line_step       (set_line_step),
+    .set_reload          (set_reload),
+    .set_ready           (set_ready),
     .warp_start          (warp_start),
     .warp_first_row      (warp_first_row),
     .warp_set            (warp_set),
