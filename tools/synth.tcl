@@ -23,6 +23,11 @@ read_liberty [list $lib/fakeram7_256x256.lib $lib/fakeram_256x64.lib $lib/fakera
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DFFASR* DHL* DLL* DFF*_SL}
 unset_dont_use ICGx1_ASAP7_75t_L
 
+# The full adder comes in one weak size only, and chains of it in the lanes' multipliers lost
+# about 35 ps from this estimate to the global route, which no sizing could win back. Adders are
+# built from gates that repair can size.
+set_dont_use {FAx1_ASAP7*}
+
 # wires
 read_lef [list \
   $platform/lef/asap7_tech_1x_201209.lef \
