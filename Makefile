@@ -8,6 +8,7 @@ PYTHON := python3
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/views.mk
 include tools/checks.mk
 include scripts/checks.mk
 
@@ -56,7 +57,8 @@ ci:
 
 test: ci
 
-# whole sign-off of the routed design, then the project's own checks
+# whole sign-off of the routed design, the project's own checks and the hand-off views
 signoff: final
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) checks
+	$(MAKE) views

@@ -8,24 +8,29 @@ The view renderer is integrated as a hard block, ``view_renderer``, laid out fla
 Views
 =====
 
-The views are built by the layout flow from the synthesized netlist. ``make final`` runs the layout stages through the final one and writes the views to ``build/pnr/final/``.
+The views are built by the layout flow from the synthesized netlist. ``make final`` runs the layout stages through the final one, and ``make views`` then writes the hand-off set to ``build/views/`` and checks that every view is there and that the abstract and each timing view have a pin for every port of the netlist.
 
 ================  ===========================================================  ==========================================================
 View              Content                                                      Built by
 ================  ===========================================================  ==========================================================
-GDS               the routed block merged with the standard-cell layouts       ``make final`` (``6_final.gds``)
-LEF abstract      outline, pins, supply pins, M7 covered but for the           planned, produced by the final stage
-                  reserved tracks
-Liberty           timing views at SS for setup and at FF for hold              planned, produced by the final stage
-netlist           Verilog of the routed block without fill and tap cells       ``make final`` (``6_final.v``)
-DEF               the routed block                                             ``make final`` (``6_final.def``)
-SPEF              parasitics of the routed block, one set for both corners     ``make final`` (``6_final.spef``)
-SDC, mode func    functional constraints                                       kept as source, ``constraints/view_renderer_func.sdc``
-SDC, mode shift   scan shift constraints                                       kept as source, ``constraints/view_renderer_shift.sdc``
+GDS               the routed block merged with the standard-cell layouts       ``make views`` (``view_renderer.gds``)
+LEF abstract      outline, pins, supply pins, every layer covered, M7 open     ``make views`` (``view_renderer.lef``)
+                  on the reserved tracks
+Liberty           timing views at SS, FF and TT, mode ``func``                 ``make views`` (``view_renderer_slow.lib``, ``_fast``,
+                                                                               ``_typical``)
+netlist           Verilog of the routed block without fill and tap cells       ``make views`` (``view_renderer.v``)
+DEF               the routed block                                             ``make final`` (``build/pnr/final/6_final.def``)
+SPEF              parasitics of the routed block, one set for all corners      ``make views`` (``view_renderer.spef``)
+SDC, mode func    functional constraints                                       ``make views`` (``view_renderer_func.sdc``)
+SDC, mode shift   scan shift constraints                                       ``make views`` (``view_renderer_shift.sdc``)
 scan chain list   clock, length and flop order of every chain                  ``make place`` (``build/pnr/scan_chains.txt``)
 ================  ===========================================================  ==========================================================
 
-The kit has no layout of the SRAMs, so the GDS holds their LEF abstracts as black boxes. One SPEF serves both corners, because the kit has one set of extraction rules. The SDC the final stage writes holds the flow's constraints, in which ``scan_en`` and ``scan_mode`` are free, and is not meant for the chip. Both mode files take the mean clock arrival from a procedure of the sign-off command, so a chip-level SDC restates the port budgets given under Port timing against its own clocks.
+The kit has no layout of the SRAMs, so the GDS holds their LEF abstracts as black boxes. One SPEF serves every corner, because the kit has one set of extraction rules. The SDC that the final stage writes (``view_renderer.sdc``) holds the flow's constraints, in which ``scan_en`` and ``scan_mode`` are free, and is not meant for the chip. Both mode files take the mean clock arrival from a procedure of the sign-off command, so a chip-level SDC restates the port budgets given under Port timing against its own clocks.
+
+The reserved tracks lie 192 nm apart. Between two of them the abstract covers 96 nm of M7 and leaves a strip of 96 nm open around each reserved track, so a 32 nm chip wire on that track keeps the 32 nm minimum spacing to the block. The obstructions carry ``DESIGNRULEWIDTH 0.032``, because every M7 shape of the block is a minimum-width wire, and a router would otherwise space them as wide shapes (72 nm) and close the strips.
+
+Each timing view is written in a session of its own with only that corner's libraries loaded, so the fast view keeps the fast clock-to-output. They are written from the functional constraints without ``set_driving_cell``, with propagated clocks and the routed parasitics, and they hold the on-chip-variation derates of the sign-off constraints (5%, 10% on the SRAMs), which the chip must not apply again. Exceptions with ``-to`` or ``-through`` are not kept in the views, so the chip sets the false path to ``scan_out`` in mode ``func`` itself. ``scan_en``, ``scan_mode`` and ``scan_in`` have no arcs, because mode ``func`` holds them, and ``reg_wdata[31:16]`` have none, because they are not read. No view of mode ``shift`` is built.
 
 The current floorplan (``make floorplan``) gives a die of 314.928 x 199.800 um. The outline is fixed at RTL freeze and is taken from the abstract.
 
