@@ -81,11 +81,7 @@
       "+test=sign_change",
       "+test=flat_ends",
       "+test=line_lengths",
-      "+test=short_frame",
-      "+test=frame_cuts",
-      "+test=power_cycle",
-      "+test=reset_settings",
-      "+test=reset_events"
+      "+test=short_frame"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,7 +6,7 @@ Before any design work, the architecture was reviewed by reviewers who had no pa
 
 A serious fault gives wrong output, stops the renderer or misses a rule or target. A minor one is confined to a corner case or to a check that would fail. R16 was found during implementation, after the review.
 
-Every bench run named below passes on the RTL in the sign-off command's bench check, where all sixteen runs end in BENCH PASS and the workload run gives ``bench_line_cycles`` 7,704. The gate-level runs passed in the first whole sign-off run (run 10 of the run table), and the project's own checks give the results noted beside them.
+Every bench run named below passes on the RTL in the sign-off command's bench check, where all twelve runs end in BENCH PASS and the workload run gives ``bench_line_cycles`` 7,704. The gate-level runs passed in the first whole sign-off run (run 10 of the run table), and the project's own checks give the results noted beside them.
 
 .. list-table::
    :header-rows: 1
@@ -116,7 +116,7 @@ Every bench run named below passes on the RTL in the sign-off command's bench ch
 Second review
 =============
 
-A second review of the plan, made by reading it against the requirements, gave the five cases below. Each held for the plan as written. A bench run was written for each and run on the RTL before any change. Four cases were already handled, because the RTL had departed from the plan at those points, and their runs passed unchanged. R20 failed and was fixed in the RTL. Each new run was also seen to fail on a copy of the RTL with the fix or the handling taken out (runs/review_cases.rst).
+A second review of the plan, made by reading it against the requirements, gave the five cases below. Each held for the plan as written. A bench test was written for each, as part of one of the twelve bench runs, and run on the RTL before any change. Four cases were already handled, because the RTL had departed from the plan at those points, and their tests passed unchanged. R20's test failed, and the RTL was fixed. Each new test was also seen to fail on a copy of the RTL with the fix or the handling taken out (runs/review_cases.rst).
 
 .. list-table::
    :header-rows: 1
@@ -131,24 +131,24 @@ A second review of the plan, made by reading it against the requirements, gave t
      - A frame is cut after rows 0 to 3 and the next one starts at once. Gather 2 reads entries 2 and 0 and gather 3 reads entry 0 well after the new frame start, while the plan numbers the new row 0 into entry 0 again. If the frame start releases every busy flag, row 0 overwrites pixels still to be rendered; if the flags stay held, the new frame is aborted.
      - serious
      - Already handled. The entry, buffer and set pointers run on across frame starts, and a frame start releases no flag. The new row 0 takes the entry after row 3, and both frames are rendered whole.
-     - bench run test=frame_cuts, frames of 4, 5, 2 and 1 rows with no blanking
+     - bench run test=short_frame, its cut frames of 4, 1, 5 and 2 rows with no blanking
    * - R18
      - The transfer register keeps its value through a register reset, so at power-up it holds random bits. The core asks for the settings after its reset, copies those bits, and renders the first frames with random gains and view map until software commits.
      - serious
      - Already handled. A register reset while the register side sees the core in reset loads the reset values. *View renderer interface* now requires ``reg_rst_n`` low for at least four ``reg_clk`` edges after ``core_rst_n`` falls at power-up.
-     - bench run test=power_cycle, random transfer register and COMMIT toggle, all resets for exactly four ``reg_clk`` edges at four phases
+     - bench run test=reset_reg, its power cycles: a committed set of random values, then all resets for exactly four ``reg_clk`` edges at four phases
    * - R19
      - A COMMIT is pending when a frame is cut after row r. The next frame start moves the set into the shadow while warp r and gather r - 1 still run, so the rest of the old frame would take the new view map and gains.
      - serious
      - Already handled. Each frame's set is copied beside its row 0's depth buffer and color entry, and the lanes and the view map take that copy when they start row 0.
-     - bench run test=frame_cuts, with a new set pending at each cut
+     - bench run test=short_frame, its cut frames with a new set pending at each cut
    * - R20
      - Software has committed, and the core alone gets a four-cycle reset. The flush ends within about eight video edges, but the resent set needs several ``reg_clk`` cycles. A frame start in between was accepted and the whole frame rendered with the register reset values.
      - serious
      - Fixed. The resent set always goes straight into the shadow, every row copy takes it again one cycle later, and no warp starts before that. The frame is kept and shows the committed set.
-     - bench run test=reset_settings, frame starts 0 to 20 video edges after the flush with a one-pixel row 0 (failed before the fix)
+     - bench run test=reset_core, its frame starts 0 to 20 video edges after the flush with a one-pixel row 0 (failed before the fix)
    * - R21
      - A four-cycle core reset (3.85 ns) falls between two ``reg_clk`` edges, so a sampled reset level misses it and frame aborted stays clear. After an odd number of overruns or frames, the toggle's return to 0 at a core reset reads as a new event.
      - serious
      - Already handled. The core holds its reset indication until the register side has seen it, and event pulses are masked while the register side sees the core waiting for its settings, which covers the toggles' return to 0.
-     - bench run test=reset_events, a short core reset at eight phases of ``reg_clk``, and a core reset after one frame and one overrun
+     - bench run test=reset_core, its four-cycle core resets at eight phases of ``reg_clk`` and its core reset after one frame and one overrun

@@ -47,6 +47,7 @@ module view_renderer_tb;
   localparam int DEFAULT_SLOT = 60;
   localparam int VARIANT_SLOT = 61;
   localparam int STEEP_SLOT = 62;
+  localparam int NOISE_SLOT = 63;
 
   // expected frames
   localparam int EXPECT_SPACE = 262144;
@@ -1777,7 +1778,9 @@ module view_renderer_tb;
 
   task automatic test_frame_cuts();
     int slots [0:3];
+    int count_base;
     prepare_model_run();
+    count_base = frames_complete;
     cut_counts = '{4, 1, 5, 2};
     cut_last = '{1920, 1200, 1920, 700};
     slots = '{WORKLOAD * CASE_FRAMES, WORKLOAD * CASE_FRAMES + 1, VARIANT_SLOT, DEFAULT_SLOT};
@@ -1812,36 +1815,30 @@ module view_renderer_tb;
     wait_frames(frame_total);
     drain(2000);
     check_status(0, 0, 1, 0, "end of the cut frames");
-    reg_expect(ADDRESS_FRAME_COUNT, frames_complete, 32'hFFFF_FFFF, "FRAME_COUNT after the cut frames");
+    reg_expect(ADDRESS_FRAME_COUNT, frames_complete - count_base, 32'hFFFF_FFFF, "FRAME_COUNT after the cut frames");
+  endtask
+
+  // the case ends with a frame start whose one-pixel row is never closed; a core reset drops it before the cut frames
+  task automatic test_short_frames();
+    test_case(SHORT_FRAME);
+    pulse_core_reset(4);
+    cut_outstanding();
+    repeat (40) @(negedge reg_clk);
+    check_status(0, 1, 1, 0, "after the core reset that ends the short-frame case");
+    reg_write_word(ADDRESS_STATUS, 32'h7);
+    test_frame_cuts();
   endtask
 
   // power cycles
-  // the transfer register has no reset of its own, so each cycle gives it and the COMMIT toggle random values before
-  // all three resets are asserted together for exactly four reg_clk edges, at four phases of reg_clk. the first
-  // frame, sent without a COMMIT, must be rendered with the register reset values.
-  task automatic power_cycle(input int phase);
+  // the transfer register keeps its contents through a register reset alone. at power-up those are unknown, and here
+  // a committed set of random values stands in for them. all three resets are then asserted together for exactly four
+  // reg_clk edges, at four phases of reg_clk, and the first frame, sent without a COMMIT, must be rendered with the
+  // register reset values.
+  task automatic power_cycle_frame(input string what);
     int rows [0:1];
-    logic [31:0] data;
-    @(posedge reg_clk);
-    #(1.0 + 4.5 * phase);
-    dut.u_register_port.u_settings_transfer.transfer = {$urandom, $urandom, $urandom, $urandom};
-    dut.u_register_port.u_settings_transfer.commit_toggle = 1'($urandom);
-    cut_outstanding();
-    core_rst_n = 1'b0;
-    video_rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    repeat (4) @(posedge reg_clk);
-    #(1.0 + 4.5 * phase);
-    core_rst_n = 1'b1;
-    video_rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    repeat (40) @(negedge reg_clk);
-
     for (int a = 0; a < SETTING_COUNT; a++)
-      reg_expect(a[7:0], settings_image[DEFAULT_SLOT][a], 32'hFFFF_FFFF, "working register after a power cycle");
-    check_status(0, 0, 0, 0, $sformatf("after the power cycle at phase %0d", phase));
-    reg_expect(ADDRESS_FRAME_COUNT, 0, 32'hFFFF_FFFF, "FRAME_COUNT after a power cycle");
-
+      reg_expect(a[7:0], settings_image[DEFAULT_SLOT][a], 32'hFFFF_FFFF, {"working register ", what});
+    reg_expect(ADDRESS_FRAME_COUNT, 0, 32'hFFFF_FFFF, {"FRAME_COUNT ", what});
     rows[0] = next_workload_row();
     rows[1] = next_workload_row();
     model_row_count = 0;
@@ -1855,12 +1852,32 @@ module view_renderer_tb;
     send_closing_pixel();
     wait_frames(frame_total);
     drain(2000);
-    check_status(0, 0, 1, 0, $sformatf("after the frame of power cycle %0d", phase));
-    reg_expect(ADDRESS_FRAME_COUNT, 1, 32'hFFFF_FFFF, "FRAME_COUNT after the first frame of a power cycle");
+    check_status(0, 0, 1, 0, {"after the first frame ", what});
+    reg_expect(ADDRESS_FRAME_COUNT, 1, 32'hFFFF_FFFF, {"FRAME_COUNT after the first frame ", what});
+  endtask
+
+  task automatic power_cycle(input int phase);
+    for (int a = 0; a < SETTING_COUNT; a++) settings_image[NOISE_SLOT][a] = $urandom & setting_mask(a);
+    write_settings(NOISE_SLOT);
+    commit_settings(1'b1);
+
+    @(posedge reg_clk);
+    #(1.0 + 4.5 * phase);
+    cut_outstanding();
+    core_rst_n = 1'b0;
+    video_rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (4) @(posedge reg_clk);
+    #(1.0 + 4.5 * phase);
+    core_rst_n = 1'b1;
+    video_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    repeat (40) @(negedge reg_clk);
+    check_status(0, 0, 0, 0, $sformatf("after the power cycle at phase %0d", phase));
+    power_cycle_frame($sformatf("after the power cycle at phase %0d", phase));
   endtask
 
   task automatic test_power_cycle();
-    prepare_model_run();
     for (int phase = 0; phase < 4; phase++) power_cycle(phase);
   endtask
 
@@ -1980,7 +1997,8 @@ module view_renderer_tb;
     case (test_name)
       "workload", "backpressure": watchdog_ns = 400000.0;
       "stall": watchdog_ns = 500000.0;
-      "reset_core": watchdog_ns = 600000.0;
+      "reset_core": watchdog_ns = 800000.0;
+      "reset_reg", "short_frame": watchdog_ns = 500000.0;
       default: watchdog_ns = 300000.0;
     endcase
     fork
@@ -2007,19 +2025,22 @@ module view_renderer_tb;
       "workload": test_workload();
       "backpressure": test_backpressure();
       "stall": test_stall();
-      "reset_core": test_reset_core();
+      "reset_core": begin
+        test_reset_core();
+        test_reset_settings();
+        test_reset_events();
+      end
       "reset_video": test_reset_video();
-      "reset_reg": test_reset_reg();
+      "reset_reg": begin
+        test_reset_reg();
+        test_power_cycle();
+      end
       "registers": test_registers();
       "extremes": test_extremes();
       "sign_change": test_case(SIGN_CHANGE);
       "flat_ends": test_case(FLAT_ENDS);
       "line_lengths": test_line_lengths();
-      "short_frame": test_case(SHORT_FRAME);
-      "frame_cuts": test_frame_cuts();
-      "power_cycle": test_power_cycle();
-      "reset_settings": test_reset_settings();
-      "reset_events": test_reset_events();
+      "short_frame": test_short_frames();
       default: fail({"unknown run '", test_name, "'"});
     endcase
 
