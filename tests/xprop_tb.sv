@@ -36,12 +36,17 @@ module xprop_tb;
   logic        panel_frame_start;
   logic        panel_line_start;
   logic [15:0] scan_out;
+  logic        video_valid = 1'b0;
+  logic        video_frame_start = 1'b0;
+  logic        video_line_start = 1'b0;
+  logic [29:0] video_rgb = '0;
+  logic [7:0]  video_depth = '0;
 
   always #(CORE_HALF) core_clk = ~core_clk;
   always #(VIDEO_HALF) video_clk = ~video_clk;
   always #(REG_HALF) reg_clk = ~reg_clk;
 
-  // the video port stays idle, the panel always ready and scan off
+  // the panel always ready and scan off
   view_renderer dut (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -49,11 +54,11 @@ module xprop_tb;
     .video_rst_n(video_rst_n),
     .reg_clk(reg_clk),
     .reg_rst_n(reg_rst_n),
-    .video_valid(1'b0),
-    .video_frame_start(1'b0),
-    .video_line_start(1'b0),
-    .video_rgb(30'd0),
-    .video_depth(8'd0),
+    .video_valid(video_valid),
+    .video_frame_start(video_frame_start),
+    .video_line_start(video_line_start),
+    .video_rgb(video_rgb),
+    .video_depth(video_depth),
     .reg_req(reg_req),
     .reg_write(reg_write),
     .reg_addr(reg_addr),
@@ -88,6 +93,7 @@ module xprop_tb;
   int unsigned unknown_panel_data = 0;
   int unsigned unknown_reg_ack = 0;
   int unsigned unknown_reg_rdata = 0;
+  int unsigned pixels = 0;
   int unsigned core_samples = 0;
   int unsigned reg_samples = 0;
   int unsigned errors = 0;
@@ -101,6 +107,9 @@ module xprop_tb;
       end
       if ($isunknown({panel_frame_start, panel_line_start})) begin
         if (unknown_panel_marks++ == 0) $error("panel_frame_start or panel_line_start unknown at core edge %0d", core_edge + 1);
+      end
+      if (panel_valid === 1'b1) begin
+        pixels++;
       end
       if (panel_valid === 1'b1 && $isunknown(panel_data)) begin
         if (unknown_panel_data++ == 0) $error("panel_data unknown with panel_valid at core edge %0d", core_edge + 1);
@@ -185,6 +194,21 @@ module xprop_tb;
     repeat (2) @(posedge reg_clk);
   endtask
 
+  // rows of 64 pixels, padded to 1,920 by the input stage; a frame start of one more pixel closes the frame
+  task automatic send_row(input logic frame_start, input int length);
+    for (int x = 0; x < length; x++) begin
+      @(negedge video_clk);
+      video_valid = 1'b1;
+      video_frame_start = frame_start && x == 0;
+      video_line_start = x == 0;
+      video_rgb = {10'(37 * x), 10'(1023 - 5 * x), 10'(x * x)};
+      video_depth = 8'(x * 11);
+    end
+    @(negedge video_clk);
+    video_valid = 1'b0;
+    repeat (300) @(negedge video_clk);
+  endtask
+
   task automatic accesses();
     register_access(1'b0, ADDRESS_ID, '0);
     register_access(1'b0, ADDRESS_STATUS, '0);
@@ -201,6 +225,17 @@ module xprop_tb;
       pulse_reset(REGISTER);
     join
     #500;
+
+    // a frame without any COMMIT: the transfer register, which has no reset of its own, must hold the reset values
+    send_row(1'b1, 64);
+    send_row(1'b0, 64);
+    send_row(1'b1, 1);
+    #16000;
+    $display("FIGURE xprop_frame_pixels %0d", pixels);
+    if (pixels != 2 * 7680) begin
+      errors++;
+      $error("the frame after power-up gave %0d pixels, not %0d", pixels, 2 * 7680);
+    end
     accesses();
 
     // each reset alone, again at its minimum
