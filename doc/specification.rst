@@ -90,7 +90,7 @@ Row sequencer, panel output    ``row_sequencer``,               hands row resour
                                ``panel_output``
 =============================  ===============================  =========================================================================================  =============
 
-The plan assumed four lanes and 49,000 cells before scan, clock trees and repair. The trial synthesis gave about 3,900 cells for each lane and 48,777 cells in all with eight lanes, as given under Lane count. The sign-off limit is 100,000 cells.
+The plan assumed four lanes and 49,000 cells before scan, clock trees and repair. Synthesis gives about 4,000 cells for each lane and 50,067 cells in all with eight lanes, as given under Lane count. The sign-off limit is 100,000 cells.
 
 Input stage
 -----------
@@ -174,17 +174,17 @@ Lane count
 
 LANES is the sizing parameter and is set to 8. The architecture allows 2 to 8 lanes, and since the lanes must serve equal numbers of views, LANES divides 8, which leaves 2, 4 and 8. A warp takes 8 / LANES x 1,920 cycles plus the pipeline fill, which is 7,680 cycles at 2 lanes, 3,840 at 4 and about 1,940 at 8.
 
-LANES takes the value whose cell count in synthesis comes nearest the planned 50,000. The run record "Trial synthesis of the lane counts" synthesized all three values from one state of the RTL:
+LANES takes the value whose cell count in synthesis comes nearest the planned 50,000. The run record "Trial synthesis of the lane counts" synthesized all three values from one state of the RTL, first with the kit's full adder and again without it (section Without the full adder), which the synthesis settings now bar:
 
 =====  ======  ==========================
 LANES  Cells   Standard-cell area (um2)
 =====  ======  ==========================
-2      25,312  4,102.1
-4      33,603  5,203.8
-8      48,777  7,323.3
+2      26,068  4,191.2
+4      34,486  5,291.6
+8      50,067  7,457.3
 =====  ======  ==========================
 
-Eight lanes come nearest, 2.4% below 50,000. No logic was added or removed to reach the planned count.
+Eight lanes come nearest, 0.1% above 50,000, as they did with the full adder (48,777 cells). No logic was added or removed to reach the planned count.
 
 
 Memories

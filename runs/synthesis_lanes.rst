@@ -86,3 +86,19 @@ Not checked
   buffering, and the near-zero estimates leave no margin for what placement loses.
 - The equivalence check ran at LANES = 4 only (``make equiv-synth``, equivalent).
 - Earlier builds of other states of the RTL moved by up to 1% in cells and 15 ps in slack.
+
+Without the full adder
+----------------------
+
+Synthesis later barred FAx1, whose chains in the lane multipliers could not be sized in layout (runs/timing_adders.rst). The three counts were synthesized again by ``make synth-lanes`` from the RTL of commit 794ab9e (digest ``9276962855ba``):
+
+===== ====== ========= ========== ===== ============
+LANES cells  registers area (um2) SLVT  estimated
+                                         slack (ps)
+===== ====== ========= ========== ===== ============
+2     26,068 8,081     4,191.2    6.4%  0
+4     34,486 9,730     5,291.6    5.9%  +2
+8     50,067 13,035    7,457.3    10.8% +4
+===== ====== ========= ========== ===== ============
+
+LANES = 8 still comes nearest the planned size, 0.1% over 50,000 cells. Each lane now adds about 4,000 cells.
