@@ -170,7 +170,7 @@ The core reports three events, and each sets its sticky bit within four register
 * frame_aborted, when a frame is aborted by an overrun or by a video reset, and for as long as ``core_in_reset`` reads 1. A core reset that overlaps the end of a register reset does not set the bit, because the register side clears its sticky bits as it leaves reset and takes the core's reset indication as part of a joint reset, as at power-up when all resets are asserted together.
 * frame_done, when the last pixel of a frame has entered the panel output, which can be before the last one or two pixels have left the port.
 
-A sticky bit is cleared by writing 1 to it and is not affected by writing 0. ``core_in_reset`` rises within three register cycles after the core enters reset and falls once the core has left reset and the register side has acknowledged its reset indication, so it reads 1 for at least one register cycle after any core reset, however short.
+A sticky bit is cleared by writing 1 to it and is not affected by writing 0. ``core_in_reset`` rises within three register cycles after the core enters reset and falls once the core has left reset and the register side has acknowledged its reset indication, so it reads 1 for at least one register cycle after any core reset, however short. A core reset returns the core's event toggles to 0. The register side ignores them from about two register cycles after the core enters reset until the resent settings have arrived, so that return raises no event, and an overrun or frame_done that the core raised within about three register cycles before the reset can be lost. The reset itself sets frame_aborted.
 
 FRAME_COUNT advances with every frame_done event, wraps from 0xFFFF to 0, and returns to 0 at a core reset. The core keeps it in Gray code and the register side reads it through a synchronizer, so a read returns either the count before an advance or the count after it.
 
