@@ -6,7 +6,7 @@ Before any design work, the architecture was reviewed by reviewers who had no pa
 
 A serious fault gives wrong output, stops the renderer or misses a rule or target. A minor one is confined to a corner case or to a check that would fail. R16 was found during implementation, after the review.
 
-Every bench run named below passes on the RTL in the sign-off command's bench check, where all twelve runs end in BENCH PASS and the workload run gives ``bench_line_cycles`` 7,704. The gate-level runs passed in the first whole sign-off run (run 10 of the run table), and the project's own checks give the results noted beside them.
+Every bench run named below passes on the RTL in the sign-off command's bench check, where all twelve runs end in BENCH PASS and the workload run gives ``bench_line_cycles`` 7,704. The gate-level runs passed in the whole sign-off run of the current layout (run 15 of the run table), and the project's own checks give the results noted beside them.
 
 .. list-table::
    :header-rows: 1
@@ -75,13 +75,13 @@ Every bench run named below passes on the RTL in the sign-off command's bench ch
      - With synchronous resets and clock gates enabled by ``scan_en``, nothing reads ``scan_mode``. The structure check fails on an unread input, and its case analysis matches nothing.
      - minor
      - ``scan_mode`` holds every SRAM's ``ce_in`` low.
-     - the sign-off structure and exceptions checks (pass in run 10)
+     - the sign-off structure and exceptions checks (pass in run 15)
    * - R11
      - An M7 track beside a reserved one is 32 nm from it, so a trunk wire on that track cannot keep double spacing to a chip route.
      - serious
      - Vertical trunk wires on M7 are drawn off the track grid, centred between two reserved tracks (96 nm from each), and the report counts reserved tracks as occupied.
      - | ``make check-manufacturability`` on the routed design (fails, see R16)
-       | ``make check-skew`` (passes, 46.0 ps at SS, run 10)
+       | ``make check-skew`` (passes, 49.0 ps at SS, run 15)
    * - R12
      - The first sketch put four lanes in a band 16 um tall under D0 to D3 (about 1,775 um2 for 2,500 um2 of cells) and the tap paths under C0 and C1 at over 100%, while the south-east stood empty.
      - serious
@@ -92,24 +92,24 @@ Every bench run named below passes on the RTL in the sign-off command's bench ch
      - The first outline left 0.3 points of headroom at 50% utilization, before the hold buffers at about 2,000 SRAM inputs, taps, scan, the clock trees and repair, which add 20 to 35% to the cell area.
      - serious
      - The outline is sized from the cell area of the first routed run and fixed at RTL freeze.
-     - ``make check-utilization`` on the routed design (50.23%, run 10)
+     - ``make check-utilization`` on the routed design (50.49%, run 15)
    * - R14
      - The padding rule was read as counting signal pins only, but NAND2xp5 has five pins in its LEF (A, B, Y, VDD, VSS), so the rule as written pads it.
      - serious
      - Every LEF pin counts, supply pins included, which also meets the signal-pin reading. About 40,000 cells are padded, at about 1,200 um2 of empty sites.
-     - ``make check-manufacturability`` on the placed and the routed design (no padding miss over 36,893 cells)
+     - ``make check-manufacturability`` on the placed and the routed design (no padding miss over 37,926 cells, run 15)
    * - R15
      - With ``scan_en`` held at 1, timing analysis passes no clock through a gate whose test enable is held, so the flow never repairs the gated flops' shift paths, which sign-off times at about -23 ps on many hops at the fast corner.
      - minor
      - The flow's constraints leave ``scan_en`` and ``scan_mode`` free, and only the sign-off modes hold them.
-     - | sign-off hold in mode shift at the fast corner (+7.4 ps, run 10)
+     - | sign-off hold in mode shift at the fast corner (+6.9 ps, run 15)
        | ``make check-scan`` (16 of 16 chains shift)
        | the scan stitch of ``make place``, which stops on a scan flop without a clock (passes)
    * - R16
      - The kit's technology LEF marks M7 with LEF58_RIGHTWAYONGRIDONLY, so the off-grid vertical trunk wires that R11's fix relies on break a LEF rule.
      - serious
      - Open. The clock-tree stage keeps the trunk on grid with the 64 nm rule, which the router applies on M6 but not beside the reserved M7 tracks, so vertical trunk wires keep the kit's 32 nm. The rule owners are asked to accept that gap, reserve every fourth track, or allow off-grid M7 (runs/trunk_rule.rst).
-     - | ``make check-manufacturability`` (1,518 trunk spacing misses)
+     - | ``make check-manufacturability`` (1,703 trunk spacing misses, run 15)
        | the sign-off routing check (passes, but holds non-default rules to the LEF's spacing)
 
 

@@ -126,5 +126,45 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - 0
      - 9,292
      - signoff_first.rst
+   * - 12
+     - global route, stopped below -20 ps
+     - 794ab9e
+     - -32.6
+     - -344
+     - +6.3
+     - 0
+     - n/a
+     - 9,042
+     - timing_adders.rst
+   * - 13
+     - global route, stopped; RTL variant not kept
+     - see record
+     - -31.9
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 9,228
+     - timing_adders.rst
+   * - 14
+     - ECO on the routed database, FAx1 barred
+     - 079373e
+     - +1.9
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 9,621
+     - timing_adders.rst
+   * - 15
+     - whole sign-off, SIGNOFF PASS
+     - 29fcc49
+     - +7.5 (sign-off)
+     - n/a
+     - +6.9 (sign-off)
+     - 0
+     - 0
+     - 9,621
+     - signoff_second.rst
 
-Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept.
+Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept. Runs 12 to 15 rebuilt the layout from synthesis on the fixed outline, after the core-reset fix of the second review; run 15 judged the layout of run 14.

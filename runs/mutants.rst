@@ -33,3 +33,5 @@ number run           how the run shows it
 ====== ============= ==========================================================================================
 
 The other three are judged impossible to show at the ports against the specification. Mutant 96 can only add a re-send while the register side sees the core in reset, and that toggle reaches the core together with the reset acknowledge, so it is taken as stale and changes nothing. Mutant 101 flips the disparity-set pointer in idle cycles, but a warp still takes a free set for its lanes and its gather alike and starts at most one cycle later. Mutant 107 makes one lane load SHIFT in every busy cycle instead of the start cycle, and the value it loads stays constant for the whole warp. The twelve runs take about 25 s together, and the mutation check about 12 minutes.
+
+After the core-reset fix of commit 794ab9e and the second review's tests, the mutation check in a run of ``.ci/run`` on a clean clone of commit 66bd74b caught 30 of 30 mutants over all modules and 17 of 20 in control logic again, with one more mutant in each group proved equivalent. The survivors are the same three mutants, and the changed RTL numbers the first of them 95 in this draw.
