@@ -57,8 +57,8 @@ ci:
 
 test: ci
 
-# whole sign-off of the routed design, the project's own checks and the hand-off views
+# whole sign-off of the routed design, the hand-off views and the project's own checks
 signoff: final
 	$(SIGNOFF) run $(CONFIG)
-	$(MAKE) checks
 	$(MAKE) views
+	$(MAKE) checks
