@@ -86,3 +86,15 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_line_cycles"
 max = 15400
+
+# outline: 1.6:1 with the long side east-west, sized at RTL freeze for 50% utilization
+# (core 312.768 x 195.480 um; die 319.680 x 199.800 um)
+[[goal]]
+figure = "die_area_um2"
+max = 63873
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.599
+max = 1.601
