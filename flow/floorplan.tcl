@@ -43,8 +43,9 @@ foreach inst [$block getInsts] {
 set west_share [expr {$register_area > 0 ? $west_register_area / $register_area : 0.55}]
 
 # outline
-# fixed at RTL freeze from the first routed run: 724 rows by 5,792 sites (312.768 x 195.480 um,
-# 1.6:1) gave 49.9% utilization routed, cells, taps and macros over the core
+# The core was fixed at RTL freeze from the first routed run: 724 rows by 5,792 sites (312.768 x
+# 195.480 um) gave 49.9% utilization routed, cells, taps and macros over the core. The die adds
+# 3.456 um east and west and 2.16 um north and south: 319.680 x 199.800 um, 1.600:1 and 63,872 um2.
 set growth $::env(CELL_GROWTH)
 set target_util $::env(CORE_UTILIZATION)
 set row_height 0.27
@@ -52,7 +53,7 @@ set site_width 0.054
 set rows 724
 set core_height [expr {$rows * $row_height}]
 set core_width [expr {5792 * $site_width}]
-set margin_x 1.08
+set margin_x 3.456
 set margin_y 2.16
 set core_x0 $margin_x
 set core_y0 $margin_y
@@ -176,8 +177,9 @@ for {set x $::rules(reserved_m7_first)} {$x < [um [$die xMax]]} {set x [expr {$x
 }
 
 # pins: video, register port and scan on the west, panel stream and core clock on the east
-source [file join [file dirname [info script]] pin_sides.tcl]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+source [file join [file dirname [info script]] pins.tcl]
+set west_ports [lmap entry [lsearch -all -inline -index 1 $placed_pins west] {lindex $entry 0}]
+set east_ports [lmap entry [lsearch -all -inline -index 1 $placed_pins east] {lindex $entry 0}]
 
 # scan flops
 source [file join [file dirname [info script]] scan_swap.tcl]

@@ -23,9 +23,9 @@ CHANNEL_MOUTH := 10
 # placement
 PLACE_DENSITY ?= 0.55
 
-FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/read_kit.tcl flow/pin_sides.tcl flow/scan_swap.tcl
+FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/read_kit.tcl flow/pins.tcl flow/scan_swap.tcl
 PDN_SCRIPTS := flow/pdn.tcl
-PLACE_SCRIPTS := flow/place.tcl flow/read_kit.tcl flow/padding.tcl flow/pin_sides.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS := flow/place.tcl flow/read_kit.tcl flow/padding.tcl flow/scan_stitch.tcl
 
 RUN_ENV := THREADS=$(THREADS) PLATFORM_DIR=$(PLATFORM_COPY) DESIGN=$(DESIGN)
 
@@ -110,7 +110,7 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/place/image.sha256
 check-floorplan: $(PNR_DIR)/4_place.odb
 	$(OPENROAD) -python -no_init scripts/check_floorplan.py --platform $(PLATFORM_COPY) \
 	  --def $(PNR_DIR)/4_place.def --floorplan $(PNR_DIR)/floorplan/floorplan.json \
-	  --chains $(PNR_DIR)/scan_chains.txt --place $(PNR_DIR)/place/place.json
+	  --chains $(PNR_DIR)/scan_chains.txt --place $(PNR_DIR)/place/place.json --pins $(PNR_DIR)/floorplan/pins.json
 
 # The back-end stages run on 8 threads. Each writes its database and DEF into its own folder.
 BACKEND_THREADS := 8

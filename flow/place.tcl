@@ -20,11 +20,9 @@ source [file join [file dirname [info script]] padding.tcl]
 set density $::env(PLACE_DENSITY)
 set padding $::rules(padding_sites)
 
-# first placement, wire length only, then the pins on their edges
+# first placement, wire length only; the pins stay where the floorplan put them
 global_placement -skip_io -density $density -pad_left $padding -pad_right $padding
 elapsed "first global placement"
-source [file join [file dirname [info script]] pin_sides.tcl]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # scan chains by location
 source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -14,6 +14,8 @@ TARGET_UTILIZATION = 0.50
 UTILIZATION_TOLERANCE = 0.01
 ASPECT = 1.6
 ASPECT_TOLERANCE = 0.01
+DIE_ASPECT_RANGE = (1.599, 1.601)
+DIE_AREA_MAX_UM2 = 63873
 MIN_HALO_UM = 2.0
 MAX_REGION_DENSITY = 0.60
 MIN_ROW_PIECE_UM = 14.0
@@ -23,6 +25,20 @@ EAST_PORTS = r"^(panel_|core_clk$|core_rst_n$)"
 SIGNAL_TOP_LAYER = 7
 SUPPLY_PIN_LAYERS = {"M8", "M9"}
 THROUGH_CELLS = r"^(BUF|INV|CKINV|HB)"
+
+# pin order of each edge from north to south, by interface; buses in bit order, bit 0 northmost
+PIN_ORDER = {
+    "west": [("video", ["video_clk", "video_rst_n", "video_valid", "video_frame_start", "video_line_start",
+                        ("video_rgb", 30), ("video_depth", 8)]),
+             ("register", ["reg_clk", "reg_rst_n", "reg_req", "reg_write", ("reg_addr", 8), ("reg_wdata", 32),
+                           "reg_ack", ("reg_rdata", 32)]),
+             ("scan", ["scan_en", "scan_mode", ("scan_in", 16), ("scan_out", 16)])],
+    "east": [("panel", ["core_clk", "core_rst_n", "panel_ready", "panel_valid", "panel_frame_start",
+                        "panel_line_start", ("panel_data", 30)])],
+}
+CLOCK_PORTS = {"core_clk", "video_clk", "reg_clk"}
+PIN_PITCH_UM = 0.96
+GROUP_GAP_UM = 4.8
 
 misses = []
 
@@ -61,6 +77,7 @@ def main():
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--place", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--pins", required=True, help="pins.json of the floorplan stage")
     args = parser.parse_args()
 
     floorplan = json.loads(Path(args.floorplan).read_text())
@@ -97,6 +114,53 @@ def main():
     aspect = core_width / core_height
     result("aspect", abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
            f"core {core_width:.2f} x {core_height:.2f} um, {aspect:.3f}:1 east-west, die {um(die.dx()):.2f} x {um(die.dy()):.2f} um")
+
+    # outline
+    die_aspect = die.dx() / die.dy()
+    die_area = um(die.dx()) * um(die.dy())
+    result("outline", DIE_ASPECT_RANGE[0] <= die_aspect <= DIE_ASPECT_RANGE[1] and die_area <= DIE_AREA_MAX_UM2,
+           f"die {um(die.dx()):.3f} x {um(die.dy()):.3f} um, {die_aspect:.4f}:1, {die_area:,.0f} um2 "
+           f"(at most {DIE_AREA_MAX_UM2:,} um2, {DIE_ASPECT_RANGE[0]} to {DIE_ASPECT_RANGE[1]}:1)")
+
+    # pins in their order, on their layers, at the positions the floorplan stage recorded
+    listed_pins = {entry["port"]: entry for entry in json.loads(Path(args.pins).read_text())}
+    pin_misses = []
+    pin_count = 0
+    for edge, groups in PIN_ORDER.items():
+        edge_x = die.xMin() if edge == "west" else die.xMax()
+        expected_y = None
+        for group_index, (group, members) in enumerate(groups):
+            names = []
+            for member in members:
+                names += [f"{member[0]}[{bit}]" for bit in range(member[1])] if isinstance(member, tuple) else [member]
+            for index, name in enumerate(names):
+                pin_count += 1
+                port = block.findBTerm(name)
+                boxes = [box for pin in port.getBPins() for box in pin.getBoxes()] if port else []
+                if not boxes:
+                    pin_misses.append(f"{name} missing")
+                    continue
+                box = boxes[0]
+                layer = box.getTechLayer().getName()
+                centre_y = (box.yMin() + box.yMax()) // 2
+                if expected_y is not None:
+                    step = round((GROUP_GAP_UM if index == 0 else PIN_PITCH_UM) * dbu)
+                    # a pin sits on the nearest track of its layer, at most half a track pitch off
+                    if abs(expected_y - step - centre_y) > round(0.032 * dbu):
+                        pin_misses.append(f"{name} at y {um(centre_y):.3f}, not {um(expected_y - step):.3f}")
+                expected_y = centre_y if expected_y is None else expected_y - step
+                if layer != ("M6" if name in CLOCK_PORTS else "M4"):
+                    pin_misses.append(f"{name} on {layer}")
+                if not (box.xMin() == edge_x or box.xMax() == edge_x):
+                    pin_misses.append(f"{name} not on the {edge} edge")
+                entry = listed_pins.get(name)
+                if entry is None or entry["layer"] != layer or abs(round(entry["y"] * dbu) - centre_y) > 1:
+                    pin_misses.append(f"{name} moved since the floorplan")
+    signal_ports = [port for port in block.getBTerms() if port.getSigType() not in ("POWER", "GROUND")]
+    if len(signal_ports) != pin_count:
+        pin_misses.append(f"{len(signal_ports)} signal ports, {pin_count} in the pin order")
+    result("pin order", not pin_misses, f"{pin_count} pins by interface, {PIN_PITCH_UM} um apart, "
+           f"clocks on M6 and the rest on M4" + (f"; {', '.join(pin_misses[:5])}" if pin_misses else ""))
 
     # halos
     halo = round(MIN_HALO_UM * dbu)
@@ -414,7 +478,7 @@ def main():
            + (f"; {'; '.join(scan_misses[:5])}" + (f" and {len(scan_misses) - 5} more" if len(scan_misses) > 5 else "")
               if scan_misses else ""))
 
-    print(f"{'FAIL' if misses else 'PASS'}: {len(misses)} of 11 items missed")
+    print(f"{'FAIL' if misses else 'PASS'}: {len(misses)} of 13 items missed")
     # the OpenROAD shell turns SystemExit into a failure, so the status goes straight to the OS
     sys.stdout.flush()
     os._exit(1 if misses else 0)
