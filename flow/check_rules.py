@@ -112,7 +112,8 @@ def main():
     first = rules["reserved_m7_first"]
     step = rules["reserved_m7_step"]
     half = rules["reserved_m7_width"] / 2
-    pitch = rules["m7_pitch"]
+    # trunk tracks lie midway between two reserved tracks
+    trunk_first = first + step / 2
     trunk_spacing = rules["trunk_spacing"]
     trunk_layers = set(rules["trunk_layers"])
     signal_top = int(rules["signal_layer_range"][1][1:])
@@ -171,8 +172,8 @@ def main():
                             lengths[f"trunk_{layer}_um"] += length
                             if layer not in trunk_layers and length > PAD_LENGTH:
                                 note("trunk_off_layers", name, layer, box)
-                            if layer == "M7" and x1 == x2 and abs(round((x1 - first) / pitch) * pitch + first - x1) > 1e-6:
-                                note("trunk_m7_off_grid", name, layer, box)
+                            if layer == "M7" and abs(round((x1 - trunk_first) / step) * step + trunk_first - x1) > 1e-6:
+                                note("trunk_m7_off_tracks", name, layer, box)
                         elif kind in ("leaf", "mixed"):
                             lengths[f"leaf_{layer}_um"] += length
                             if level > 5 and length > PAD_LENGTH:
@@ -189,7 +190,7 @@ def main():
 
     with open(args.out, "w") as report:
         for key in ("m7_on_or_near_reserved", "trunk_near_reserved", "trunk_off_layers", "leaf_above_m5",
-                    "signal_above_top_layer", "trunk_m7_off_grid"):
+                    "signal_above_top_layer", "trunk_m7_off_tracks"):
             report.write(f"{key} {counts[key]}\n")
         for key in sorted(lengths):
             report.write(f"{key} {lengths[key]:.1f}\n")
@@ -198,7 +199,7 @@ def main():
             report.write("\n".join(lines) + "\n")
     print("rules: " + " ".join(f"{key}={counts[key]}" for key in ("m7_on_or_near_reserved", "trunk_near_reserved",
                                                        "trunk_off_layers", "leaf_above_m5",
-                                                       "signal_above_top_layer", "trunk_m7_off_grid")))
+                                                       "signal_above_top_layer", "trunk_m7_off_tracks")))
 
 
 if __name__ == "__main__":

@@ -15,9 +15,10 @@ LEAF_CLOCK_LAYERS := M2-M5
 
 OPENROAD_BANNER := ^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components
 
-CHECK_TARGETS := check-utilization check-skew check-slvt check-latency check-manufacturability check-scan check-xprop
+CHECK_TARGETS := check-utilization check-skew check-slvt check-latency check-manufacturability \
+  check-manufacturability-probes check-scan check-xprop
 
-.PHONY: checks check-utilization check-skew check-slvt check-manufacturability
+.PHONY: checks check-utilization check-skew check-slvt check-manufacturability check-manufacturability-probes
 
 # every check runs, and the list of those that failed ends the output
 checks:
@@ -48,3 +49,10 @@ check-manufacturability:
 	$(OPENROAD) -python -no_init -exit scripts/manufacturability.py $(CHECK_DEF) --platform $(PLATFORM_COPY) \
 	  --design design.json --leaf-layers $(LEAF_CLOCK_LAYERS) --report $(MANUFACTURABILITY_REPORT) 2>&1 | grep -v "$(OPENROAD_BANNER)"; \
 	  exit $${PIPESTATUS[0]}
+
+# the report itself, seen to fail on two bad copies of the layout: a trunk wire moved onto the stock
+# track beside a reserved one, and a signal wire moved onto a reserved track
+check-manufacturability-probes:
+	$(PYTHON) scripts/manufacturability_probes.py --def $(CHECK_DEF) --work $(CHECKS_DIR)/probes \
+	  --check "$(OPENROAD) -python -no_init -exit scripts/manufacturability.py {def_file} --platform $(PLATFORM_COPY) \
+	  --design design.json --leaf-layers $(LEAF_CLOCK_LAYERS) --report {report}"

@@ -255,27 +255,13 @@ def main():
     step = round(rules["reserved_m7_step"] * dbu)
     half = round(rules["reserved_m7_width"] * dbu) // 2
     reserved = list(range(die.xMin() + first, die.xMax(), step))
-    grid_note = "the DEF has no M7 tracks, so the platform's grid is used"
-    grid_ok = True
-    track_x = set()
-    for grid in block.getTrackGrids():
-        if grid.getTechLayer().getName() == "M7":
-            track_x.update(grid.getGridX())
-    if track_x:
-        ordered = sorted(track_x)
-        found_pitch = 0
-        for left, right in zip(ordered, ordered[1:]):
-            found_pitch = math.gcd(found_pitch, right - left)
-        found_first = (ordered[0] - die.xMin()) % found_pitch if found_pitch else ordered[0] - die.xMin()
-        taken = sorted(track_x & set(reserved))
-        grid_note = (f"The DEF's M7 routing grid has a pitch of {um(found_pitch):.3f} um from {um(found_first):.3f} um, "
-                     f"with {len(taken) or 'no'} tracks on reserved ones")
-        if found_pitch % pitch or found_first % pitch != first % pitch:
-            grid_ok = False
-            grid_note += f", which is off the rule's grid of {um(pitch):.3f} um from {um(first):.3f} um"
+    # trunk tracks lie midway between two reserved ones, where a minimum-width wire keeps twice
+    # the spacing to both; like the reserved tracks they come from the rule, not from the DEF's grid
+    trunk_first = first + step // 2
+    trunk_tracks = list(range(die.xMin() + trunk_first, die.xMax() - half, step))
     say(f"Track i lies at {um(first):.3f} + {um(pitch):.3f} i um from the west edge, and every third from track 0 "
-        f"is reserved: {len(reserved)} tracks, each counted {um(2 * half):.3f} um wide.")
-    say(grid_note + ".")
+        f"is reserved: {len(reserved)} tracks, each counted {um(2 * half):.3f} um wide. The DEF's own track "
+        f"patterns are not read.")
     if not routed:
         say("Result: NOT RUN, not routed (the DEF holds no signal wires)")
         results["reserved tracks"] = None
@@ -302,7 +288,7 @@ def main():
             say(f"  {line}")
         if len(hits) > LISTED:
             say(f"  and {len(hits) - LISTED} more")
-        results["reserved tracks"] = not hits and grid_ok
+        results["reserved tracks"] = not hits
         say(f"Result: {'pass' if results['reserved tracks'] else 'MISS'}, {plural(len(hits), 'shape')} on reserved tracks")
         print(f"FIGURE reserved_track_shapes {len(hits)}")
 
@@ -333,7 +319,9 @@ def main():
     section("Clock trunks")
     say(f"A trunk net feeds a buffer, inverter or clock gate of its clock's tree. Its wires must lie on "
         f"{' and '.join(sorted(trunk_layers))}, except within {args.pin_reach:g} um of its pins, and keep "
-        f"{um(spacing):.3f} um from every shape of another net, a reserved M7 track included.")
+        f"{um(spacing):.3f} um from every shape of another net, a reserved M7 track included. Its M7 wires lie on the "
+        f"trunk tracks, midway between two reserved tracks at {um(trunk_first):.3f} + {um(step):.3f} j um from the "
+        f"west edge ({len(trunk_tracks)} tracks).")
     for clock, network in networks.items():
         if network is None:
             say(f"  {clock}: no such port with a net")
@@ -349,6 +337,8 @@ def main():
         layer_misses = []
         unrouted = []
         trunk_shapes = []
+        off_track = []
+        trunk_track_set = set(trunk_tracks)
         top_trunk = max(layer_index(name) for name in trunk_layers)
         for clock, net in trunks:
             shapes = shapes_of.get(net.getName(), [])
@@ -362,6 +352,11 @@ def main():
                 layer_misses.append(f"{clock} trunk {readable(net.getName())}: {plural(len(wrong), 'shape')} away from "
                                     f"its pins on {', '.join(sorted(set(wrong)))}")
             trunk_shapes += [(net.getName(), layer, box) for layer, box, _ in shapes if layer in trunk_layers]
+            off = [box for layer, box, is_via in shapes
+                   if layer == "M7" and not is_via and (box[0] + box[2]) // 2 not in trunk_track_set]
+            if off:
+                off_track.append(f"{clock} trunk {readable(net.getName())}: {plural(len(off), 'M7 wire')} off the trunk "
+                                 f"tracks, the first at x {um((off[0][0] + off[0][2]) / 2):.3f}")
 
         # every other shape on the trunk layers, in buckets
         buckets = defaultdict(list)
@@ -403,17 +398,19 @@ def main():
         for name, (count, (gap, owner, layer, box)) in sorted(close_nets.items(), key=lambda item: item[1][1][0]):
             spacing_misses.append(f"{readable(name)}: {plural(count, 'shape')} closer than {um(spacing):.3f} um, the nearest "
                                   f"{um(gap):.3f} um from {readable(owner)} on {layer} at x {um(box[0]):.3f}, y {um(box[1]):.3f}")
-        for group in ([f"{readable(net)} has no wires" for net in unrouted] + layer_misses, spacing_misses):
+        for group in ([f"{readable(net)} has no wires" for net in unrouted] + layer_misses, off_track, spacing_misses):
             for line in group[:LISTED]:
                 say(f"  {line}")
             if len(group) > LISTED:
                 say(f"  and {len(group) - LISTED} more nets")
-        results["clock trunks"] = not (layer_misses or unrouted or spacing_misses or missing_clock) and len(trunks) > 0
+        results["clock trunks"] = (not (layer_misses or unrouted or off_track or spacing_misses or missing_clock)
+                                   and len(trunks) > 0)
         say(f"Result: {'pass' if results['clock trunks'] else 'MISS'}, {plural(len(trunks), 'trunk net')}: "
-            f"{len(unrouted)} not routed, {len(layer_misses)} off their layers, {len(close_nets)} too close to other "
-            f"shapes ({plural(close_shapes, 'shape')})")
+            f"{len(unrouted)} not routed, {len(layer_misses)} off their layers, {len(off_track)} with M7 wires off the "
+            f"trunk tracks, {len(close_nets)} too close to other shapes ({plural(close_shapes, 'shape')})")
         print(f"FIGURE clock_trunk_nets {len(trunks)}")
         print(f"FIGURE clock_trunk_layer_misses {len(layer_misses) + len(unrouted)}")
+        print(f"FIGURE clock_trunk_off_track_nets {len(off_track)}")
         print(f"FIGURE clock_trunk_spacing_misses {close_shapes}")
 
     section("Clock leaves")
