@@ -328,6 +328,10 @@ Floorplan
 
 The core is a rectangle of 1.6:1 with the long side east-west, sized for 50% utilization, counted as standard cells, taps and macros over the core area. Scan, the clock trees, taps, timing repair and the hold buffers at about 2,000 SRAM inputs (some 50 ps each) add 20 to 35% to the synthesized cell area. The outline is therefore sized from the cell area of the first routed run and fixed at RTL freeze. As an estimate, with about 9,600 um2 of routed cells the core area is (21,020 + 9,600) / 0.5 = 61,240 um2, or near 313 x 196 um.
 
+The die, which the abstract gives the chip, is 1.6:1 as well, within 1.599 to 1.601, and at most 63,873 um2. The frozen core of 724 rows by 5,792 sites (312.768 x 195.480 um) sits 3.456 um inside the die's east and west edges and 2.16 um inside its north and south edges, which gives a die of 319.680 x 199.800 um (1.600:1, 63,872 um2).
+
+The pins stand in a fixed order at fixed positions, so that the chip can plan against them. Each edge holds its interfaces from north to south, the video input, the register port and the scan ports on the west and the panel stream on the east. Each interface starts with its clock and reset, and each bus follows in bit order with bit 0 northmost. Pins stand 0.96 um apart and interfaces 4.8 um apart, and each edge's column is centred on the die. Clock pins are on M6, where the trunk starts, and all others on M4. *View renderer integration* gives the positions.
+
 Data flows from west to east. The video input, the register port and the scan ports are on the west edge, and the panel stream on the east edge. ``core_clk`` and ``core_rst_n`` enter on the east, the other clocks and resets on the west.
 
 ::
@@ -357,10 +361,12 @@ Manufacturability rules
 Three rules of the product apply on top of the kit's rules. A script applies them to a run-time copy of the platform under ``build/`` and to the flow's stages, and a report of the project measures them on the routed database.
 
 Reserved tracks
-   M7 is vertical with a pitch of 64 nm. The tracks are numbered from 0 at the die's west edge, track i lying at 16 + 64i nm on the kit's grid. Each track whose number is a multiple of three is reserved for chip routes that cross the block. The block draws no M7 shape on a reserved track, and its abstract leaves those tracks open while it covers the rest of M7. A third of M7 is therefore lost to the block.
+   M7 is vertical with a pitch of 64 nm. The tracks are numbered from 0 at the die's west edge, track i lying at 16 + 64i nm on the kit's grid. Each track whose number is a multiple of three is reserved for chip routes that cross the block. The block draws no M7 shape on a reserved track, and its abstract leaves those tracks open while it covers the rest of M7.
+
+   The block's own M7 routing grid is the trunk pattern, one track midway between each two reserved tracks, at 112 + 192j nm from the west edge. A minimum-width wire there keeps 64 nm to both reserved neighbours and covers the two stock tracks between them. Clock trunks and signals share this grid, so two thirds of M7's stock tracks are lost to the block.
 
 Clock trunks
-   The trunk of a clock is every net from its port to the inputs of its last level of buffers or gates. Trunk wires run only on M6 and M7, apart from the vias at their pins, with at least twice the minimum spacing (64 nm) to every other shape, and a reserved M7 track counts as occupied by a chip route. An on-grid M7 track beside a reserved one leaves only 32 nm to it, so vertical trunk wires are drawn off the track grid, centred between two reserved tracks. A minimum-width wire there is 96 nm from each reserved track centre and keeps 64 nm of spacing to both. The kit's technology LEF, however, marks M7 with LEF58_RIGHTWAYONGRIDONLY, like M2 to M6, so an off-grid M7 wire breaks a rule of the kit. This conflict is open, and the clock-tree stage decides the fix (*View renderer design review*, R16). Leaf clock nets route on M2 to M5.
+   The trunk of a clock is every net from its port to the inputs of its last level of buffers or gates. Trunk wires run only on M6 and M7, apart from the vias at their pins, with at least twice the minimum spacing (64 nm) to every other shape, and a reserved M7 track counts as occupied by a chip route. A stock M7 track beside a reserved one leaves only 32 nm to it, and the kit's technology LEF binds M7 wires to the routing grid (LEF58_RIGHTWAYONGRIDONLY), so the vertical trunk wires run on the trunk pattern described above (*View renderer design review*, R16). The trunk nets are routed on M6 and M7 alone. Every cell on a trunk net is placed clear of the M6 supply straps by 0.1 um, so that the via stack at its pin rises straight to M6 without a step on a lower layer. The M7 trunk track beside each via stack of the supply grid carries keep-outs above and below the stack, which hold trunk wires 64 nm away from it. A last repair stage after the ECO takes the manufacturability report's list of trunk shapes that still miss: a signal net too close to a trunk is routed again around a keep-out, and a tree cell whose pin found no free M6 track above it moves to an empty spot a few rows away, with its nets routed again. Leaf clock nets route on M2 to M5.
 
 Padding
    Every flip-flop, clock gate and cell with five or more pins in its LEF, supply pins included, has one empty site on each side in every placement step. Every gate of two or more inputs is padded (NAND2xp5 has A, B, Y, VDD and VSS), and inverters and buffers are not. With about 40,000 padded cells at 2 x 0.054 x 0.27 um2 each, the padding costs about 1,200 um2 of empty sites, which the region densities allow for.
@@ -369,7 +375,7 @@ Padding
 Power grid
 ==========
 
-VDD and VSS run as followpin rails on M1 and M2, as narrow straps on M5 and M6 at a pitch set by the drop budget, and as a top grid of M8 and M9 straps, which carry the block's supply pins. M7 carries only the vias between M6 and M8, placed off the reserved tracks. The SRAMs' M4 supply pins are crossed by the M5 straps.
+VDD and VSS run as followpin rails on M1 and M2, as narrow straps on M5 and M6 at a pitch set by the drop budget, and as a top grid of M8 and M9 straps, which carry the block's supply pins. M7 carries only the vias between M6 and M8, placed off the reserved tracks on the stock track east of every twelfth reserved one. The SRAMs' M4 supply pins are crossed by the M5 straps.
 
 Static IR drop must stay within 3% of the supply on each rail. The analysis adds 3 mW for each 256x256, 2 mW for each 256x128 and 1 mW for each 256x64 macro to the simulated power of the cells, 27 mW for the macros in all.
 
@@ -406,6 +412,6 @@ The sign-off limits are kept in ``signoff/view_renderer.limits.toml``. Utilizati
    * - threshold voltages
      - LVT unrestricted, SLVT on at most 35% of the cells
    * - layers
-     - signals on M1 to M7 less the reserved M7 tracks, power on M8 and M9
+     - signals on M1 to M7, M7 on the trunk pattern alone, power on M8 and M9
 
 The cell count and cell area of the trial synthesis are given under Lane count. Utilization, skew and the timing figures are measured on the routed design, and the results table of the README gives their state. Scripts in the project measure what sign-off does not: utilization, core skew, the SLVT share, the gather latency, the manufacturability report, a scan shift through every chain and a four-state simulation in which no control output is unknown after reset.

@@ -53,12 +53,13 @@ def track_lines(stock_tracks):
     lines = []
     for line in stock_tracks.read_text().splitlines():
         if line.startswith("make_tracks M7 "):
-            # reserved tracks leave the routing grid; the obstructions in the floorplan hold them too
+            # The block routes M7 only midway between two reserved tracks, the trunk pattern. A
+            # wire there keeps twice the spacing to both reserved tracks and covers the two stock
+            # tracks between them, so clock trunks and signals share one grid.
             period = RESERVED_EVERY * M7_PITCH
-            for step in range(1, RESERVED_EVERY):
-                offset = M7_FIRST_TRACK + step * M7_PITCH
-                lines.append(f"make_tracks M7 -x_offset {offset:.3f} -x_pitch {period:.3f} "
-                             f"-y_offset {M7_FIRST_TRACK:.3f} -y_pitch {M7_PITCH:.3f}")
+            offset = M7_FIRST_TRACK + period / 2
+            lines.append(f"make_tracks M7 -x_offset {offset:.3f} -x_pitch {period:.3f} "
+                         f"-y_offset {M7_FIRST_TRACK:.3f} -y_pitch {M7_PITCH:.3f}")
         else:
             lines.append(line)
     return "\n".join(lines) + "\n"
@@ -107,8 +108,7 @@ def main():
         "reserved_m7_first": M7_FIRST_TRACK,
         "reserved_m7_step": round(RESERVED_EVERY * M7_PITCH, 3),
         "reserved_m7_width": 0.032,
-        # trunk: every net from a clock port to the inputs of the last buffer or gate level;
-        # vertical M7 trunk wires run off the grid, centred between two reserved tracks
+        # trunk: every net from a clock port to the inputs of the last buffer or gate level
         "trunk_layers": ["M6", "M7"],
         "trunk_ndr": ["-name", "clock_trunk", "-spacing", f"M6 {TRUNK_SPACING} M7 {TRUNK_SPACING}"],
         "trunk_spacing": TRUNK_SPACING,

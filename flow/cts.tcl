@@ -133,6 +133,142 @@ check_placement -verbose
 global_connect
 elapsed "detailed placement"
 
+# tree cells clear of the M6 straps
+# Trunk nets may leave M6 and M7 only within 0.2 um of a pin. A tree cell under an M6 supply
+# strap gets its via stack stepped sideways on M5 to the next free track, well past that, so
+# every cell on a trunk net is moved to the nearest row that keeps its outline this far from
+# the straps.
+set strap_clearance [dbu 0.1]
+set strap_zones {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M6"} {
+        lappend strap_zones [list [expr {[$box yMin] - $strap_clearance}] [expr {[$box yMax] + $strap_clearance}]]
+      }
+    }
+  }
+}
+set strap_zones [lsort -unique -integer -index 0 $strap_zones]
+proc clear_of_straps {y0 y1} {
+  foreach zone $::strap_zones {
+    if {$y0 < [lindex $zone 1] && [lindex $zone 0] < $y1} {
+      return 0
+    }
+  }
+  return 1
+}
+set row_orient {}
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict set row_orient [$box yMin] [$row getOrient]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+# fixed cells (taps) by row, which a moved cell must clear by its padding
+set fixed_spans {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    dict lappend fixed_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+proc spot_is_free {x0 x1 y} {
+  set inside 0
+  foreach span [dict get $::row_spans $y] {
+    if {[lindex $span 0] <= $x0 && $x1 <= [lindex $span 1]} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  set padding $::site_width
+  if {[dict exists $::fixed_spans $y]} {
+    foreach span [dict get $::fixed_spans $y] {
+      if {$x0 - $padding < [lindex $span 1] && [lindex $span 0] < $x1 + $padding} {
+        return 0
+      }
+    }
+  }
+  foreach other $::taken {
+    if {$y == [lindex $other 1] && $x0 - $padding < [lindex $other 2] && [lindex $other 0] < $x1 + $padding} {
+      return 0
+    }
+  }
+  return 1
+}
+set tree_cells {}
+dict for {name entry} [clock_nets {core_clk video_clk reg_clk}] {
+  lassign $entry kind clock net
+  if {$kind eq "trunk"} {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![[$inst getMaster] isBlock]} {
+        dict set tree_cells [$inst getName] $inst
+      }
+    }
+  }
+}
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+# Every tree cell stays put while the others are legalized around it; those already clear of
+# the straps are first entered as taken, so that no moved cell lands on them.
+set taken {}
+set moved {}
+dict for {name inst} $tree_cells {
+  set box [$inst getBBox]
+  if {[clear_of_straps [$box yMin] [$box yMax]]} {
+    lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+dict for {name inst} $tree_cells {
+  set box [$inst getBBox]
+  if {[clear_of_straps [$box yMin] [$box yMax]]} {
+    continue
+  }
+  set placed 0
+  foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set y [expr {[$box yMin] + $step * $row_height}]
+    if {![dict exists $row_orient $y] || ![clear_of_straps $y [expr {$y + [$box dy]}]]} {
+      continue
+    }
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 10 -10 14 -14 18 -18 24 -24 30 -30} {
+      set x [expr {[$box xMin] + $shift * $site_width}]
+      if {[spot_is_free $x [expr {$x + [$box dx]}] $y]} {
+        $inst setOrient [dict get $row_orient $y]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lappend taken [list $x $y [expr {$x + [$box dx]}] [expr {$y + [$box dy]}]]
+        lappend moved $inst
+        set placed 1
+        break
+      }
+    }
+    if {$placed} {
+      break
+    }
+  }
+}
+dict for {name inst} $tree_cells {
+  $inst setPlacementStatus FIRM
+}
+detailed_placement
+dict for {name inst} $tree_cells {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set left 0
+dict for {name inst} $tree_cells {
+  set box [$inst getBBox]
+  if {![clear_of_straps [$box yMin] [$box yMax]]} {
+    incr left
+    puts "tree cell $name stays under a strap at y [um [$box yMin]]"
+  }
+}
+puts "tree cells clear of M6 straps: [dict size $tree_cells] on trunk nets, [llength $moved] moved, $left left under a strap"
+elapsed "tree cells off the straps"
+
 estimate_parasitics -placement
 report_stage_timing $stage_dir cts
 report_clock_tree $stage_dir core_clk

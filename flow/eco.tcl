@@ -78,12 +78,11 @@ if {$setup_slack < 0 || $hold_slack < 0 || $slew_slack < $slew_margin} {
   puts "eco: [llength $touched] cells new or resized, $changed_nets nets routed again"
 
   set leaf_nets {}
+  set trunk_nets {}
   dict for {name entry} [clock_nets {core_clk video_clk reg_clk}] {
-    if {[lindex $entry 0] eq "leaf"} {
-      lappend leaf_nets $name
-    }
+    lappend [lindex $entry 0]_nets $name
   }
-  hook leaf_layers
+  hook clock_layers
   global_route -end_incremental -congestion_report_file [file join $stage_dir congestion.rpt]
   detailed_route -output_drc [file join $stage_dir route_drc.rpt] \
     -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1

@@ -130,7 +130,7 @@ define backend_run
 	@cat $(2)/summary.txt
 endef
 
-.PHONY: cts route eco final
+.PHONY: cts route eco clearance final
 
 # clock trees
 # Core skew at the registers must stay within 80 ps; the bound leaves room for routing.
@@ -192,6 +192,28 @@ $(PNR_DIR)/eco/5_eco.odb: $(PNR_DIR)/eco/inputs.sha256
 
 $(PNR_DIR)/eco/5_eco.def: $(PNR_DIR)/eco/5_eco.odb ;
 
+# trunk clearance: the manufacturability report on the ECO's database lists every trunk shape too
+# close to another, and the nets that can move are routed again around keep-outs
+CLEAR_DIR := $(PNR_DIR)/clearance
+MANUFACTURABILITY = $(OPENROAD) -python -no_init -exit scripts/manufacturability.py
+
+clearance: $(CLEAR_DIR)/5_clear.odb
+
+$(CLEAR_DIR)/inputs.sha256: FORCE | $(PNR_DIR)/eco/5_eco.odb
+	$(call pnr_stamp,cat $(PNR_DIR)/eco/inputs.sha256; \
+	  sha256sum flow/clearance.tcl flow/check_rules.py scripts/manufacturability.py scripts/layout_views.py design.json)
+
+$(CLEAR_DIR)/5_clear.odb: $(CLEAR_DIR)/inputs.sha256
+	rm -f $@ $(@D)/offenders.txt
+	$(MANUFACTURABILITY) $(PNR_DIR)/eco/5_eco.def --platform $(PLATFORM_COPY) --design design.json \
+	  --report $(@D)/before.rpt --offenders $(@D)/offenders.txt > $(@D)/before.log 2>&1; \
+	  [ $$? -le 1 ] && [ -f $(@D)/offenders.txt ] || { tail -n 20 $(@D)/before.log; exit 1; }
+	$(call backend_run,flow/clearance.tcl,$(@D),INPUT_DB=$(PNR_DIR)/eco/5_eco.odb OFFENDERS=$(@D)/offenders.txt \
+	  SDC_FILE=$(FLOW_SDC))
+	$(RULE_CHECK) --def $(@D)/5_clear.def --clock-nets $(@D)/clock_nets.txt --out $(@D)/rules.rpt \
+	  >> $(@D)/summary.txt
+	@tail -n 1 $(@D)/summary.txt
+
 # final views, the rule report, the GDS and the picture
 FINAL_DIR := $(PNR_DIR)/final
 PYTHON_EXE ?= python3
@@ -201,12 +223,12 @@ GDS_LEFS := $(addprefix $(PLATFORM_COPY)/lef/,asap7_tech_1x_201209.lef asap7sc7p
 
 final: $(FINAL_DIR)/6_final.gds $(FINAL_DIR)/route.png
 
-$(FINAL_DIR)/inputs.sha256: FORCE | $(PNR_DIR)/eco/5_eco.odb
-	$(call pnr_stamp,cat $(PNR_DIR)/eco/inputs.sha256; sha256sum flow/finish.tcl flow/check_rules.py)
+$(FINAL_DIR)/inputs.sha256: FORCE | $(CLEAR_DIR)/5_clear.odb
+	$(call pnr_stamp,cat $(CLEAR_DIR)/inputs.sha256; sha256sum flow/finish.tcl flow/check_rules.py)
 
 $(FINAL_DIR)/6_final.odb: $(FINAL_DIR)/inputs.sha256
 	rm -f $@
-	$(call backend_run,flow/finish.tcl,$(@D),ECO_DB=$(PNR_DIR)/eco/5_eco.odb SDC_FILE=$(FLOW_SDC))
+	$(call backend_run,flow/finish.tcl,$(@D),ECO_DB=$(CLEAR_DIR)/5_clear.odb SDC_FILE=$(FLOW_SDC))
 	$(RULE_CHECK) --def $(@D)/6_final.def --clock-nets $(@D)/clock_nets.txt --out $(@D)/rules.rpt \
 	  >> $(@D)/summary.txt
 	@tail -n 1 $(@D)/summary.txt

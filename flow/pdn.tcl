@@ -58,6 +58,8 @@ set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
 set m8 [$tech findLayer M8]
 set pad_half [dbu 0.016]
+set keep_out [dbu 0.112]
+set keep_gap [dbu 0.048]
 set die [$block getDieArea]
 set columns {}
 for {set x [expr {$::rules(reserved_m7_first) + $::rules(m7_pitch)}]} {$x < [um [$die xMax]]} \
@@ -100,6 +102,13 @@ foreach net_name {VDD VSS} {
           continue
         }
         odb::dbSBox_create $swire $m7 [expr {$x - $pad_half}] $y0 [expr {$x + $pad_half}] $y1 STRIPE
+        # The M7 track east of a stack is a trunk track 32 nm away, where a clock trunk wire could
+        # end within twice the spacing of the stack. Keep-outs on that track above and below the
+        # stack hold wires back; they stand clear of the stack so as not to touch it.
+        foreach {low high} [list [expr {$y0 - $keep_out}] [expr {$y0 - $keep_gap}] \
+            [expr {$y1 + $keep_gap}] [expr {$y1 + $keep_out}]] {
+          odb::dbObstruction_create $block $m7 [expr {$x + $pad_half}] $low [expr {$x + 3 * $pad_half}] $high
+        }
         foreach y [list [expr {$y_mid - $cut_offset}] [expr {$y_mid + $cut_offset}]] {
           odb::dbSBox_create $swire $v6 $x $y STRIPE
           odb::dbSBox_create $swire $v7 $x $y STRIPE

@@ -19,16 +19,22 @@ set block [ord::get_db_block]
 
 # layers: no signal above M7, trunks on M6 and M7, leaves on M2 to M5
 set_routing_layers -signal M2-M7 -clock [join $::rules(trunk_layers) -]
+# Trunk nets that feed clock gates count as leaves for the layer option, so each clock net
+# gets its layers by name.
 set leaf_nets {}
+set trunk_nets {}
 dict for {name entry} [clock_nets {core_clk video_clk reg_clk}] {
   lassign $entry kind clock net
   if {$kind eq "leaf"} {
     lappend leaf_nets $name
-  } elseif {$kind eq "trunk" && [$net getNonDefaultRule] eq "NULL"} {
-    error "trunk net $name has lost its spacing rule"
+  } elseif {$kind eq "trunk"} {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      error "trunk net $name has lost its spacing rule"
+    }
+    lappend trunk_nets $name
   }
 }
-hook leaf_layers
+hook clock_layers
 
 # global route; without -allow_congestion it stops on any overflow
 # The first global routes fill a seventh of each layer at most, with no overflow and under 1% of

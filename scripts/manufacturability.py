@@ -182,6 +182,7 @@ def main():
     parser.add_argument("--pin-reach", type=float, default=0.2,
                         help="um around a pin within which a clock net may leave its layers")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--offenders", help="file that gets every trunk shape that misses, one a line, for a repair")
     args = parser.parse_args()
 
     report = []
@@ -337,6 +338,7 @@ def main():
         layer_misses = []
         unrouted = []
         trunk_shapes = []
+        offenders = []
         off_track = []
         trunk_track_set = set(trunk_tracks)
         top_trunk = max(layer_index(name) for name in trunk_layers)
@@ -348,6 +350,9 @@ def main():
             zones = pin_zones(net)
             wrong = [layer for layer, box, _ in shapes if (layer_index(layer) or 0) > top_trunk
                      or layer not in trunk_layers and not any(inside(box, zone) for zone in zones)]
+            offenders += [f"layer {net.getName()} {layer} {' '.join(map(str, box))}" for layer, box, _ in shapes
+                          if (layer_index(layer) or 0) > top_trunk
+                          or layer not in trunk_layers and not any(inside(box, zone) for zone in zones)]
             if wrong:
                 layer_misses.append(f"{clock} trunk {readable(net.getName())}: {plural(len(wrong), 'shape')} away from "
                                     f"its pins on {', '.join(sorted(set(wrong)))}")
@@ -388,6 +393,9 @@ def main():
                         if owner == name:
                             continue
                         gap = distance(box, other)
+                        if gap < spacing:
+                            offenders.append(f"spacing {name} {owner.replace(' ', '_')} {layer} "
+                                             f"{' '.join(map(str, box))} {' '.join(map(str, other))}")
                         if gap < spacing and (closest is None or gap < closest[0]):
                             closest = (gap, owner, layer, box)
             if closest:
@@ -408,6 +416,8 @@ def main():
         say(f"Result: {'pass' if results['clock trunks'] else 'MISS'}, {plural(len(trunks), 'trunk net')}: "
             f"{len(unrouted)} not routed, {len(layer_misses)} off their layers, {len(off_track)} with M7 wires off the "
             f"trunk tracks, {len(close_nets)} too close to other shapes ({plural(close_shapes, 'shape')})")
+        if args.offenders:
+            Path(args.offenders).write_text("".join(line + "\n" for line in offenders))
         print(f"FIGURE clock_trunk_nets {len(trunks)}")
         print(f"FIGURE clock_trunk_layer_misses {len(layer_misses) + len(unrouted)}")
         print(f"FIGURE clock_trunk_off_track_nets {len(off_track)}")
