@@ -2,55 +2,183 @@
 View renderer integration
 =========================
 
-The view renderer is integrated as a hard block, ``view_renderer``, laid out flat on ASAP7 with eight view lanes and its 13 SRAM macros inside. It has three clock domains, one supply and 16 scan chains. Chip routes may cross it on every third M7 track, which the block keeps free. The function is specified in *View renderer specification* and the ports and their protocols in *View renderer interface*.
+The view renderer is integrated as a hard block, ``view_renderer``, laid out flat on ASAP7 with eight view lanes and its 13 SRAM macros inside. Its die is 319.680 x 199.800 um around a core of 312.768 x 195.480 um. It has three clock domains, one supply and 16 scan chains. Chip routes may cross it on every third M7 track, which the block keeps free. The function is specified in *View renderer specification* and the ports and their protocols in *View renderer interface*.
 
 
 Views
 =====
 
-The views are built by the layout flow from the synthesized netlist. ``make final`` runs the layout stages through the final one, and ``make views`` then writes the hand-off set to ``build/views/`` and checks that every view is there and that the abstract and each timing view have a pin for every port of the netlist.
+``make final`` runs the layout stages and writes the routed database, ``build/pnr/final/6_final.odb``, together with its DEF, netlist and GDS. ``make views`` takes every view from that one database and writes the hand-off set to ``build/views/``. It never rebuilds the layout, and a new database makes it write every view again.
 
-================  ===========================================================  ==========================================================
-View              Content                                                      Built by
-================  ===========================================================  ==========================================================
-GDS               the routed block merged with the standard-cell layouts       ``make views`` (``view_renderer.gds``)
-LEF abstract      outline, pins, supply pins, every layer covered, M7 open     ``make views`` (``view_renderer.lef``)
-                  on the reserved tracks
-Liberty           timing views at SS, FF and TT, mode ``func``                 ``make views`` (``view_renderer_slow.lib``, ``_fast``,
-                                                                               ``_typical``)
-netlist           Verilog of the routed block without fill and tap cells       ``make views`` (``view_renderer.v``)
-DEF               the routed block                                             ``make final`` (``build/pnr/final/6_final.def``)
-SPEF              parasitics of the routed block, one set for all corners      ``make views`` (``view_renderer.spef``)
-SDC, mode func    functional constraints                                       ``make views`` (``view_renderer_func.sdc``)
-SDC, mode shift   scan shift constraints                                       ``make views`` (``view_renderer_shift.sdc``)
-scan chain list   clock, length and flop order of every chain                  ``make place`` (``build/pnr/scan_chains.txt``)
-================  ===========================================================  ==========================================================
+===================  ========================================  ============================================================
+View                 File                                      Content
+===================  ========================================  ============================================================
+layout               ``view_renderer.gds``                     the routed block merged with the standard-cell layouts
+abstract             ``view_renderer.lef``                     outline, pins, supply pins, every layer covered, M7 open
+                                                               on the reserved tracks
+timing, ``func``     ``view_renderer_func_ss.lib``,            timing models at SS (0.63 V, 100 C), FF (0.77 V, 0 C)
+                     ``view_renderer_func_ff.lib``,            and TT (0.70 V, 25 C)
+                     ``view_renderer_func_tt.lib``
+timing, ``shift``    ``view_renderer_shift_ss.lib``,           timing models at SS and FF
+                     ``view_renderer_shift_ff.lib``
+netlist              ``view_renderer.v``                       Verilog of the routed block without fill and tap cells
+parasitics           ``view_renderer_max.spef``,               parasitics for the max and the min RC corner
+                     ``view_renderer_min.spef``
+constraints          ``view_renderer_func.sdc``,               constraints of each mode, standing alone, with the port
+                     ``view_renderer_shift.sdc``               budgets resolved for this layout
+manufacturability    ``view_renderer_manufacturability.rpt``   the product's three rules measured on the routed DEF
+view check           ``check.log``                             the check of every view above against the netlist's ports
+===================  ========================================  ============================================================
 
-The kit has no layout of the SRAMs, so the GDS holds their LEF abstracts as black boxes. One SPEF serves every corner, because the kit has one set of extraction rules. The SDC that the final stage writes (``view_renderer.sdc``) holds the flow's constraints, in which ``scan_en`` and ``scan_mode`` are free, and is not meant for the chip. Both mode files take the mean clock arrival from a procedure of the sign-off command, so a chip-level SDC restates the port budgets given under Port timing against its own clocks.
+The GDS is merged from the database's DEF, and the kit has no layout of the SRAMs, so it holds their LEF abstracts as black boxes. The DEF (``build/pnr/final/6_final.def``) and the scan chain list (``build/pnr/scan_chains.txt``) are not copied but can be handed over as they are. The SDC that the final stage writes holds the layout flow's constraints and is not meant for the chip.
 
-The reserved tracks lie 192 nm apart. Between two of them the abstract covers 96 nm of M7 and leaves a strip of 96 nm open around each reserved track, so a 32 nm chip wire on that track keeps the 32 nm minimum spacing to the block. The obstructions carry ``DESIGNRULEWIDTH 0.032``, because every M7 shape of the block is a minimum-width wire, and a router would otherwise space them as wide shapes (72 nm) and close the strips.
+The view check fails on a missing or empty file. It compares the pins of the abstract, of every timing view and of both SPEF files with the ports of the netlist. It also requires the abstract's SIZE to equal the DEF's DIEAREA, each Liberty library to be named after its file, and each SDC to stand alone.
 
-Each timing view is written in a session of its own with only that corner's libraries loaded, so the fast view keeps the fast clock-to-output. They are written from the functional constraints without ``set_driving_cell``, with propagated clocks and the routed parasitics, and they hold the on-chip-variation derates of the sign-off constraints (5%, 10% on the SRAMs), which the chip must not apply again. Exceptions with ``-to`` or ``-through`` are not kept in the views, so the chip sets the false path to ``scan_out`` in mode ``func`` itself. ``scan_en``, ``scan_mode`` and ``scan_in`` have no arcs, because mode ``func`` holds them, and ``reg_wdata[31:16]`` have none, because they are not read. No view of mode ``shift`` is built.
+Timing views
+------------
 
-The current floorplan (``make floorplan``) gives a die of 314.928 x 199.800 um. The outline is fixed at RTL freeze and is taken from the abstract.
+Each timing view is written in a session of its own with only that corner's libraries loaded, so the fast views keep the fast clock-to-output. A view is written from the sign-off constraints of its mode without ``set_driving_cell``, because the model would otherwise count the driver into every arc. Clocks are propagated, and the parasitics are the view's SPEF. The views hold the on-chip-variation derates of the sign-off constraints (5%, and 10% on the SRAMs), which the chip must not apply again. The library name inside each file is the file name without ``.lib``, for example ``view_renderer_func_ss``.
+
+In mode ``func`` the pins ``scan_en``, ``scan_mode`` and ``scan_in`` have no arcs, because the mode holds them. In both modes ``reg_wdata[31:16]`` have none, because the block does not read them. Each reset pin has a setup arc against its own clock and no hold arc. Exceptions with ``-to`` or ``-through`` are not kept in a timing view, so the chip applies those listed under Exceptions.
+
+Parasitics
+----------
+
+The kit has one set of extraction rules. Sign-off times the slow corner with the max RC corner and the fast corner with the min RC corner, and takes both from that one set. The two SPEF files are therefore the same extraction of the routed database with the kit's rules, written twice, and they are identical. The slow and typical views are written with the max file and the fast views with the min file.
+
+Constraints
+-----------
+
+The sign-off constraints set each port budget against the mean arrival of its clock at the block's registers, through a procedure of the sign-off command. ``make views`` reads each mode file with that procedure on the routed database and its SPEF at SS, and writes every port budget as a plain number against its clock. An input budget is raised by the mean arrival and an output budget lowered by it, so the 3.0 ns video budget is written as ``set_input_delay -clock video_clk -max`` with 3000 ps plus the mean arrival of ``video_clk``. The first line of each file names the database and the mode.
+
+The mean arrival is taken at SS. The numbers therefore hold for this layout only, at SS and with propagated clocks. The insertion delay is shorter at FF, so hold at the chip's pins is judged with the fast timing views and not with these files. Every other command of the mode file is kept as it is, including the clocks, uncertainty, derates, case analysis, drive and load, false paths and maximum delays. ``make views`` reads each written file again in a session of its own and requires the worst setup and hold slack of every port path at SS to lie within 40 ps of the slack under the sign-off file. The plain numbers are the less pessimistic, because sign-off counts from the early or late arrival at one register near the mean.
+
+Manufacturability report
+------------------------
+
+The report is written by the project's manufacturability check from the routed DEF. A rule that the layout misses is reported and does not stop the other views, while a crash of the check or a report without its summary stops ``make views``.
+
+
+Port timing
+===========
+
+An input budget is the time after the clock edge at which the chip presents the input at the latest, and an output budget is the time the chip needs before the next edge. Both count from the mean arrival of the clock at the block's registers. Every minimum budget is 0. The hand-off SDC holds these budgets shifted by the mean arrival of the layout it was resolved from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 16 20 20
+
+   * - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - ``video_valid``, ``video_frame_start``, ``video_line_start``, ``video_rgb``, ``video_depth``
+     - ``video_clk``
+     - input 3.0 ns
+     - input 4 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - input 10 ns
+     - input 4 ns
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     - output 10 ns
+     - output 4 ns
+   * - ``panel_ready``
+     - ``core_clk``
+     - input 385 ps
+     - input 4 ns
+   * - ``panel_valid``, ``panel_data``, ``panel_frame_start``, ``panel_line_start``
+     - ``core_clk``
+     - output 480 ps
+     - output 4 ns
+   * - ``scan_in``
+     - chain's clock
+     - held at 0
+     - input 4 ns
+   * - ``scan_out``
+     - chain's clock
+     - false path
+     - output 4 ns
+
+The sign-off constraints drive every input with BUFx4_ASAP7_75t_L and load every output with 5 fF. The clock uncertainty is 30 ps for setup and 8 ps for hold on every clock. ``panel_ready`` drives the hold enable of the panel output registers within the same cycle, which leaves it 962 - 385 - 30 = 547 ps inside the block.
+
+
+Exceptions
+==========
+
+Liberty carries no exception with ``-to`` or ``-through``. The table lists every exception and case analysis of the two mode files, what the timing views keep of it, and what the chip must apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 9 20 23 24
+
+   * - Constraint
+     - Mode
+     - In the timing views
+     - The chip applies
+     - Reason
+   * - ``set_case_analysis 0`` on ``scan_en``, ``scan_mode`` and ``scan_in[*]``
+     - ``func``
+     - kept, the pins have no arcs
+     - the same values on the nets that drive these pins
+     - the test inputs are tied low in use
+   * - ``set_case_analysis 1`` on ``scan_en`` and ``scan_mode``
+     - ``shift``
+     - kept
+     - the same values in its shift mode
+     - the tester holds both high for the whole shift
+   * - ``set_false_path -to`` on ``scan_out[*]``
+     - ``func``
+     - not kept, ``scan_out`` has clock-to-output arcs
+     - ``set_false_path -through`` the block's ``scan_out`` pins
+     - the tester reads a chain's last flop only while shifting
+   * - ``set_max_delay -ignore_clock_latency`` from each reset port, with an input delay of 0 on its clock
+     - both
+     - a setup arc against the reset's own clock
+     - a maximum delay of its own on the path to each reset pin, or a false path from an unclocked reset source
+     - the reset is asynchronous and reaches only the first flop of a two-flop synchronizer in the block, within one period of its clock (10 ns in ``shift``)
+   * - ``set_false_path -hold`` from each reset port
+     - both
+     - kept, the reset pins have no hold arc
+     - nothing
+     - the synchronizer makes hold meaningless
+   * - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` between two clocks, 962 ps between ``core_clk`` and either other clock in ``func`` and 10 ns between every pair in ``shift``
+     - both
+     - not kept, and no arc relates a pin to a second clock
+     - nothing for the block's inside, which sign-off covers. A chip path that starts on one clock and reaches a pin whose arc names another is a crossing of the chip's own.
+     - every path between the clocks ends in a synchronizer, carries a Gray count, or carries data held still until a synchronized signal qualifies them
+
+The reset arcs of the views treat each reset as synchronous to its clock. The chip's reset sources are asynchronous to the block's clocks, so the chip sets its own bound on each reset path and no hold check. Only the two modes above are constrained, and no capture mode is timed.
 
 
 Pins
 ====
 
-Signal pins are on M4, at least two tracks apart, along the west and east edges. Their positions along each edge are set by the pin placer and given in the DEF and the abstract.
+The pins stand on the west and east edges in a fixed order by interface, and their positions follow from the die alone. Each interface starts with its clock and its reset, and each bus follows in bit order with bit 0 northmost. Consecutive pins are 0.960 um apart, and two interfaces on one edge 4.800 um apart. The column of each edge is centred on the die's height, so its first pin lies half the column's span above the middle of the die (99.900 um). Clock pins are on M6 and all other pins on M4, each centred on a track of its layer (M4 at 0.012 + 0.048 k um, M6 at 0.016 + 0.064 k um from the die's south edge).
 
-=====  ==========================================================================================================
-Side   Ports
-=====  ==========================================================================================================
-west   ``video_clk``, ``video_rst_n``, ``video_valid``, ``video_frame_start``, ``video_line_start``,
-       ``video_rgb[29:0]``, ``video_depth[7:0]``
-west   ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``,
-       ``reg_ack``, ``reg_rdata[31:0]``
-west   ``scan_en``, ``scan_mode``, ``scan_in[15:0]``, ``scan_out[15:0]``
-east   ``core_clk``, ``core_rst_n``, ``panel_valid``, ``panel_ready``, ``panel_data[29:0]``,
-       ``panel_frame_start``, ``panel_line_start``
-=====  ==========================================================================================================
+==========  ====  =====  ==================================================================================
+Interface   Edge  Pins   Order from north to south
+==========  ====  =====  ==================================================================================
+video       west  43     ``video_clk``, ``video_rst_n``, ``video_valid``, ``video_frame_start``,
+                         ``video_line_start``, ``video_rgb[0:29]``, ``video_depth[0:7]``
+register    west  77     ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_write``, ``reg_addr[0:7]``,
+                         ``reg_wdata[0:31]``, ``reg_ack``, ``reg_rdata[0:31]``
+scan        west  34     ``scan_en``, ``scan_mode``, ``scan_in[0:15]``, ``scan_out[0:15]``
+panel       east  36     ``core_clk``, ``core_rst_n``, ``panel_ready``, ``panel_valid``, ``panel_frame_start``,
+                         ``panel_line_start``, ``panel_data[0:29]``
+==========  ====  =====  ==================================================================================
+
+The floorplan places the pins as follows, with y measured from the die's south edge.
+
+==========  ==================  =========  =====  ==================  =========  =====
+Interface   First pin           y (um)     Layer  Last pin            y (um)     Layer
+==========  ==================  =========  =====  ==================  =========  =====
+video       ``video_clk``       178.128    M6     ``video_depth[7]``  137.820    M4
+register    ``reg_clk``         133.008    M6     ``reg_rdata[31]``   60.060     M4
+scan        ``scan_en``         55.260     M4     ``scan_out[15]``    23.580     M4
+panel       ``core_clk``        116.688    M6     ``panel_data[29]``  83.100     M4
+==========  ==================  =========  =====  ==================  =========  =====
 
 Data flows from west to east, so the video source and the register master connect on the west and the panel formatter on the east.
 
@@ -58,97 +186,102 @@ Data flows from west to east, so the video source and the register master connec
 Clocks
 ======
 
-=============  =====  ======================  =============  ============================================================
-Clock          Side   Period in ``func``      In ``shift``   Drives
-=============  =====  ======================  =============  ============================================================
-``core_clk``   east   962 ps (1,039.5 MHz)    10 ns          core units, FIFO read side, the clock pins of all 13 SRAMs
-``video_clk``  west   6.734 ns (148.5 MHz)    10 ns          video capture, FIFO write side
-``reg_clk``    west   20 ns (50 MHz)          10 ns          register port, transfer register, status bits
-=============  =====  ======================  =============  ============================================================
+=============  =====  =======================================  ===========  ================================================
+Clock          Edge   Source and rate in ``func``              ``shift``    Drives
+=============  =====  =======================================  ===========  ================================================
+``core_clk``   east   seven times the video reference,         10 ns        core units, FIFO read side, the clock pins of
+                      148.5 MHz x 7 = 1,039.5 MHz (962 ps)                  all 13 SRAMs
+``video_clk``  west   the video reference, 148.5 MHz           10 ns        video capture, FIFO write side
+                      (6.734 ns)
+``reg_clk``    west   the register bus clock, 50 MHz (20 ns)   10 ns        register port, transfer register, status bits
+=============  =====  =======================================  ===========  ================================================
 
-The three clocks are asynchronous to each other and may come from separate sources. Every path between them ends in a synchronizer, carries a Gray count, or carries data held still under a synchronized request, and the block bounds these paths itself, so the chip needs no phase relation between the clocks. Their rates do matter. The row budgets count 15,400 core cycles for each 2,200-clock source line, so ``core_clk`` must run at its full rate whenever video arrives (*View renderer specification*, section "Row timing and budgets").
+The block treats the three clocks as asynchronous to each other, even though ``core_clk`` is derived from the video reference. Every path between them ends in a synchronizer, carries a Gray count, or carries data held still under a synchronized request, and the block bounds these paths itself, so the chip needs no phase relation between the clocks. Their rates do matter. The row budgets count 15,400 core cycles for each 2,200-clock source line, so ``core_clk`` must run at its full rate whenever video arrives (*View renderer specification*, section "Row timing and budgets").
 
-The block builds its own tree for each clock from its pin. The SRAM clock pins hang on the core clock's register tree as leaves, like the registers, so the SRAMs take no clock of their own from the chip. The skew of the core tree at the registers is limited to 80 ps. The port budgets count from the mean arrival of each clock at the block's registers, so the chip's launch and capture must allow for the block's insertion delay, which the final stage's clock report gives.
+The block builds its own tree for each clock from its pin, and the SRAM clock pins hang on the core tree as leaves. The skew of the core tree at the registers is limited to 80 ps. The insertion delay from each clock pin to the mean of its registers is a figure of the final run, and the timing views carry it as their clock tree path. The chip's launch and capture must allow for it, because the port budgets count from that mean.
 
 
 Resets
 ======
 
-Each domain has an active-low reset, asserted and released asynchronously and synchronized in the block by two flops of its own clock. A reset must be held low for at least four edges of its clock while that clock runs. Inside the block the path from each reset pin to its first synchronizer flop is bounded by one period of its clock, so the first edge that samples a release comes at most one cycle after the pin rises.
+Each domain has an active-low reset, asserted and released asynchronously and synchronized in the block by two flops of its own clock. A reset must be held low for at least four edges of its clock while that clock runs. The resets may be asserted in any order and together.
 
-===============  =============  ======================  ================================
-Reset            Clock          Minimum low time        Port to synchronizer, ``func``
-===============  =============  ======================  ================================
-``core_rst_n``   ``core_clk``   4 edges, 3.85 ns        962 ps
-``video_rst_n``  ``video_clk``  4 edges, 26.9 ns        6.734 ns
-``reg_rst_n``    ``reg_clk``    4 edges, 80 ns          20 ns
-===============  =============  ======================  ================================
+At power-up all three resets must be asserted together with their clocks running, and ``reg_rst_n`` must stay low for at least four ``reg_clk`` edges after ``core_rst_n`` has gone low. The register side then sees the core in reset and returns the transfer register, which a register reset alone keeps, to its reset value. A core or video reset flushes the video FIFO through a handshake between the two domains, which completes only while both clocks run.
 
-In mode ``shift`` the bound is 10 ns for all three. The resets may be asserted in any order and together. At power-up all three must be asserted together with their clocks running, and ``reg_rst_n`` must stay low for at least four ``reg_clk`` edges after ``core_rst_n`` has gone low. The register side then sees the core in reset and returns the transfer register, which a register reset alone keeps, to its reset value. A core or video reset flushes the video FIFO through a handshake between the two domains, which completes only while both clocks run. The first edges at which each port accepts a transfer after its reset are given in *View renderer interface*, section "Resets at the ports".
+If edge k is the first edge of a reset's clock that samples the reset high again, each port first accepts a transfer as follows. *View renderer interface*, section "Resets at the ports", gives the behaviour of every port during and after each reset.
+
+===============  =============  ================  ================================================================
+Reset            Clock          Minimum low time  First accepting edge
+===============  =============  ================  ================================================================
+``reg_rst_n``    ``reg_clk``    4 edges, 80 ns    k + 2, a request sampled high there is performed
+``core_rst_n``   ``core_clk``   4 edges, 3.85 ns  k + 2, where ``panel_ready`` is first used, and the first pixel
+                                                  is pixel 0 of line 0 of a frame after the flush and a frame start
+``video_rst_n``  ``video_clk``  4 edges, 26.9 ns  k + 5, while ``core_clk`` runs and the core is out of reset
+===============  =============  ================  ================================================================
 
 
 Reserved M7 tracks
 ==================
 
-M7 is vertical with a pitch of 64 nm on the kit's grid, track i lying at 0.016 + 0.064 i um from the die's west edge. Every third track from track 0 is reserved for chip routes that cross the block. The reserved tracks therefore lie at::
+M7 is vertical with a pitch of 64 nm on the kit's grid, track i lying at 0.016 + 0.064 i um from the die's west edge. Every third track from track 0 is reserved for chip routes that cross the block::
 
-    x_n = 0.016 + 0.192 n  um      n = 0, 1, 2, ...  while x_n is inside the die
+    x_n = 0.016 + 0.192 n  um      n = 0, 1, ..., 1664
 
-The flow covers each reserved track with an M7 obstruction 32 nm wide, centred on x_n and running the full height of the die, and takes the reserved tracks out of the block's M7 routing grid, which keeps the tracks at 0.080 + 0.192 n and 0.144 + 0.192 n um. The current floorplan (``make floorplan``) has 1,641 reserved tracks.
+The die of 319.680 um holds 1,665 reserved tracks. The abstract leaves a strip open around each of them and covers the rest of M7.
 
-The block draws nothing on a reserved track: no signal, clock, supply or via shape. The via stacks of its power grid between M6 and M8 stand on free tracks at 0.080 + 2.304 k um. A chip route on a reserved track must be of minimum width (32 nm) and centred on the track. The block keeps the kit's spacing to such a route. The block's clock trunks are meant to keep twice that spacing to a reserved track, which is not settled yet (*View renderer design review*, R16). The positions line up with the chip's M7 tracks only if the chip uses the same grid, the block's west edge lies a multiple of 64 nm from the chip's grid origin, and the block is not mirrored east to west (R0 or MX), because the tracks are counted from its west edge.
+=========================================  ================================================
+Item                                       Value
+=========================================  ================================================
+offset of track 0 from the west edge       0.016 um
+pitch of the reserved tracks               0.192 um (three M7 tracks)
+open strip                                 0.096 um wide, centred on x_n
+obstruction between two strips             0.096 um wide, centred on 0.112 + 0.192 n um
+chip route on a reserved track             0.032 um wide (minimum), centred on x_n
+=========================================  ================================================
 
-M8 and M9 carry the block's power grid, so chip signals cross the block only on the reserved M7 tracks. The manufacturability report (``make check-manufacturability``) and the rule check that the route, ECO and final stages append to their summaries count shapes on or near reserved tracks.
+A minimum-width chip wire on a reserved track keeps the kit's 32 nm spacing to the obstruction on either side. The obstructions carry ``DESIGNRULEWIDTH 0.032``, because every M7 shape of the block is a minimum-width wire, and a router would otherwise space them as wide shapes (72 nm) and close the strips. The block routes M7 only on its own grid midway between two reserved tracks, at 0.112 + 0.192 n um, so every M7 wire of the block keeps 64 nm to a chip route on a reserved track, and the abstract's check requires every such track to lie wholly under the obstruction.
+
+The block draws nothing on a reserved track. The via stacks of its power grid between M6 and M8 stand on free tracks at 0.080 + 2.304 k um, 32 nm from the nearest reserved track, which is the kit's minimum spacing. The reserved tracks line up with the chip's M7 tracks only under three conditions:
+
+* The chip uses the kit's M7 grid, with tracks at 0.016 + 0.064 i um from its origin.
+* The block's west edge lies a multiple of 64 nm from the chip's origin.
+* The block is not mirrored east to west (R0 or MX only), because the tracks are counted from its west edge.
+
+M8 and M9 carry the block's power grid, so chip signals cross the block only on the reserved M7 tracks.
 
 
 Power
 =====
 
-The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9 straps of its grid, 1.6 um wide at a pitch of 21.6 um for each net, ``VDD`` and ``VSS`` alternating 10.8 um apart and running north to south over the full height of the core. The chip's grid connects to these straps. Below them, M8 straps of 0.544 um at a pitch of 5.4 um lie over the M6 straps, M5 and M6 straps feed the followpin rails on M1 and M2, and M5 straps cross the SRAMs' M4 supply pins.
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9 straps of its grid, 1.6 um wide at a pitch of 21.6 um for each net, ``VDD`` and ``VSS`` alternating 10.8 um apart and running north to south over the full height of the core. In the current layout there are 15 ``VSS`` straps centred at 8.856 + 21.6 k um and 14 ``VDD`` straps at 19.656 + 21.6 k um from the west edge. The chip's grid connects to these straps.
 
-The block's own static IR drop, from its supply pins to its cells, is limited to 3% of the supply on each rail, with 27 mW for the macros added to the simulated power of the cells. This 3% is the block's share. The drop of the chip's grid up to the block's pins adds to it and must be budgeted by the chip.
+Below the pins, M8 straps of 0.544 um at a pitch of 5.4 um for each net lie over the M6 straps of 0.288 um and join them through the M7 via stacks. M5 straps of 0.12 um at the same pitch feed the followpin rails on M1 and M2, and further M5 straps cross the SRAMs' M4 supply pins.
+
+The block's own static IR drop, from its supply pins to its cells, is limited to 3% of the supply on each rail in its sign-off. The block's measured drop is a figure of the final run. The drop of the chip's grid up to the block's pins adds to the block's own, so the chip's grid may take at most the chip's limit less the block's drop.
 
 
 Scan
 ====
 
-The block is full scan with 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and lies within one clock domain, which shifts it. The chains are divided among the domains by flop count at stitching, one chain for each domain first and each further chain to the domain with the longest chains. In the current placement (``make place``) chains 0 to 13 are on ``core_clk`` with 878 or 879 flops each, chain 14 is on ``video_clk`` with 389 flops and chain 15 on ``reg_clk`` with 343. Each link runs from a flop's QN output to the next flop's SI input, so a bit is inverted at every flop, and the test patterns must follow the chain list. No chain ends on the first stage of a synchronizer. The SRAMs are not scanned.
+The block is full scan with 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and lies within one clock domain, which shifts it. In the current layout chains 0 to 13 are on ``core_clk`` with 878 or 879 flops each, chain 14 is on ``video_clk`` with 389 flops and chain 15 on ``reg_clk`` with 343. Each link runs from a flop's QN output to the next flop's SI input, so a bit is inverted at every flop, and the test patterns must follow the chain list. No chain ends on the first stage of a synchronizer. The SRAMs are not scanned.
 
-==========  ===========  =============  ========================================================
-Mode        ``scan_en``  ``scan_mode``  Clocks
-==========  ===========  =============  ========================================================
-``func``    0            0              functional periods, ``scan_in`` held at 0
-``shift``   1            1              all three at 10 ns (100 MHz)
-==========  ===========  =============  ========================================================
+==========  ===========  =============  ====================  ========================================
+Mode        ``scan_en``  ``scan_mode``  ``scan_in``           Clocks
+==========  ===========  =============  ====================  ========================================
+``func``    0            0              held at 0             functional periods
+``shift``   1            1              driven by the tester  all three at 10 ns (100 MHz)
+==========  ===========  =============  ====================  ========================================
 
-``scan_en`` is the shift enable of every scan flop and the test enable of all 34 clock gates, so it opens every gate while it is high. ``scan_mode`` holds the enable of every SRAM low, so shifting leaves the memories untouched. Both are held constant in each mode, so neither mode times a change of them. Only these two modes are constrained, and no capture mode is timed. The layout flow leaves them free and times them, like ``scan_in`` and ``scan_out``, at 385 ps against every clock, the shift budget of 4 of 10 ns scaled to the core period.
+``scan_en`` is the shift enable of every scan flop and the test enable of all 34 clock gates, so it opens every gate while it is high. ``scan_mode`` holds the enable of every SRAM low, so shifting leaves the memories untouched. Both are held constant in each mode, so neither mode times a change of them.
 
 
-Port timing
-===========
+Estimates
+=========
 
-An input delay is the time after the clock edge at which the chip presents the input at the latest, and an output delay is the time the chip needs before the next edge. Both count from the mean arrival of the clock at the block's registers. Every minimum delay is 0.
-
-===========================================  ===============  ===================  ===================
-Ports                                        Clock            ``func``             ``shift``
-===========================================  ===============  ===================  ===================
-``video_valid``, ``video_frame_start``,      ``video_clk``    input 3.0 ns         input 4 ns
-``video_line_start``, ``video_rgb``,
-``video_depth``
-``reg_req``, ``reg_write``, ``reg_addr``,    ``reg_clk``      input 10 ns          input 4 ns
-``reg_wdata``
-``reg_ack``, ``reg_rdata``                   ``reg_clk``      output 10 ns         output 4 ns
-``panel_ready``                              ``core_clk``     input 385 ps         input 4 ns
-``panel_valid``, ``panel_data``,             ``core_clk``     output 480 ps        output 4 ns
-``panel_frame_start``, ``panel_line_start``
-``scan_in``                                  chain's clock    held at 0            input 4 ns
-``scan_out``                                 chain's clock    false path           output 4 ns
-===========================================  ===============  ===================  ===================
-
-Every input is driven by BUFx4_ASAP7_75t_L and every output loaded with 5 fF. The clock uncertainty is 30 ps for setup and 8 ps for hold on every clock, with a derate of 5% on cells and wires and of 10% on the SRAMs, whose views are typical only. ``panel_ready`` drives the hold enable of the panel output registers within the same cycle, which leaves it 962 - 385 - 30 = 547 ps inside the block.
+The kit's SRAMs have typical timing views only. Every timing view, the block's sign-off timing and the insertion delay therefore take the typical SRAM arcs at every corner, derated by 10%. Power and the IR drop add assumed SRAM powers of 3 mW for each 256x256, 2 mW for each 256x128 and 1 mW for each 256x64 macro, 27 mW in all (*View renderer specification*, section "Power grid"). The power, the IR drop and every figure that depends on an SRAM arc are estimates.
 
 
 Open items
 ==========
 
-The state of each sign-off check is given in the results table of the README. The LEF abstract and the Liberty views are planned and not yet built, the fix of finding R16 in *View renderer design review* is open, and sign-off hold in mode ``shift`` at the fast corner waits for the first whole sign-off run.
+The state of each sign-off check is given in the results table of the README. The clock-trunk rule was missed in run 15 (*View renderer design review*, R16), and the manufacturability report in the views gives its state for the database they come from. The insertion delays and the block's IR drop are to be taken from the final run.

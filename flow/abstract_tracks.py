@@ -157,8 +157,30 @@ def covering_rects(strips, width, height):
     return rects
 
 
-def self_check(abstract, strips):
-    """every reserved strip free of the obstruction, and every other point of the die under it"""
+def trunk_tracks(rules, units, width, half_wire):
+    """centres of the block's own M7 trunk tracks, midway between two reserved ones, that fit in the die"""
+    first = round(rules["trunk_m7_first"] * units)
+    step = round(rules["trunk_m7_step"] * units)
+    if step != round(rules["reserved_m7_step"] * units):
+        raise LefError("the rules' trunk step is not the reserved step")
+    found = [x for x in range(first, width, step) if x + half_wire <= width]
+    if not found:
+        raise LefError("no trunk track fits in the die")
+    return found
+
+
+def covered_height(rects, low, high):
+    """how far from the south edge the rectangles that span low to high cover without a gap"""
+    reach = 0
+    for _, y0, _, y1 in sorted((rect for rect in rects if rect[0] <= low and high <= rect[2]), key=lambda rect: rect[1]):
+        if y0 > reach:
+            break
+        reach = max(reach, y1)
+    return reach
+
+
+def self_check(abstract, strips, trunks, half_wire):
+    """every reserved strip free of the obstruction, every trunk track under it, and the rest of the die covered"""
     width, height = abstract.size
     rects = abstract.rects(LAYER)
     faults = []
@@ -198,6 +220,15 @@ def self_check(abstract, strips):
         faults.append(f"M7 from x {microns(left, abstract.units)} to {microns(right, abstract.units)} is neither reserved nor covered")
     if len(uncovered) > 10:
         faults.append(f"and {len(uncovered) - 10} more uncovered slices")
+
+    # trunk tracks
+    # The block's vertical trunk wires are drawn off the kit's grid, midway between reserved tracks,
+    # so a minimum-width wire there must lie wholly under the obstruction.
+    exposed = [x for x in trunks if covered_height(rects, x - half_wire, x + half_wire) < height]
+    for x in exposed[:10]:
+        faults.append(f"the trunk track at x {microns(x, abstract.units)} is not under the obstruction over the die's height")
+    if len(exposed) > 10:
+        faults.append(f"and {len(exposed) - 10} more exposed trunk tracks")
     return rects, faults
 
 
@@ -227,6 +258,8 @@ def main():
         # either side, 0.032 + 2 x 0.032 = 0.096 um, so the obstruction starts 48 nm from the track's centre
         half_open = to_dbu(str(wire_width / 2 + spacing), abstract.units)
         strips = reserved_strips(rules, abstract.units, abstract.size[0], half_open)
+        half_wire = to_dbu(str(wire_width / 2), abstract.units)
+        trunks = trunk_tracks(rules, abstract.units, abstract.size[0], half_wire)
 
         if not args.check:
             before = abstract.rects(LAYER)
@@ -249,16 +282,16 @@ def main():
             abstract = written
             print(f"{LAYER} obstruction of {args.lef}: {len(before)} rectangles in, {len(rects)} out")
 
-        rects, faults = self_check(abstract, strips)
+        rects, faults = self_check(abstract, strips, trunks, half_wire)
         print(f"{abstract.path}: {len(strips)} reserved {LAYER} tracks, each open {microns(2 * half_open, abstract.units)} um wide; "
-              f"{len(rects)} obstruction rectangles")
+              f"{len(trunks)} trunk tracks; {len(rects)} obstruction rectangles")
         for fault in faults[:20]:
             print(f"  {fault}")
         if len(faults) > 20:
             print(f"  and {len(faults) - 20} more")
         if faults:
             raise LefError(f"self-check: FAIL, {len(faults)} faults")
-        print("self-check: pass, every reserved track open and the rest of the layer covered")
+        print("self-check: pass, every reserved track open, every trunk track covered and the rest of the layer covered")
         return 0
     except (OSError, ValueError, KeyError, LefError) as error:
         print(f"abstract_tracks: {error}", file=sys.stderr)
