@@ -9,6 +9,7 @@ PYTHON := python3
 include tools/tools.mk
 include flow/flow.mk
 include flow/views.mk
+include flow/pictures.mk
 include tools/checks.mk
 include scripts/checks.mk
 
@@ -57,8 +58,10 @@ ci:
 
 test: ci
 
-# whole sign-off of the routed design, the hand-off views and the project's own checks
+# whole sign-off of the routed design, the hand-off views and the project's own checks; a release
+# adds SIGNOFF_FLAGS="--release --record", which allows nothing open and renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
 signoff: final
-	$(SIGNOFF) run $(CONFIG)
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)
 	$(MAKE) views
 	$(MAKE) checks
