@@ -79,8 +79,8 @@ Every bench run named below passes on the RTL in the sign-off command's bench ch
    * - R11
      - An M7 track beside a reserved one is 32 nm from it, so a trunk wire on that track cannot keep double spacing to a chip route.
      - serious
-     - Vertical trunk wires on M7 are drawn off the track grid, centred between two reserved tracks (96 nm from each), and the report counts reserved tracks as occupied.
-     - | ``make check-manufacturability`` on the routed design (fails, see R16)
+     - Vertical trunk wires on M7 run centred between two reserved tracks (96 nm from each centre), on the block's own M7 grid since R16, and the report counts reserved tracks as occupied.
+     - | ``make check-manufacturability`` on the routed design (clean, run 22, see R16)
        | ``make check-skew`` (passes, 49.0 ps at SS, run 15)
    * - R12
      - The first sketch put four lanes in a band 16 um tall under D0 to D3 (about 1,775 um2 for 2,500 um2 of cells) and the tap paths under C0 and C1 at over 100%, while the south-east stood empty.
@@ -108,9 +108,10 @@ Every bench run named below passes on the RTL in the sign-off command's bench ch
    * - R16
      - The kit's technology LEF marks M7 with LEF58_RIGHTWAYONGRIDONLY, so the off-grid vertical trunk wires that R11's fix relies on break a LEF rule.
      - serious
-     - Open. The clock-tree stage keeps the trunk on grid with the 64 nm rule, which the router applies on M6 but not beside the reserved M7 tracks, so vertical trunk wires keep the kit's 32 nm. The rule owners are asked to accept that gap, reserve every fourth track, or allow off-grid M7 (runs/trunk_rule.rst).
-     - | ``make check-manufacturability`` (1,703 trunk spacing misses, run 15)
-       | the sign-off routing check (passes, but holds non-default rules to the LEF's spacing)
+     - The block's M7 routing grid is one track midway between each two reserved tracks (0.112 + 0.192 j um), for trunks and signals alike, so every M7 wire is on the grid and 64 nm from both reserved neighbours. Tree cells stand clear of the M6 straps, trunk nets are held on M6 and M7, the grid's via stacks carry keep-outs on the trunk track beside them, and a clearance stage after the ECO mends what the router leaves (runs/trunk_closure.rst).
+     - | ``make check-manufacturability`` (clean, run 22)
+       | ``make check-manufacturability-probes`` (the report fails on a trunk wire beside a reserved track and on a wire on a reserved track)
+       | the router's checker (no violation, run 22)
 
 
 Second review

@@ -166,5 +166,75 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - 0
      - 9,621
      - signoff_second.rst
+   * - 16
+     - final stage, die 319.680 x 199.800 um, pins by interface, stock M7 grid
+     - 1b59b4c
+     - +19.5
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - 9,305
+     - trunk_closure.rst
+   * - 17
+     - detailed route, M7 grid made the trunk pattern (trial)
+     - see record
+     - +19.7
+     - 0
+     - +1.4
+     - 0
+     - 0
+     - 9,391
+     - trunk_closure.rst
+   * - 18
+     - ECO, trunk pattern from the floorplan, tree cells off the straps
+     - see record
+     - +6.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 9,417
+     - trunk_closure.rst
+   * - 19
+     - ECO, keep-outs touching the grid's via stacks; not kept
+     - see record
+     - not judged
+     - n/a
+     - not judged
+     - 0
+     - 9,144
+     - n/a
+     - trunk_closure.rst
+   * - 20
+     - ECO, keep-outs clear of the via stacks
+     - see record
+     - +20.0
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - n/a
+     - trunk_closure.rst
+   * - 21
+     - clearance stage for spacing, tree cells held in legalization
+     - see record
+     - +17.6
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - n/a
+     - trunk_closure.rst
+   * - 22
+     - final stage, clearance stage moves tree cells; report clean
+     - 7b8cfc7
+     - +17.6
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 9,350
+     - trunk_closure.rst
 
-Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept. Runs 12 to 15 rebuilt the layout from synthesis on the fixed outline, after the core-reset fix of the second review; run 15 judged the layout of run 14.
+Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept. Runs 12 to 15 rebuilt the layout from synthesis on the fixed outline, after the core-reset fix of the second review; run 15 judged the layout of run 14. Runs 16 to 22 moved to the widened die and closed the clock-trunk rule (trunk_closure.rst); their setup slack counts the scan ports too, which the flow's constraints leave free.

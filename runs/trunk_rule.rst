@@ -14,6 +14,6 @@ tracks blocked                                                                  
 the centre between reserved tracks             RightWayOnGridOnly                            390 off grid
 ============================================== ======================== ==================== =============================
 
-The router writes the M7 trunk wires with the default spacing (message DRT-9922) and keeps the 64 nm rule on the 4.75 mm of M6 trunk. The sign-off routing check holds nets with a non-default rule to the LEF's spacing, so it judges neither the 64 nm rule nor the on-grid rule. The other markers of the off-grid trial came from the edit itself, which did not clear the neighbouring free track.
+The router writes the M7 trunk wires with the default spacing, as its log says and keeps the 64 nm rule on the 4.75 mm of M6 trunk. The sign-off routing check holds nets with a non-default rule to the LEF's spacing, so it judges neither the 64 nm rule nor the on-grid rule. The other markers of the off-grid trial came from the edit itself, which did not clear the neighbouring free track.
 
 The delivered layout keeps the router's on-grid trunk: off-grid wires break a rule of the kit that only the router's checker sees, while the 32 nm gap is the kit's legal minimum spacing and the project's manufacturability report flags every piece of it. The rule owners can accept the 32 nm gap on vertical trunk wires, reserve every fourth track instead (which leaves a free track 96 nm from each reserved one), or confirm that off-grid M7 is allowed. Until then the miss is listed in signoff/pending, and the review table carries it as finding R16.
