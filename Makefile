@@ -59,7 +59,8 @@ ci:
 test: ci
 
 # whole sign-off of the routed design, the hand-off views and the project's own checks; a release
-# adds SIGNOFF_FLAGS="--release --record", which allows nothing open and renews runs/signoff.csv
+# adds SIGNOFF_FLAGS=--release, which allows nothing open and holds the main figures to
+# runs/signoff.csv, written by an earlier whole run with --record
 SIGNOFF_FLAGS ?=
 signoff: final
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS)

@@ -1,15 +1,16 @@
 name,figure,value
 view_renderer,bench_line_cycles,7704
-view_renderer,cell_area_um2,9620.67
+view_renderer,cell_area_um2,9349.48
 view_renderer,core_area_um2,61139.9
-view_renderer,die_area_um2,62922.6
+view_renderer,die_area_um2,63872.1
+view_renderer,die_aspect_ratio,1.6
 view_renderer,excepted_endpoints,1516
 view_renderer,exceptions,34
-view_renderer,hold_slack_ns,0.006861
+view_renderer,hold_slack_ns,0.005883
 view_renderer,max_delays_ns,37.696
 view_renderer,period_ns,0.962
-view_renderer,power_mw,71.1184
-view_renderer,setup_slack_ns,0.007507
+view_renderer,power_mw,70.9038
+view_renderer,setup_slack_ns,0.023971
 view_renderer,synth_cells,50054
 view_renderer,timed_endpoints,56313
-view_renderer,wire_length_um,516308
+view_renderer,wire_length_um,506775
