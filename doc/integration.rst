@@ -198,7 +198,7 @@ Clock          Edge   Source and rate in ``func``              ``shift``    Driv
 
 The block treats the three clocks as asynchronous to each other, even though ``core_clk`` is derived from the video reference. Every path between them ends in a synchronizer, carries a Gray count, or carries data held still under a synchronized request, and the block bounds these paths itself, so the chip needs no phase relation between the clocks. Their rates do matter. The row budgets count 15,400 core cycles for each 2,200-clock source line, so ``core_clk`` must run at its full rate whenever video arrives (*View renderer specification*, section "Row timing and budgets").
 
-The block builds its own tree for each clock from its pin, and the SRAM clock pins hang on the core tree as leaves. The skew of the core tree at the registers is limited to 80 ps. The insertion delay from each clock pin to the mean of its registers is a figure of the final run, and the timing views carry it as their clock tree path. The chip's launch and capture must allow for it, because the port budgets count from that mean.
+The block builds its own tree for each clock from its pin, and the SRAM clock pins hang on the core tree as leaves. The skew of the core tree at the registers is limited to 80 ps. The insertion delay from each clock pin to the mean of its registers, at SS in the release layout (run 24), is 284 ps for ``core_clk``, 218 ps for ``video_clk`` and 74 ps for ``reg_clk``, and the timing views carry it as their clock tree path. The chip's launch and capture must allow for it, because the port budgets count from that mean.
 
 
 Resets
@@ -253,17 +253,17 @@ M8 and M9 carry the block's power grid, so chip signals cross the block only on 
 Power
 =====
 
-The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9 straps of its grid, 1.6 um wide at a pitch of 21.6 um for each net, ``VDD`` and ``VSS`` alternating 10.8 um apart and running north to south over the full height of the core. In the current layout there are 15 ``VSS`` straps centred at 8.856 + 21.6 k um and 14 ``VDD`` straps at 19.656 + 21.6 k um from the west edge. The chip's grid connects to these straps.
+The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9 straps of its grid, 1.6 um wide at a pitch of 21.6 um for each net, ``VDD`` and ``VSS`` alternating 10.8 um apart and running north to south over the full height of the core. In the release layout there are 15 ``VSS`` straps centred at 8.856 + 21.6 k um and 14 ``VDD`` straps at 19.656 + 21.6 k um from the west edge. The chip's grid connects to these straps.
 
 Below the pins, M8 straps of 0.544 um at a pitch of 5.4 um for each net lie over the M6 straps of 0.288 um and join them through the M7 via stacks. M5 straps of 0.12 um at the same pitch feed the followpin rails on M1 and M2, and further M5 straps cross the SRAMs' M4 supply pins.
 
-The block's own static IR drop, from its supply pins to its cells, is limited to 3% of the supply on each rail in its sign-off. The block's measured drop is a figure of the final run. The drop of the chip's grid up to the block's pins adds to the block's own, so the chip's grid may take at most the chip's limit less the block's drop.
+The block's own static IR drop, from its supply pins to its cells, is limited to 3% of the supply on each rail in its sign-off. The block's measured drop is 0.535% on ``VDD`` in the release layout (run 24), an estimate that feeds the grid over every M9 strap and adds the assumed SRAM powers. The drop of the chip's grid up to the block's pins adds to the block's own, so the chip's grid may take at most the chip's limit less the block's drop.
 
 
 Scan
 ====
 
-The block is full scan with 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and lies within one clock domain, which shifts it. In the current layout chains 0 to 13 are on ``core_clk`` with 878 or 879 flops each, chain 14 is on ``video_clk`` with 389 flops and chain 15 on ``reg_clk`` with 343. Each link runs from a flop's QN output to the next flop's SI input, so a bit is inverted at every flop, and the test patterns must follow the chain list. No chain ends on the first stage of a synchronizer. The SRAMs are not scanned.
+The block is full scan with 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and lies within one clock domain, which shifts it. In the release layout chains 0 to 13 are on ``core_clk`` with 878 or 879 flops each, chain 14 is on ``video_clk`` with 389 flops and chain 15 on ``reg_clk`` with 343. Each link runs from a flop's QN output to the next flop's SI input, so a bit is inverted at every flop, and the test patterns must follow the chain list. No chain ends on the first stage of a synchronizer. The SRAMs are not scanned.
 
 ==========  ===========  =============  ====================  ========================================
 Mode        ``scan_en``  ``scan_mode``  ``scan_in``           Clocks
@@ -284,4 +284,4 @@ The kit's SRAMs have typical timing views only. Every timing view, the block's s
 Open items
 ==========
 
-The state of each sign-off check is given in the results table of the README. The clock-trunk rule was missed in run 15 (*View renderer design review*, R16), and the manufacturability report in the views gives its state for the database they come from. The insertion delays and the block's IR drop are to be taken from the final run.
+The results table of the README gives the state of every sign-off check and own check of the release. The manufacturability report in the views gives the state of the product's three rules for the database that the views come from, and it is clean for the release layout (run 24).

@@ -236,5 +236,27 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - 0
      - 9,350
      - trunk_closure.rst
+   * - 23
+     - whole sign-off with --record, SIGNOFF PASS
+     - 7b8cfc7
+     - +24.0 (sign-off)
+     - n/a
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - 9,349
+     - release.rst
+   * - 24
+     - release: make signoff --release on a clean clone, SIGNOFF PASS
+     - f59e4c9
+     - +24.0 (sign-off)
+     - n/a
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - 9,349
+     - release.rst
 
 Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept. Runs 12 to 15 rebuilt the layout from synthesis on the fixed outline, after the core-reset fix of the second review; run 15 judged the layout of run 14. Runs 16 to 22 moved to the widened die and closed the clock-trunk rule (trunk_closure.rst); their setup slack counts the scan ports too, which the flow's constraints leave free.
+
+Release 1.0 is the layout and the views of run 24, made on commit f59e4c9 from a clean clone with an empty build folder. Run 23 judged the same layout, rebuilt identically, and wrote the record that run 24 was held to.

@@ -52,3 +52,12 @@ Run 21 holds every tree cell in place while the others are legalized, which left
     PASS: manufacturability of build/pnr/final/6_final.def
 
 Attempt 3, a trunk designed by script from the floorplan, was not built, because attempt 2 with these fixes met the rule. The tree is the tree builder's, with 162 trunk nets, and the clearance stage mends what the router leaves, so a later layout may again need the stage to move cells or reroute nets. The report's probes (``make check-manufacturability-probes``) move one trunk wire onto the stock track beside a reserved one and one signal wire onto a reserved track of the clean layout, and the report fails on each.
+
+Outline and pins
+----------------
+
+Run 16 widened the die by 3.456 um on the east and west to 319.680 x 199.800 um (1.600:1, 63,872 um2) around the frozen core, and placed the pins by interface at the fixed positions of flow/pins.tcl. ``make check-floorplan`` passes all 13 items on the placed design, the two new ones included. On a copy of the placed DEF with the old die width (314.928 um) and ``video_rgb[0]`` moved 0.48 um north, it failed as it must::
+
+    MISS  outline      die 314.928 x 199.800 um, 1.5762:1, 62,923 um2 (at most 63,873 um2, 1.599 to 1.601:1)
+    MISS  pin order    190 pins by interface, 0.96 um apart, clocks on M6 and the rest on M4; video_rgb[0] at y 173.820, not 173.328, video_rgb[0] moved since the floorplan, ...
+    FAIL: 3 of 13 items missed

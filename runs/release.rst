@@ -1,0 +1,66 @@
+Release 1.0
+===========
+
+Run 23 is the whole sign-off run of the closed layout, ``signoff run signoff/view_renderer.toml --record -j 8`` on the layout of run 22 (the flow of commit 7b8cfc7). It gave SIGNOFF PASS with 28 checks passed and wrote runs/signoff.csv, to which a release run holds its main figures within 2%. Run 24 is the release run: ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit f59e4c9 with an empty build folder, which rebuilt the layout from the RTL, ran the whole sign-off with nothing allowed open, built the views and ran the project's own checks. It took 59 minutes, from 09:42 to 10:41 UTC, and its DEF equals that of run 23 line for line. The sign-off command passed 29 checks, the record among them, with nothing open, all 13 views passed their check, and every own check passed.
+
+::
+
+    PASS  slack        36 of 36 items passed, 1508 s
+    PASS  drc          3 of 3 items passed, 1788 s
+    PASS  clocks       22 of 22 items passed, 1969 s
+    PASS  routing      6 of 6 items passed, 2400 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS view_renderer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    views: pass, 13 files
+    PASS: utilization 50.05% against 50%, core 1.600:1 against 1.6:1
+    PASS: core clock skew within 80 ps at SS and FF
+    PASS: SLVT share 2.83% against at most 35%
+    PASS: manufacturability of build/pnr/final/6_final.def, report in build/checks/manufacturability.rpt
+    PASS: the manufacturability report fails on 2 of 2 bad layouts
+    PASS: 16 of 16 chains shift at 10 ns
+    checks passed: check-utilization check-skew check-slvt check-latency check-manufacturability check-manufacturability-probes check-scan check-xprop
+
+Timing margins before and after the trunk work, from the sign-off slack check:
+
+=============================  =====================  =====================  =====================
+item                           run 15 (29fcc49)       run 23 (7b8cfc7)       run 24 (f59e4c9)
+=============================  =====================  =====================  =====================
+setup, func, SS                +7.5 ps                +24.0 ps               +24.0 ps
+hold, FF                       +6.9 ps                +5.9 ps                +5.9 ps
+setup, shift, SS               +5.15 ns               +5.07 ns               +5.07 ns
+clock slew, TT                 40.4 ps                51.8 ps                51.8 ps
+core skew, SS (own check)      49.0 ps                33.4 ps                33.4 ps
+static IR drop, VDD            0.46%                  0.535%                 0.535%
+power, workload, TT            71.1 mW                70.9 mW                70.9 mW
+routed cell area               9,621 um2              9,349 um2              9,349 um2
+die                            314.928 x 199.800 um   319.680 x 199.800 um   319.680 x 199.800 um
+clock trunk rule (own report)  missed                 clean                  clean
+verdict                        PASS                   PASS                   PASS, release
+=============================  =====================  =====================  =====================
+
+The trunk work cost no setup slack. The layout of run 22 gives 24 ps at SS against 7.5 ps before, with fewer cells after repair (9,349 against 9,621 um2), and the hold margin at FF stays positive at 5.9 ps, with the tree as built and no margin given away. Clock slew at TT rose from 40.4 to 51.8 ps, within the 60 ps limit, because the trunk nets now keep to M6 and M7 and some tree cells stand farther from their loads. The SRAM paths rest on typical-only views, and power and IR drop on the specification's assumed SRAM powers, so those figures are estimates.
+
+What the runs did not cover in full: DRC ran on 128 of the die's 640 windows and left 51,145 markers in 12 rules that stock blocks break too, LVS traced metal and vias to the cell pins with the SRAMs as black boxes, and the RTL check proved 40,860 of 41,234 compare points and left 374 in the lanes' products to 20,000 random cycles. The three control mutants that survive are the ones listed in runs/mutants.rst.
+
+Manufacturability report
+------------------------
+
+The report that ``make views`` wrote into the hand-off set of run 24 (commit f59e4c9), build/views/view_renderer_manufacturability.rpt, in excerpt::
+
+    Layout: build/pnr/final/6_final.def (view_renderer, die 319.680 x 199.800 um)
+    Result: pass, 0 shapes on reserved tracks
+      core_clk: 139 trunk nets, 415 leaf nets, 12316 sinks
+      video_clk: 21 trunk nets, 61 leaf nets, 389 sinks
+      reg_clk: 2 trunk nets, 16 leaf nets, 343 sinks
+    Result: pass, 162 trunk nets: 0 not routed, 0 off their layers, 0 with M7 wires off the trunk tracks, 0 too close to other shapes (0 shapes)
+    Result: pass, 492 leaf nets: 0 not routed, 0 off M2-M5
+    Result: pass, 0 pairs of cells closer than 1 site where one is padded
+    Summary
+      reserved tracks  pass
+      clock trunks     pass
+      clock leaves     pass
+      padding          pass
+    The layout meets the manufacturability rules.
+
+The pictures in runs/ (placement.png, clock_trunk.png and route.png) were drawn from the layout of run 22, whose DEF run 24 rebuilt line for line.
