@@ -92,7 +92,7 @@ The input stage forms rows as follows:
 
 A frame of R rows gives 2R panel lines. A frame that ends with a frame start is a complete frame and is counted as done.
 
-Short rows in direct succession are a limit of the input stage. A short row is padded to 1,920 pixels in core cycles that the following row leaves free. While every row with its blanking lasts at least 35 video clocks, no pixel is lost. If a short row is followed by a row that lasts fewer than 35 video clocks with its blanking, the input stage can stop reading the FIFO until the padding is done, and pixels that arrive while the FIFO is full are lost without status. The bound is derived in *View renderer specification*, section "Input stage".
+Short rows in direct succession are a limit of the input stage. A short row is padded to 1,920 pixels in core cycles that the following row leaves free. While every row with its blanking lasts at least 35 video clocks, no pixel is lost. If a short row is followed by a row that lasts fewer than 35 video clocks with its blanking, the input stage can stop reading the FIFO until the padding is done, and pixels that arrive while the FIFO is full are lost. Release 1.0 loses them without status. From release 1.1 such a loss sets the STATUS bit ``input_overflow``, given under Status and frame count. The bound is derived in *View renderer specification*, section "Input stage".
 
 
 Panel stream
@@ -147,6 +147,7 @@ Address  Name          Access  Bits                                             
 0x0C     LINE_STEP     RW      [15:0] view step per panel line, unsigned 3.13        0x2000
 0x10     COMMIT        WO      any write commits the settings, reads 0
 0x11     STATUS        R/W1C   [0] overrun, [1] frame_aborted, [2] frame_done        0
+                       R/W1C   [3] input_overflow, from release 1.1                  0
                        RO      [8] commit_pending, [9] core_in_reset                 0
 0x12     FRAME_COUNT   RO      [15:0] frames done since the core reset               0
 0x13     ID            RO      [31:0] 0x5652_0100                                    0x5652_0100
@@ -169,6 +170,8 @@ The core reports three events, and each sets its sticky bit within four register
 * overrun, when an input row is dropped because its color entry or depth buffer is held.
 * frame_aborted, when a frame is aborted by an overrun or by a video reset, and for as long as ``core_in_reset`` reads 1. A core reset that overlaps the end of a register reset does not set the bit, because the register side clears its sticky bits as it leaves reset and takes the core's reset indication as part of a joint reset, as at power-up when all resets are asserted together.
 * frame_done, when the last pixel of a frame has entered the panel output, which can be before the last one or two pixels have left the port.
+
+From release 1.1 the video input reports a fourth event. ``input_overflow`` is set when a pixel with ``video_valid`` high is sampled outside a flush and is not written because the input FIFO is full, whatever row it belongs to. A STATUS read sampled at the fourth ``reg_clk`` edge after the ``video_clk`` edge that drops the pixel, or later, returns 1. Losses on adjacent video edges, and bursts of any length, set the bit like a single loss. A loss that arrives while the report of an earlier one is still crossing sets the bit again at most twelve register cycles later, so a clear written in between cannot hide it. Pixels dropped after the FIFO (before the first frame start, after row 1079 and after the 1,920th pixel of a line) and pixels lost in a flush do not set the bit. In release 1.0 bit 3 reads 0.
 
 A sticky bit is cleared by writing 1 to it and is not affected by writing 0. ``core_in_reset`` rises within three register cycles after the core enters reset and falls once the core has left reset and the register side has acknowledged its reset indication, so it reads 1 for at least one register cycle after any core reset, however short. A core reset returns the core's event toggles to 0. The register side ignores them from about two register cycles after the core enters reset until the resent settings have arrived, so that return raises no event, and an overrun or frame_done that the core raised within about three register cycles before the reset can be lost. The reset itself sets frame_aborted.
 
@@ -205,6 +208,25 @@ Each reset also reaches the other ports:
 * A video reset aborts the frame in progress, and the panel completes the line in progress and then waits for the next frame. A frame is in progress from its frame start until the next one, so the reset aborts it even when all 1,080 of its rows have been received. Its rows not yet rendered are lost, and frame_aborted is set even when the whole frame has already been sent and counted. The register port is not affected.
 * A register reset returns the working registers and sticky bits to their reset values and leaves the video and panel streams and the core's settings unchanged. An event that reaches the register side while it is in reset is not recorded.
 
+From release 1.1 each reset acts on ``input_overflow`` as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset alone
+     - ``input_overflow``
+     - First STATUS access after the reset
+   * - register
+     - Cleared at edge j + 2 and held at 0 to edge k + 1.
+     - A read at edge k + 2 returns bit 3 = 0. If a loss report is still crossing when the reset ends, the bit is set at edge k + 2 and a read at edge k + 3 or later returns 1.
+   * - video
+     - Keeps its value. The reset sets nothing, and no pixel is lost during it, because the FIFO is flushed.
+     - The register port is not reset, so the first read after the reset returns the bit as it was, with frame_aborted set by the reset.
+   * - core
+     - Keeps its value. Pixels lost in the flush do not set it.
+     - As for the video reset, with ``core_in_reset`` and frame_aborted as given above.
+
 
 Requests that meet
 ==================
@@ -233,6 +255,12 @@ Requests that meet
      - The bit stays set.
    * - A STATUS write clears frame_aborted while ``core_in_reset`` reads 1.
      - The bit stays set.
+   * - A STATUS write clears ``input_overflow`` in the same register cycle as a loss report sets it (release 1.1).
+     - The bit stays set.
+   * - A video reset meets a loss whose report is crossing (release 1.1).
+     - A report that ``reg_clk`` has sampled before the video domain enters reset, at edge j + 2 of ``video_clk``, sets the bit. A later one, and a loss kept as pending behind it, is lost with the frame, which the reset aborts and reports as frame_aborted. A loss at least one register cycle before edge j + 2 is therefore always reported.
+   * - A register reset meets a loss whose report is crossing (release 1.1).
+     - A report still raised when the reset ends sets the bit at edge k + 2. A report that rises and falls within the reset is not recorded.
    * - A STATUS read meets an event in flight.
      - The bit reads 0 or 1, and a read four register cycles after the event reads 1.
    * - FRAME_COUNT is read while the count advances, at a frame done or across a frame start.

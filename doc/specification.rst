@@ -97,7 +97,22 @@ Input stage
 
 An asynchronous FIFO with Gray-coded pointers carries 40-bit words (frame start, line start, 30 bits of RGB and 8 bits of depth) into the core clock. The FIFO is 8 words deep, and each word has a clock gate of its own on the video side. Each pointer crosses through three stages. The core reads one word per cycle whenever one is present, so a word written at a video edge is read within about five core cycles, less than one video cycle. The write side sees the read pointer up to four video cycles late, so it sees at most five words in use. A depth of eight words, a power of two that leaves three words of margin, keeps the write side from finding the FIFO full.
 
-A short row is padded in the cycles that the packers leave free. The pixel stream is held only when a second short row closes while the padding of the first is still under way, which cannot happen while every row with its blanking lasts at least 35 video clocks (245 core cycles against at most 239 padded words). A hold longer than about eight video clocks fills the FIFO, and the write side then drops pixels without status.
+A short row is padded in the cycles that the packers leave free. The pixel stream is held only when a second short row closes while the padding of the first is still under way, which cannot happen while every row with its blanking lasts at least 35 video clocks (245 core cycles against at most 239 padded words). A hold longer than about eight video clocks fills the FIFO, and the write side then drops pixels. Release 1.0 drops them without status. From release 1.1 every pixel that the write side captures outside a flush and cannot write because the FIFO is full sets the STATUS bit ``input_overflow``, whatever row the pixel belongs to, because the write side counts no rows. Row 1080 of a frame is an example: its pixels are discarded after the FIFO, but a pixel of it that finds the FIFO full still sets the bit.
+
+The loss reaches ``reg_clk`` through ``event_handshake``. A toggle for each lost pixel would not do, because two losses on adjacent video edges return the toggle within one video cycle, which the 20 ns register clock can miss, and a video reset that returns a toggle to 0 would look like an event. The write side therefore raises a flag at a lost pixel and holds it until the register side's synchronized copy of the flag has come back through two video flops. A loss while a handshake is under way is kept in a pending flop, which raises the flag again once the returned copy has fallen. The register side synchronizes the flag through two flops and sets ``input_overflow`` on its rising edge only.
+
+=====================  ===========  ==========================================================================================
+Register               Clock        Function
+=====================  ===========  ==========================================================================================
+``source_flag``        video        raised by a loss, or by a pending one, while the returned copy is low, and cleared when the copy returns
+``source_pending``     video        a loss that could not raise the flag, kept until the flag rises again
+``u_sync_return``      video        two flops, the register side's copy of the flag
+``u_sync_flag``        register     two flops, the flag
+``flag_seen``          register     the synchronized flag one cycle later, for the rising edge
+``sticky[3]``          register     ``input_overflow``
+=====================  ===========  ==========================================================================================
+
+A lost pixel is dropped at video edge v, where the flag rises. The register side samples the flag at the first ``reg_clk`` edge after v, its second flop rises one edge later, and ``input_overflow`` is set at the third edge, so a STATUS read sampled at the fourth ``reg_clk`` edge after v or later returns 1. A loss that finds a handshake under way raises the flag again once that handshake has completed, at most twelve register cycles after the loss. The bit is then set again if it was cleared in between, and it stays set otherwise.
 
 The color packer stands beside the color ring and the depth packer beside the depth buffers, so only the pixel stream crosses the block. Each packer writes one word for every eight pixels.
 
@@ -162,7 +177,7 @@ Register port
 
 The register port serves accesses on ``reg_clk`` and keeps the working registers, the transfer register and the sticky status bits. A COMMIT copies the working registers into the transfer register, which stays unchanged until the core has copied it into its pending set. The pending set becomes the core's shadow set at the next frame start that reaches the core.
 
-The settings of a frame travel with its row 0. One cycle after the frame start has reached the shadow set, the row sequencer copies the set into registers kept with that row, the lane settings beside its depth buffer and the view-map settings beside its color entry. The lanes and the view map take this copy when they start row 0. Row 0's warp or gather can start after the next frame start has already changed the shadow set, and the copy keeps one frame rendered with one set. The core reports overrun, frame aborted and frame done as toggles, and keeps the frame count in Gray code. The protocol and its outcomes are given in *View renderer interface*.
+The settings of a frame travel with its row 0. One cycle after the frame start has reached the shadow set, the row sequencer copies the set into registers kept with that row, the lane settings beside its depth buffer and the view-map settings beside its color entry. The lanes and the view map take this copy when they start row 0. Row 0's warp or gather can start after the next frame start has already changed the shadow set, and the copy keeps one frame rendered with one set. The core reports overrun, frame aborted and frame done as toggles, and keeps the frame count in Gray code. From release 1.1 the video write side reports lost pixels through the handshake given under Input stage. The protocol and its outcomes are given in *View renderer interface*.
 
 Row sequencer and panel output
 ------------------------------
@@ -264,7 +279,7 @@ Clocks
 Clock      Port            Period                    Domain
 =========  ==============  ========================  ================================================================================
 core       ``core_clk``    962 ps (1,039.5 MHz)      view lanes, view map, gather, row sequencer, panel output, FIFO read side, packers
-video      ``video_clk``   6.734 ns (148.5 MHz)      video capture, FIFO write side
+video      ``video_clk``   6.734 ns (148.5 MHz)      video capture, FIFO write side, source side of the overflow handshake
 register   ``reg_clk``     20 ns (50 MHz)            register port, working and transfer registers, sticky status bits
 =========  ==============  ========================  ================================================================================
 
@@ -283,11 +298,11 @@ Each domain has its own active-low reset input (``core_rst_n``, ``video_rst_n``,
    * - Reset alone
      - Effect
    * - core
-     - All core units return to idle and all busy flags are released. The panel output drops a pixel that has not been taken. The core requests a flush of the video FIFO. The shadow and pending settings return to the register reset values, and the core then asks the register side to send the transfer register again. The set that answers goes straight into the shadow set. Frames that start before it arrives have copied the reset values into their rows, so all row copies take the shadow again one cycle after it arrives, and no warp starts before that. The frame count returns to 0. The core holds its reset indication until the register side has seen it, so even a four-cycle reset sets the frame-aborted status bit. After the flush the core waits for a frame start.
+     - All core units return to idle and all busy flags are released. The panel output drops a pixel that has not been taken. The core requests a flush of the video FIFO. The shadow and pending settings return to the register reset values, and the core then asks the register side to send the transfer register again. The set that answers goes straight into the shadow set. Frames that start before it arrives have copied the reset values into their rows, so all row copies take the shadow again one cycle after it arrives, and no warp starts before that. The frame count returns to 0. The core holds its reset indication until the register side has seen it, so even a four-cycle reset sets the frame-aborted status bit. After the flush the core waits for a frame start. ``input_overflow`` keeps its value, and pixels lost in the flush do not set it.
    * - video
-     - The write side of the FIFO requests a flush and ignores ``video_valid`` until the flush is complete. The core aborts the frame in progress, as given under Frames and rows, and waits for a frame start. Registers and settings are not affected.
+     - The write side of the FIFO requests a flush and ignores ``video_valid`` until the flush is complete. The core aborts the frame in progress, as given under Frames and rows, and waits for a frame start. Registers and settings are not affected. The overflow handshake's flag and pending flop are cleared, and the register side ignores the falling flag, so the reset sets no ``input_overflow``.
    * - register
-     - The working registers and sticky status bits return to their reset values. The transfer register is kept, a commit that the core has not yet taken still reaches it, and the core's settings stay in force. The frame count, the pending-commit bit and the core-in-reset bit keep showing the core's state.
+     - The working registers and sticky status bits return to their reset values. The transfer register is kept, a commit that the core has not yet taken still reaches it, and the core's settings stay in force. The frame count, the pending-commit bit and the core-in-reset bit keep showing the core's state. The overflow handshake's edge detector is cleared with ``input_overflow``, while its synchronizers run on.
 
 When the register domain is reset while it sees the core in reset, as at power-up when all resets are asserted together, the transfer register also returns to the register reset values. The core then starts with the register reset values, and no unknown setting reaches it. This needs ``reg_rst_n`` low for at least four ``reg_clk`` edges after ``core_rst_n`` has gone low, which *View renderer interface* requires at power-up.
 
