@@ -31,8 +31,8 @@ VIEW_SPEFS := $(VIEWS_DIR)/$(DESIGN)_max.spef $(VIEWS_DIR)/$(DESIGN)_min.spef
 VIEW_COPIES := $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).v
 MANUFACTURABILITY_VIEW := $(VIEWS_DIR)/$(DESIGN)_manufacturability.rpt
 
-.PHONY: views
-views: $(VIEWS_DIR)/check.log
+.PHONY: handoff-views
+handoff-views: $(VIEWS_DIR)/check.log
 
 # stamps
 # Every view comes from the routed database as it stands, which make final builds. The database
