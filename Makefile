@@ -86,17 +86,19 @@ test: ci
 
 # whole sign-off of the released layout and of the ECO on it, the hand-off views of both and the
 # project's own checks on both; a release adds SIGNOFF_FLAGS=--release, which allows nothing open and
-# holds the main figures to runs/signoff.csv, written by earlier whole runs with --record. Every step
-# runs, and the target fails if one of them failed.
+# holds the main figures to runs/signoff.csv, written by earlier whole runs with --record. The views
+# and own checks run beside the two sign-off runs, with their output kept in build/signoff_extras.log
+# and printed at the end. Every step runs, and the target fails if one of them failed.
 SIGNOFF_FLAGS ?=
 signoff: final eco-final
 	status=0; \
+	{ $(MAKE) --no-print-directory views-1.0 views checks checks-eco -k > build/signoff_extras.log 2>&1; \
+	  echo $$? > build/signoff_extras.status; } & \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) views-1.0 || status=1; \
-	$(MAKE) views || status=1; \
-	$(MAKE) checks || status=1; \
-	$(MAKE) checks-eco || status=1; \
+	wait; \
+	cat build/signoff_extras.log; \
+	[ "$$(cat build/signoff_extras.status)" = 0 ] || { echo "views or own checks failed"; status=1; }; \
 	exit $$status
 
 # hand-off views: release 1.1 from the ECO's database into build/views, release 1.0 from the released one
