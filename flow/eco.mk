@@ -126,3 +126,10 @@ $(ECO_FINAL_DIR)/6_final.gds: $(ECO_FINAL_DIR)/gds.sha256
 	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(CELL_GDS)) --top $(DESIGN) --out $@ \
 	  > $(ECO_FINAL_DIR)/merge.log 2>&1 || { tail -n 20 $(ECO_FINAL_DIR)/merge.log; exit 1; }
 	@cat $(ECO_FINAL_DIR)/merge.log
+
+# picture of the ECO's cells against the macros and the FIFO, committed in runs/
+.PHONY: eco-picture
+eco-picture: $(ECO_FINAL_DIR)/6_final.gds
+	$(PYTHON_EXE) flow/eco_picture.py --def $(ECO_FINAL_DIR)/6_final.def --start-def $(FINAL_DIR)/6_final.def \
+	  --changes $(ECO_PNR_DIR)/changes.txt --floorplan $(PNR_DIR)/floorplan/floorplan.json \
+	  $(addprefix --lef ,$(wildcard $(PLATFORM_COPY)/lef/fakeram*.lef)) --out runs/eco_cells.png
