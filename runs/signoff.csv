@@ -14,3 +14,18 @@ view_renderer,setup_slack_ns,0.023971
 view_renderer,synth_cells,50054
 view_renderer,timed_endpoints,56313
 view_renderer,wire_length_um,506775
+view_renderer_eco,bench_line_cycles,7704
+view_renderer_eco,cell_area_um2,9354.54
+view_renderer_eco,core_area_um2,61139.9
+view_renderer_eco,die_area_um2,63872.1
+view_renderer_eco,die_aspect_ratio,1.6
+view_renderer_eco,excepted_endpoints,1528
+view_renderer_eco,exceptions,38
+view_renderer_eco,hold_slack_ns,0.005883
+view_renderer_eco,max_delays_ns,37.696
+view_renderer_eco,period_ns,0.962
+view_renderer_eco,power_mw,70.9056
+view_renderer_eco,setup_slack_ns,0.023928
+view_renderer_eco,synth_cells,50092
+view_renderer_eco,timed_endpoints,56345
+view_renderer_eco,wire_length_um,507675

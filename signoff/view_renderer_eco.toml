@@ -141,23 +141,11 @@ module = "depth_arbiter"
 reason = "released and frozen"
 
 [[mutants.keep]]
-module = "lane_word_assembler"
-reason = "released and frozen"
-
-[[mutants.keep]]
 module = "view_lane"
 reason = "released and frozen"
 
 [[mutants.keep]]
 module = "view_map"
-reason = "released and frozen"
-
-[[mutants.keep]]
-module = "disparity_select"
-reason = "released and frozen"
-
-[[mutants.keep]]
-module = "bilinear_tap"
 reason = "released and frozen"
 
 [[mutants.keep]]
@@ -167,6 +155,18 @@ reason = "released and frozen"
 [[mutants.keep]]
 module = "panel_output"
 reason = "released and frozen"
+
+[[mutants.keep]]
+module = "*lane_word_assembler*"
+reason = "released and frozen; the module is parameterized, so its name carries the parameters"
+
+[[mutants.keep]]
+module = "*disparity_select*"
+reason = "released and frozen; the module is parameterized, so its name carries the parameters"
+
+[[mutants.keep]]
+module = "*bilinear_tap*"
+reason = "released and frozen; the module is parameterized, so its name carries the parameters"
 
 # the released layout stays as it is but for the cells that the ECO removes and the sinks that it adds
 [frozen]
