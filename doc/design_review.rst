@@ -153,3 +153,43 @@ A second review of the plan, made by reading it against the requirements, gave t
      - serious
      - Already handled. The core holds its reset indication until the register side has seen it, and event pulses are masked while the register side sees the core waiting for its settings, which covers the toggles' return to 0.
      - bench run test=reset_core, its four-cycle core resets at eight phases of ``reg_clk`` and its core reset after one frame and one overrun
+
+Release 1.1
+-----------
+
+The plan for release 1.1 (the ``input_overflow`` status bit as a functional ECO) was reviewed the same way, against the requirements, the plan's section on the release, and the released interface, specification, RTL of the input stage and register port, and sign-off configuration. The bench runs named below are those of the patched copy, whose twelve runs pass in the sign-off command's bench check with the ECO's configuration. The sign-off runs are in runs/eco.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - A pixel is lost (the video-side toggle is 1), the driver clears bit 3, then ``video_rst_n`` is held low for four clocks. The toggle returns to 0, the register side's synchronized copy changes three ``reg_clk`` edges later, and bit 3 is set with no pixel lost, because the event synchronizer masks only the register side's own reset and a core reset.
+     - serious
+     - Fixed. A loss raises a flag held until the register side's copy returns, which the video reset clears, and bit 3 is set on a rising flag only.
+     - bench run test=reset_video: a loss, a clear, a video reset alone in mid-frame, and STATUS read at the first register edge after the reset and ten edges later (bit 3 = 0, frame_aborted = 1); also a reset that meets a pending loss
+   * - E2
+     - Two pixels lost on adjacent video edges toggle the event for only 6.734 ns, which a 20 ns register clock misses in about two phases of three (a burst of four in about one of three), so nothing is set.
+     - serious
+     - Fixed by the handshake of E1, with a pending flop for a loss during a handshake.
+     - bench run test=line_lengths: bursts of exactly two and exactly four lost pixels at ten phases of ``video_clk`` against ``reg_clk``, with a monitor that needs bit 3 in a STATUS read sampled five register edges after every loss, and a clear after which the pending loss sets the bit again
+   * - E3
+     - The ECO's equivalence check compares the routed netlist with a fresh synthesis of the whole patched design. The lanes' products, rebuilt differently by timing-driven synthesis, leave undecided points (374 in the release's RTL check), and in the equivalence check an undecided point fails.
+     - serious
+     - Fixed. The reference is the released synthesized netlist with the same cones copied in, so unchanged logic is compared with itself.
+     - sign-off equiv of the ECO's configuration, with no point left unproved, and its RTL check against the patched RTL (runs 26 and 27)
+   * - E4
+     - The released read multiplexer of ``reg_rdata[3]`` drives nothing after the patch and is removed, which fails a kept placement. The new flops add sinks to leaf nets, which fails a kept clock tree, and keeping neither leaves "every released instance locked" unchecked.
+     - serious
+     - Fixed. Placement, clock tree, pins, pin order and outline are kept, with the seven removed cells and the eight new sinks listed as exceptions with their reasons.
+     - sign-off frozen of the ECO's configuration: cells moved 0, cells removed 7 as listed (runs 26 and 27)
+   * - E5
+     - Row 1078 closes at 100 pixels (about 32 video clocks of padding), row 1079 carries 10 pixels, and the line start of row 1080 follows 10 clocks later. The FIFO fills and about 17 pixels of row 1080 are lost, while the plan said that pixels after row 1079 set nothing, because the write side counts no rows.
+     - minor
+     - Fixed in the specification. Every pixel that finds the FIFO full sets the bit, whatever its row.
+     - bench run test=line_lengths: rows of 100 and 10 pixels with the next line start ten clocks later, bit 3 = 1. The bench sends the pattern as rows 0 to 2 of a frame, not at rows 1078 to 1080, which it does not reach in a short run; the write side counts no rows, so the loss is the same.
