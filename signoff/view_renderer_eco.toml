@@ -156,18 +156,6 @@ reason = "released and frozen"
 module = "panel_output"
 reason = "released and frozen"
 
-[[mutants.keep]]
-module = "*lane_word_assembler*"
-reason = "released and frozen; the module is parameterized, so its name carries the parameters"
-
-[[mutants.keep]]
-module = "*disparity_select*"
-reason = "released and frozen; the module is parameterized, so its name carries the parameters"
-
-[[mutants.keep]]
-module = "*bilinear_tap*"
-reason = "released and frozen; the module is parameterized, so its name carries the parameters"
-
 # the released layout stays as it is but for the cells that the ECO removes and the sinks that it adds
 [frozen]
 start = "build/pnr/final/6_final.def"
