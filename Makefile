@@ -94,8 +94,8 @@ signoff: final eco-final
 	status=0; \
 	{ $(MAKE) --no-print-directory views-1.0 views checks checks-eco -k > build/signoff_extras.log 2>&1; \
 	  echo $$? > build/signoff_extras.status; } & \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	wait; \
 	cat build/signoff_extras.log; \
 	[ "$$(cat build/signoff_extras.status)" = 0 ] || { echo "views or own checks failed"; status=1; }; \

@@ -103,7 +103,8 @@ $(ECO_CLEAR_DIR)/5_clear.odb: $(ECO_CLEAR_DIR)/inputs.sha256
 	@tail -n 1 $(@D)/summary.txt
 
 # final views and the GDS of the patched layout
-eco-final: $(ECO_FINAL_DIR)/6_final.gds
+# the ECO's sign-off reads the equivalence reference beside the layout
+eco-final: $(ECO_FINAL_DIR)/6_final.gds $(ECO_DIR)/reference/$(DESIGN).v
 
 $(ECO_FINAL_DIR)/inputs.sha256: FORCE | $(ECO_CLEAR_DIR)/5_clear.odb
 	$(call pnr_stamp,cat $(ECO_CLEAR_DIR)/inputs.sha256; sha256sum flow/finish.tcl flow/check_rules.py)
