@@ -8,7 +8,7 @@ The view renderer is integrated as a hard block, ``view_renderer``, laid out fla
 Views
 =====
 
-``make final`` runs the layout stages and writes the routed database, ``build/pnr/final/6_final.odb``, together with its DEF, netlist and GDS. ``make views`` takes every view from that one database and writes the hand-off set to ``build/views/``. It never rebuilds the layout, and a new database makes it write every view again.
+Release 1.1 is the release 1.0 layout with the ECO that adds the STATUS bit ``input_overflow``. ``make eco-final`` writes its routed database, ``build/eco/final/6_final.odb``, together with its DEF, netlist and GDS, from the release 1.0 database that ``make final`` writes into ``build/pnr/final``. ``make views`` takes every view of release 1.1 from the ECO's database and writes the hand-off set to ``build/views/``, and ``make views-1.0`` writes the same set of release 1.0 to ``build/views_1_0/``. Neither rebuilds a layout, and a new database makes them write every view again. The pins, the outline, the clock trees and every released cell's place are the same in both releases, so a chip can take release 1.1 in the place of release 1.0.
 
 ===================  ========================================  ============================================================
 View                 File                                      Content
@@ -30,7 +30,7 @@ manufacturability    ``view_renderer_manufacturability.rpt``   the product's thr
 view check           ``check.log``                             the check of every view above against the netlist's ports
 ===================  ========================================  ============================================================
 
-The GDS is merged from the database's DEF, and the kit has no layout of the SRAMs, so it holds their LEF abstracts as black boxes. The DEF (``build/pnr/final/6_final.def``) and the scan chain list (``build/pnr/scan_chains.txt``) are not copied but can be handed over as they are. The SDC that the final stage writes holds the layout flow's constraints and is not meant for the chip.
+The GDS is merged from the database's DEF, and the kit has no layout of the SRAMs, so it holds their LEF abstracts as black boxes. The DEF (``build/eco/final/6_final.def``) and the scan chain list (``build/eco/scan_chains.txt``) are not copied but can be handed over as they are. The SDC that the final stage writes holds the layout flow's constraints and is not meant for the chip.
 
 The view check fails on a missing or empty file. It compares the pins of the abstract, of every timing view and of both SPEF files with the ports of the netlist. It also requires the abstract's SIZE to equal the DEF's DIEAREA, each Liberty library to be named after its file, and each SDC to stand alone.
 
@@ -143,7 +143,7 @@ Liberty carries no exception with ``-to`` or ``-through``. The table lists every
      - kept, the reset pins have no hold arc
      - nothing
      - the synchronizer makes hold meaningless
-   * - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` between two clocks, 962 ps between ``core_clk`` and either other clock in ``func`` and 10 ns between every pair in ``shift``
+   * - ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold`` between two clocks, 962 ps between ``core_clk`` and either other clock in ``func``, 6,734 ps between ``video_clk`` and ``reg_clk`` in ``func`` from release 1.1, and 10 ns between every pair in ``shift``
      - both
      - not kept, and no arc relates a pin to a second clock
      - nothing for the block's inside, which sign-off covers. A chip path that starts on one clock and reaches a pin whose arc names another is a crossing of the chip's own.
@@ -198,7 +198,7 @@ Clock          Edge   Source and rate in ``func``              ``shift``    Driv
 
 The block treats the three clocks as asynchronous to each other, even though ``core_clk`` is derived from the video reference. Every path between them ends in a synchronizer, carries a Gray count, or carries data held still under a synchronized request, and the block bounds these paths itself, so the chip needs no phase relation between the clocks. Their rates do matter. The row budgets count 15,400 core cycles for each 2,200-clock source line, so ``core_clk`` must run at its full rate whenever video arrives (*View renderer specification*, section "Row timing and budgets").
 
-The block builds its own tree for each clock from its pin, and the SRAM clock pins hang on the core tree as leaves. The skew of the core tree at the registers is limited to 80 ps. The insertion delay from each clock pin to the mean of its registers, at SS in the release layout (run 24), is 284 ps for ``core_clk``, 218 ps for ``video_clk`` and 74 ps for ``reg_clk``, and the timing views carry it as their clock tree path. The chip's launch and capture must allow for it, because the port budgets count from that mean.
+The block builds its own tree for each clock from its pin, and the SRAM clock pins hang on the core tree as leaves. The skew of the core tree at the registers is limited to 80 ps. The insertion delay from each clock pin to the mean of its registers, at SS in the layout of release 1.0 (run 24), which the ECO of release 1.1 keeps within 1 ps, is 284 ps for ``core_clk``, 218 ps for ``video_clk`` and 74 ps for ``reg_clk``, and the timing views carry it as their clock tree path. The chip's launch and capture must allow for it, because the port budgets count from that mean.
 
 
 Resets
@@ -257,13 +257,13 @@ The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9 straps
 
 Below the pins, M8 straps of 0.544 um at a pitch of 5.4 um for each net lie over the M6 straps of 0.288 um and join them through the M7 via stacks. M5 straps of 0.12 um at the same pitch feed the followpin rails on M1 and M2, and further M5 straps cross the SRAMs' M4 supply pins.
 
-The block's own static IR drop, from its supply pins to its cells, is limited to 3% of the supply on each rail in its sign-off. The block's measured drop is 0.535% on ``VDD`` in the release layout (run 24), an estimate that feeds the grid over every M9 strap and adds the assumed SRAM powers. The drop of the chip's grid up to the block's pins adds to the block's own, so the chip's grid may take at most the chip's limit less the block's drop.
+The block's own static IR drop, from its supply pins to its cells, is limited to 3% of the supply on each rail in its sign-off. The block's measured drop is 0.535% on ``VDD`` in the layouts of both releases (runs 24 and 28), an estimate that feeds the grid over every M9 strap and adds the assumed SRAM powers. The drop of the chip's grid up to the block's pins adds to the block's own, so the chip's grid may take at most the chip's limit less the block's drop.
 
 
 Scan
 ====
 
-The block is full scan with 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and lies within one clock domain, which shifts it. In the release layout chains 0 to 13 are on ``core_clk`` with 878 or 879 flops each, chain 14 is on ``video_clk`` with 389 flops and chain 15 on ``reg_clk`` with 343. Each link runs from a flop's QN output to the next flop's SI input, so a bit is inverted at every flop, and the test patterns must follow the chain list. No chain ends on the first stage of a synchronizer. The SRAMs are not scanned.
+The block is full scan with 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and lies within one clock domain, which shifts it. In the layout of release 1.1 chains 0 to 13 are on ``core_clk`` with 878 or 879 flops each, chain 14 is on ``video_clk`` with 393 flops and chain 15 on ``reg_clk`` with 347. Release 1.0 had 389 and 343, and the ECO added its four flops of each domain in mid-chain. Each link runs from a flop's QN output to the next flop's SI input, so a bit is inverted at every flop, and the test patterns must follow the chain list. No chain ends on the first stage of a synchronizer. The SRAMs are not scanned.
 
 ==========  ===========  =============  ====================  ========================================
 Mode        ``scan_en``  ``scan_mode``  ``scan_in``           Clocks
@@ -284,4 +284,4 @@ The kit's SRAMs have typical timing views only. Every timing view, the block's s
 Open items
 ==========
 
-The results table of the README gives the state of every sign-off check and own check of the release. The manufacturability report in the views gives the state of the product's three rules for the database that the views come from, and it is clean for the release layout (run 24).
+The results table of the README gives the state of every sign-off check and own check of the release. The manufacturability report in the views gives the state of the product's three rules for the database that the views come from, and it is clean for the layouts of both releases (runs 24 and 28).

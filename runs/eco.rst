@@ -82,3 +82,5 @@ What failed or went unchecked
 * The random and exhaustive comparison takes only nets with at most 20 leaves in their support. Larger matches would need a proof, and none was tried.
 * The router rerouted 15 nets that the edit did not touch. The rule that only nets whose pins changed are rerouted holds for the wires that the stage removed, not for the router's repairs.
 * A few of the new gates stand on the way between the FIFO's write side and the register port, not beside either end. No slew or capacitance miss results.
+* The mutation check of the ECO's configuration draws its mutants from the modules that the ECO changes (event_handshake, register_port, input_stage, async_fifo and the top), and the bench catches enough of them to pass its bars. Six survive, all in logic that release 1.0 already had: in input_stage, ``row_partial`` and ``keep_mask[0]`` stuck at 1 and the core reset of ``pack_take`` and ``write_valid`` lost; in async_fifo, ``write_flushing`` stuck at 0 in ``push``; in the top, one term of a color port's ``entry_read`` stuck at 1 (CI run of commit 03a7d48). They have no better test yet, which the rule for survivors asks for, and none was judged impossible to show at the ports.
+

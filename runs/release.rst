@@ -1,5 +1,8 @@
+Releases
+========
+
 Release 1.0
-===========
+-----------
 
 Run 23 is the whole sign-off run of the closed layout, ``signoff run signoff/view_renderer.toml --record -j 8`` on the layout of run 22 (the flow of commit 7b8cfc7). It gave SIGNOFF PASS with 28 checks passed and wrote runs/signoff.csv, to which a release run holds its main figures within 2%. Run 24 is the release run: ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit f59e4c9 with an empty build folder, which rebuilt the layout from the RTL, ran the whole sign-off with nothing allowed open, built the views and ran the project's own checks. It took 59 minutes, from 09:42 to 10:41 UTC, and its DEF equals that of run 23 line for line. The sign-off command passed 29 checks, the record among them, with nothing open, all 13 views passed their check, and every own check passed.
 
@@ -43,8 +46,8 @@ The trunk work cost no setup slack. The layout of run 22 gives 24 ps at SS again
 
 What the runs did not cover in full: DRC ran on 128 of the die's 640 windows and left 51,145 markers in 12 rules that stock blocks break too, LVS traced metal and vias to the cell pins with the SRAMs as black boxes, and the RTL check proved 40,860 of 41,234 compare points and left 374 in the lanes' products to 20,000 random cycles. The three control mutants that survive are the ones listed in runs/mutants.rst.
 
-Manufacturability report
-------------------------
+Manufacturability report, release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The report that ``make views`` wrote into the hand-off set of run 24 (commit f59e4c9), build/views/view_renderer_manufacturability.rpt, in excerpt::
 
@@ -64,3 +67,31 @@ The report that ``make views`` wrote into the hand-off set of run 24 (commit f59
     The layout meets the manufacturability rules.
 
 The pictures in runs/ (placement.png, clock_trunk.png and route.png) were drawn from the layout of run 22, whose DEF run 24 rebuilt line for line.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the ``input_overflow`` status bit as a functional ECO on the layout of release 1.0 (runs/eco.rst). Run 27 is the whole sign-off run of the ECO's configuration, ``signoff run signoff/view_renderer_eco.toml --record -j 8``, on the ECO database of run 26 (commit 5a90246). It wrote the ECO's main figures into runs/signoff.csv beside those of release 1.0. 28 checks passed, and the mutation check failed: the patch then held the RTL alone, so the bench had no overflow test and caught 24 of the 30 mutants drawn from the changed modules, and three modules that were to be kept free of mutants were named without their parameters. The patch gained the model and the bench's tests in commit c00732c, and the three entries match with a wildcard since commit 6130ff2. The ECO database does not depend on the bench, and the recorded figures come from the layout, timing, power and size checks.
+
+Run 28 is the release run: ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit c00732c with an empty build folder, started at 15:54 UTC. It rebuilt the release 1.0 layout from the RTL, whose DEF equals that of run 24, applied the ECO, whose patch DEF equals that of run 26, ran the whole sign-off of both configurations with nothing allowed open, built the views of both releases and ran the project's own checks on both. While the release 1.0 configuration was being judged, a CI run of the same commit failed the ECO's mutation check on three entries of its keep list that match no module. Commit 3d168a5 dropped them, and the clone was moved to that commit at 17:02, before the ECO configuration's run began at 17:06. The two commits differ only in that list and in the design review's text, so no built file changed, and the ECO's sign-off ran on the configuration of 3d168a5.
+
+The release 1.0 configuration gave SIGNOFF PASS again, and the release 1.1 configuration SIGNOFF FAIL. Its size, equiv and gatesim checks found no ``files.synth``, the equivalence reference, because ``make eco-final`` built the layout but not the reference, which only ``make eco-reference`` wrote, and the record check then missed the reference's cell count. The views of both releases passed their check, and every own check passed on both layouts. The run took 136 minutes, with a CI run beside it for 42 of them.
+
+::
+
+    SIGNOFF PASS view_renderer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    ERROR size         0 of 1 items passed, 0 s
+            error run: files.synth: there is no file build/eco/reference/view_renderer.v
+    PASS  frozen       6 of 6 items passed, 710 s
+    PASS  rtl          7 of 7 items passed, 1807 s
+    PASS  slack        36 of 36 items passed, 2383 s
+    PASS  mutants      17 of 17 items passed, 3214 s
+    FAIL  record       15 of 16 items passed, 0 s
+            fail measured: 1 recorded figures were not measured: synth_cells
+    SIGNOFF FAIL view_renderer_eco (not signed off): 26 passed; failed: gatesim, size, equiv, record
+    views: pass, 13 files
+    views: pass, 13 files
+    checks passed: check-utilization check-skew check-slvt check-latency check-manufacturability check-manufacturability-probes check-scan check-xprop
+    checks passed: check-utilization check-skew check-slvt check-latency check-manufacturability check-manufacturability-probes check-scan check-xprop
+
+Commit ec7fe9d makes ``make eco-final`` build the reference too, and run 29 repeats the release run on a clean clone of that commit. Until a release run passes them, the four checks stand in signoff/pending. The figures of the README come from run 28, whose ECO layout equals that of runs 26 and 27: setup +23.9 ps at SS, hold +5.9 ps at FF, 45 cells added, 7 removed, none moved, 125 nets rerouted by sign-off's count, 70.9 mW and an IR drop of 0.535%.
