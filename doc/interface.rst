@@ -171,7 +171,7 @@ The core reports three events, and each sets its sticky bit within four register
 * frame_aborted, when a frame is aborted by an overrun or by a video reset, and for as long as ``core_in_reset`` reads 1. A core reset that overlaps the end of a register reset does not set the bit, because the register side clears its sticky bits as it leaves reset and takes the core's reset indication as part of a joint reset, as at power-up when all resets are asserted together.
 * frame_done, when the last pixel of a frame has entered the panel output, which can be before the last one or two pixels have left the port.
 
-From release 1.1 the video input reports a fourth event. ``input_overflow`` is set when a pixel with ``video_valid`` high is sampled outside a flush and is not written because the input FIFO is full, whatever row it belongs to. A STATUS read sampled at the fourth ``reg_clk`` edge after the ``video_clk`` edge that drops the pixel, or later, returns 1. Losses on adjacent video edges, and bursts of any length, set the bit like a single loss. A loss that arrives while the report of an earlier one is still crossing sets the bit again at most twelve register cycles later, so a clear written in between cannot hide it. Pixels dropped after the FIFO (before the first frame start, after row 1079 and after the 1,920th pixel of a line) and pixels lost in a flush do not set the bit. In release 1.0 bit 3 reads 0.
+From release 1.1 the video input reports a fourth event. ``input_overflow`` is set when a pixel with ``video_valid`` high is sampled outside a flush and is not written because the input FIFO is full, whatever row it belongs to. A STATUS read sampled at the fourth ``reg_clk`` edge after the ``video_clk`` edge that drops the pixel, or later, returns 1. Losses on adjacent video edges, and bursts of any length, set the bit like a single loss. A loss that arrives while the report of an earlier one is still crossing sets the bit again at most twelve register cycles later, so a clear written in between cannot hide it. Pixels dropped after the FIFO (before the first frame start, after row 1079 and after the 1,920th pixel of a line) and pixels lost in a flush do not set the bit. The write side decides at the edge after the pixel is sampled, so a pixel sampled in the last video cycle before a flush opens is lost in the flush and sets nothing. In release 1.0 bit 3 reads 0.
 
 A sticky bit is cleared by writing 1 to it and is not affected by writing 0. ``core_in_reset`` rises within three register cycles after the core enters reset and falls once the core has left reset and the register side has acknowledged its reset indication, so it reads 1 for at least one register cycle after any core reset, however short. A core reset returns the core's event toggles to 0. The register side ignores them from about two register cycles after the core enters reset until the resent settings have arrived, so that return raises no event, and an overrun or frame_done that the core raised within about three register cycles before the reset can be lost. The reset itself sets frame_aborted.
 
