@@ -296,9 +296,29 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - 0
      - 9,355
      - release.rst
+   * - 29
+     - release 1.1: make signoff --release on a clean clone, equivalence reference built
+     - ec7fe9d
+     - +23.9 (sign-off)
+     - n/a
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - 9,355
+     - release.rst
+   * - 30
+     - release 1.1 configuration, lock, design, bench, coverage and mutants with the final bench
+     - 26272dc
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco.rst
 
 Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept. Runs 12 to 15 rebuilt the layout from synthesis on the fixed outline, after the core-reset fix of the second review; run 15 judged the layout of run 14. Runs 16 to 22 moved to the widened die and closed the clock-trunk rule (trunk_closure.rst); their setup slack counts the scan ports too, which the flow's constraints leave free.
 
 Release 1.0 is the layout and the views of run 24, made on commit f59e4c9 from a clean clone with an empty build folder. Run 23 judged the same layout, rebuilt identically, and wrote the record that run 24 was held to.
 
-Runs 25 and 26 are the release 1.1 ECO on the routed database of release 1.0 (runs/eco.rst). Their area is the flow's standard-cell area after the ECO. Run 27 judged the ECO database of run 26 with the release 1.1 configuration and wrote its record. Release 1.1 is the layout and the views of run 28, made from a clean clone of commit c00732c with an empty build folder and moved to commit 3d168a5 before the ECO's sign-off (runs/release.rst).
+Runs 25 and 26 are the release 1.1 ECO on the routed database of release 1.0 (runs/eco.rst). Their area is the flow's standard-cell area after the ECO. Run 27 judged the ECO database of run 26 with the release 1.1 configuration and wrote its record. Run 28, a release run of commit c00732c, failed the release 1.1 configuration for want of the equivalence reference. Release 1.1 is the layout and the views of run 29, made on commit ec7fe9d from a clean clone with an empty build folder. Run 30 judged the final bench of commit 26272dc.

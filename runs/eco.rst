@@ -82,5 +82,20 @@ What failed or went unchecked
 * The random and exhaustive comparison takes only nets with at most 20 leaves in their support. Larger matches would need a proof, and none was tried.
 * The router rerouted 15 nets that the edit did not touch. The rule that only nets whose pins changed are rerouted holds for the wires that the stage removed, not for the router's repairs.
 * A few of the new gates stand on the way between the FIFO's write side and the register port, not beside either end. No slew or capacitance miss results.
-* The mutation check of the ECO's configuration draws its mutants from the modules that the ECO changes (event_handshake, register_port, input_stage, async_fifo and the top), and the bench catches enough of them to pass its bars. Six survive, all in logic that release 1.0 already had: in input_stage, ``row_partial`` and ``keep_mask[0]`` stuck at 1 and the core reset of ``pack_take`` and ``write_valid`` lost; in async_fifo, ``write_flushing`` stuck at 0 in ``push``; in the top, one term of a color port's ``entry_read`` stuck at 1 (CI run of commit 03a7d48). They have no better test yet, which the rule for survivors asks for, and none was judged impossible to show at the ports.
+* The mutation check of the ECO's configuration draws its mutants from the modules that the ECO changes (event_handshake, register_port, input_stage, async_fifo and the top), and the bench passes its bars there (26 of 30 and 18 of 20 with the bench of commit 26272dc, run 30). Six mutants survive, all on lines that release 1.0 already had. Each was judged, by reasoning and not by proof, to change nothing at the ports, so no test was added for them:
 
+  ===========================================  ==========================================================================
+  mutant                                       reason it does not show at the ports
+  ===========================================  ==========================================================================
+  input_stage, ``row_partial`` stuck at 1      a row that closes on a word boundary writes the same last-pixel word that
+                                               the padder would write
+  input_stage, reset value of ``pack_take``    the packers' clock gate is open during the reset anyway
+  input_stage, ``write_valid`` not reset       at most one extra write of a discarded row in the first reset cycle
+  input_stage, ``keep_mask[0]`` stuck at 1     the mask is used only for a partial word, where the bit is 1
+  async_fifo, ``push`` ignoring the flush      the write pointer is held at 0 in the flush, so the first real push
+                                               writes word 0 again
+  top, an extra read of color entry 0          the read is unused, and its only effect is an assertion, which the
+                                               mutation check leaves out
+  ===========================================  ==========================================================================
+
+  Twelve mutants of the new logic were also made by hand and run through the twelve runs. Eleven fail a run, among them the toggle synchronizer of findings E1 and E2 in place of the handshake, a clear that wins over a set, a missing pending flop, and a flag that the video reset leaves raised. The twelfth, ``~dest_rst`` taken out of the pulse, changes nothing, because the sticky bit's reset has priority.

@@ -94,4 +94,44 @@ The release 1.0 configuration gave SIGNOFF PASS again, and the release 1.1 confi
     checks passed: check-utilization check-skew check-slvt check-latency check-manufacturability check-manufacturability-probes check-scan check-xprop
     checks passed: check-utilization check-skew check-slvt check-latency check-manufacturability check-manufacturability-probes check-scan check-xprop
 
-Commit ec7fe9d makes ``make eco-final`` build the reference too, and run 29 repeats the release run on a clean clone of that commit. Until a release run passes them, the four checks stand in signoff/pending. The figures of the README come from run 28, whose ECO layout equals that of runs 26 and 27: setup +23.9 ps at SS, hold +5.9 ps at FF, 45 cells added, 7 removed, none moved, 125 nets rerouted by sign-off's count, 70.9 mW and an IR drop of 0.535%.
+Commit ec7fe9d makes ``make eco-final`` build the reference too, and makes ``make signoff`` judge the release 1.1 configuration first.
+
+Run 29 is the release run of commit ec7fe9d, ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone with an empty build folder, started at 18:03 UTC. The release 1.0 layout came out equal to that of run 24 and the ECO's patch stage equal to that of run 26. The release 1.1 configuration gave SIGNOFF PASS with 30 checks passed, the record among them, and nothing open, at 19:20. The views of both releases passed their check and every own check passed on both layouts. Its last step, the release 1.0 configuration's whole sign-off again, was still running when these records were written; run 28 gave it SIGNOFF PASS on the same layout.
+
+::
+
+    PASS  equiv        6 of 6 items passed, 324 s
+    PASS  frozen       6 of 6 items passed, 535 s
+    PASS  rtl          7 of 7 items passed, 1584 s
+    PASS  slack        36 of 36 items passed, 1837 s
+    PASS  drc          3 of 3 items passed, 3170 s
+    PASS  mutants      17 of 17 items passed, 3312 s
+    PASS  routing      6 of 6 items passed, 3692 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS view_renderer_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    views: pass, 13 files
+    views: pass, 13 files
+    checks passed: check-utilization check-skew check-slvt check-latency check-manufacturability check-manufacturability-probes check-scan check-xprop
+    checks passed: check-utilization check-skew check-slvt check-latency check-manufacturability check-manufacturability-probes check-scan check-xprop
+
+=============================  =====================  =====================
+item                           release 1.0 (run 24)   release 1.1 (run 29)
+=============================  =====================  =====================
+setup, func, SS                +24.0 ps               +23.9 ps
+hold, FF                       +5.9 ps                +5.9 ps
+hold, SS                       +24.8 ps               +22.8 ps
+setup, shift, SS               +5.07 ns               +5.07 ns
+clock slew, TT                 51.8 ps                51.8 ps
+core skew, SS (own check)      33.4 ps                33.4 ps
+static IR drop, VDD            0.535%                 0.535%
+power, workload, TT            70.9 mW                70.9 mW
+routed cell area               9,349 um2              9,355 um2
+cells added, removed, moved    n/a                    45, 7, 0
+nets rerouted (sign-off)       n/a                    125
+verdict                        PASS, release          PASS, release
+=============================  =====================  =====================
+
+Run 30 judged the patch of commit 26272dc, whose bench builds in minutes, with the ECO's configuration: ``signoff run signoff/view_renderer_eco.toml --only lock,design,bench,coverage,mutants -j 6``. The bench passed 17 of 17 items, coverage passed, and the mutation check caught 26 of 30 and 18 of 20, in 8 minutes. The RTL of the patch did not change, so the layout of run 29 stands for that commit too.
+
+What run 29 did not cover in full is what run 24 did not: DRC on 128 of the die's 640 windows, LVS of metal and vias only, and 374 of the RTL check's 41,258 compare points left to random cycles.
+
