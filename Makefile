@@ -110,7 +110,7 @@ $(ECO_FUNC_SDC): constraints/view_renderer_func.sdc constraints/view_renderer_ec
 	cat $^ > $@
 
 views: eco-final $(ECO_FUNC_SDC)
-	$(MAKE) --no-print-directory handoff-views FINAL_DIR=$(ECO_FINAL_DIR) VIEWS_DIR=build/views SDC_func=$(ECO_FUNC_SDC)
+	$(MAKE) --no-print-directory handoff-views VIEW_SOURCE=$(ECO_FINAL_DIR) VIEWS_DIR=build/views SDC_func=$(ECO_FUNC_SDC)
 
 views-1.0: final
 	$(MAKE) --no-print-directory handoff-views VIEWS_DIR=build/views_1_0

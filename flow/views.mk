@@ -1,7 +1,8 @@
 # it takes its variables, stamps and run macros from flow/flow.mk, so it is included after that file
 VIEWS_DIR := build/views
 VIEW_WORK := $(VIEWS_DIR)/work
-FINAL_DB := $(FINAL_DIR)/6_final.odb
+VIEW_SOURCE := $(FINAL_DIR)
+FINAL_DB := $(VIEW_SOURCE)/6_final.odb
 TECH_LEF := $(PLATFORM_COPY)/lef/asap7_tech_1x_201209.lef
 SDC_func := constraints/view_renderer_func.sdc
 SDC_shift := constraints/view_renderer_shift.sdc
@@ -38,7 +39,7 @@ handoff-views: $(VIEWS_DIR)/check.log
 # Every view comes from the routed database as it stands, which make final builds. The database
 # stamp holds the final files' own hashes, so a new database reruns every view.
 $(VIEW_WORK)/database.sha256: FORCE
-	$(call pnr_stamp,(cd $(FINAL_DIR) && sha256sum 6_final.odb 6_final.def 6_final.v 6_final.gds))
+	$(call pnr_stamp,(cd $(VIEW_SOURCE) && sha256sum 6_final.odb 6_final.def 6_final.v 6_final.gds))
 
 $(VIEW_WORK)/extract.sha256: $(VIEW_WORK)/database.sha256 FORCE
 	$(call pnr_stamp,cat $< && sha256sum flow/extract_view.tcl $(PLATFORM_COPY)/rcx_patterns.rules)
@@ -59,10 +60,10 @@ $(VIEW_WORK)/manufacturability.sha256: $(VIEW_WORK)/database.sha256 FORCE
 # layout and netlist
 # the GDS stamp starts with that of the database it was merged from, and a GDS of an older one stops here
 $(VIEW_COPIES) &: $(VIEW_WORK)/database.sha256
-	head -c $$(wc -c < $(FINAL_DIR)/inputs.sha256) $(FINAL_DIR)/gds.sha256 | cmp -s - $(FINAL_DIR)/inputs.sha256 \
-	  || { echo "$(FINAL_DIR)/6_final.gds is older than the routed database: make final"; exit 1; }
-	cp $(FINAL_DIR)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
-	cp $(FINAL_DIR)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
+	head -c $$(wc -c < $(VIEW_SOURCE)/inputs.sha256) $(VIEW_SOURCE)/gds.sha256 | cmp -s - $(VIEW_SOURCE)/inputs.sha256 \
+	  || { echo "$(VIEW_SOURCE)/6_final.gds is older than the routed database: make final or eco-final"; exit 1; }
+	cp $(VIEW_SOURCE)/6_final.gds $(VIEWS_DIR)/$(DESIGN).gds
+	cp $(VIEW_SOURCE)/6_final.v $(VIEWS_DIR)/$(DESIGN).v
 
 # parasitics
 $(VIEW_SPEFS) &: $(VIEW_WORK)/extract.sha256
@@ -75,7 +76,7 @@ $(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_WORK)/abstract.sha256
 	rm -f $@
 	$(call pnr_run,flow/abstract.tcl,$(VIEW_WORK),FINAL_DB=$(FINAL_DB) ABSTRACT_FILE=$(VIEW_WORK)/abstract.lef)
 	$(PYTHON) flow/abstract_tracks.py --lef $(VIEW_WORK)/abstract.lef --out $@ --tech $(TECH_LEF) \
-	  --rules $(PLATFORM_COPY)/rules/rules.json --def $(FINAL_DIR)/6_final.def > $(VIEW_WORK)/abstract_tracks.log 2>&1 \
+	  --rules $(PLATFORM_COPY)/rules/rules.json --def $(VIEW_SOURCE)/6_final.def > $(VIEW_WORK)/abstract_tracks.log 2>&1 \
 	  || { cat $(VIEW_WORK)/abstract_tracks.log; rm -f $@; exit 1; }
 	@cat $(VIEW_WORK)/abstract_tracks.log
 
@@ -123,7 +124,7 @@ $(HANDOFF_SDCS): $(VIEWS_DIR)/$(DESIGN)_%.sdc: $(VIEW_WORK)/%_handoff.sha256 $(V
 $(MANUFACTURABILITY_VIEW): $(VIEW_WORK)/manufacturability.sha256
 	rm -f $@
 	@mkdir -p $(VIEW_WORK)/manufacturability
-	$(MAKE) --no-print-directory check-manufacturability CHECK_DEF=$(FINAL_DIR)/6_final.def MANUFACTURABILITY_REPORT=$@ \
+	$(MAKE) --no-print-directory check-manufacturability CHECK_DEF=$(VIEW_SOURCE)/6_final.def MANUFACTURABILITY_REPORT=$@ \
 	  > $(VIEW_WORK)/manufacturability/check.log 2>&1; \
 	  status=$$?; grep -h "^pass \|^MISS \|^NOT RUN \|^PASS: \|^FAIL: " $(VIEW_WORK)/manufacturability/check.log; \
 	  if [ $$status -ne 0 ] && ! grep -q "^FAIL: manufacturability of " $(VIEW_WORK)/manufacturability/check.log; then \
@@ -137,7 +138,7 @@ VIEW_FILES := $(VIEW_COPIES) $(VIEWS_DIR)/$(DESIGN).lef $(FUNC_LIBS) $(SHIFT_LIB
 $(VIEWS_DIR)/check.log: $(VIEW_FILES) flow/check_views.py
 	rm -f $@
 	$(PYTHON) flow/check_views.py --top $(DESIGN) --netlist $(VIEWS_DIR)/$(DESIGN).v --lef $(VIEWS_DIR)/$(DESIGN).lef \
-	  --def $(FINAL_DIR)/6_final.def $(addprefix --lib ,$(FUNC_LIBS) $(SHIFT_LIBS)) $(addprefix --sdc ,$(HANDOFF_SDCS)) \
+	  --def $(VIEW_SOURCE)/6_final.def $(addprefix --lib ,$(FUNC_LIBS) $(SHIFT_LIBS)) $(addprefix --sdc ,$(HANDOFF_SDCS)) \
 	  $(addprefix --spef ,$(VIEW_SPEFS)) --report $(MANUFACTURABILITY_VIEW) --file $(VIEWS_DIR)/$(DESIGN).gds \
 	  > $@.new 2>&1 || { cat $@.new; exit 1; }
 	mv $@.new $@
