@@ -773,7 +773,7 @@ module view_renderer_tb;
   endfunction
 
   task automatic wait_frames(input int count);
-    wait (check_frame >= count);
+    while (check_frame < count) @(check_frame);
   endtask
 
   task automatic drain(input int cycles);
@@ -964,7 +964,7 @@ module view_renderer_tb;
         if (i > 1) video_idle(blanking);
         if (word[39]) begin
           frame++;
-          if (frame < case_frames[index]) wait (committed_frame >= frame);
+          if (frame < case_frames[index]) while (committed_frame < frame) @(committed_frame);
           video_frame_sent = frame;
           video_frame_pixels = 0;
         end
@@ -995,7 +995,8 @@ module view_renderer_tb;
   task automatic send_case_registers(input int index);
     logic [47:0] entry;
     for (int f = 0; f < case_frames[index]; f++) begin
-      if (f > 0) wait (video_frame_sent >= f || (video_frame_sent == f - 1 && video_frame_pixels >= 64));
+      while (f > 0 && video_frame_sent < f && !(video_frame_sent == f - 1 && video_frame_pixels >= 64))
+        @(video_frame_sent or video_frame_pixels);
       if (case_frame_writes[index][f]) begin
         for (int i = 1; i <= int'(regs_memory[index * REGS_SPACE]); i++) begin
           entry = regs_memory[index * REGS_SPACE + i];
@@ -1041,7 +1042,7 @@ module view_renderer_tb;
     join
     if (overrun >= 0) check_status(overrun, -1, -1, -1, {"after the video of case ", case_name(index)});
     wait_frames(last + 1);
-    drain(4000);
+    drain(2500);
   endtask
 
   task automatic finish_case(input int index, input int overrun, input int aborted);
@@ -1172,6 +1173,10 @@ module view_renderer_tb;
   endtask
 
   // bench frames from workload rows
+  // frames whose case needs no full row send short ones. a row of 640 pixels and the one after it outlast a warp, so
+  // no row finds its depth buffer held, and a frame that a core reset cuts needs no more than 256.
+  localparam int SHORT_ROW_PIXELS = 640;
+  localparam int CORE_RESET_PIXELS = 256;
   int workload_row_next = 0;
 
   function automatic int next_workload_row();
@@ -1282,7 +1287,7 @@ module view_renderer_tb;
       core_slot = DEFAULT_SLOT;
       write_settings(core_slot);
       commit_settings(1'b0);
-      wait (video_row_pixels >= 900);
+      while (video_row_pixels < 900) @(video_row_pixels);
       video_stop_at = video_row_pixels + 1;
       pulse_core_reset(4);
       cut_outstanding();
@@ -1297,13 +1302,13 @@ module view_renderer_tb;
     int row;
     int trigger;
     row = next_workload_row();
-    trigger = (kind == CORE_AFTER_COMMIT || kind == CORE_FIRST_FRAME) ? 300 : 800;
+    trigger = (kind == CORE_AFTER_COMMIT || kind == CORE_FIRST_FRAME) ? 300 : 450;
     video_stop_at = 1 << 30;
     video_row_pixels = 0;
     fork
       send_workload_row(row, ROW_PIXELS, 1'b1);
       begin
-        wait (video_row_pixels >= trigger);
+        while (video_row_pixels < trigger) @(video_row_pixels);
         core_reset_action(kind);
       end
     join
@@ -1311,9 +1316,9 @@ module view_renderer_tb;
 
     // the frame after the reset
     row = next_workload_row();
-    void'(expect_one_row(row, ROW_PIXELS, core_slot, COMPLETE));
+    void'(expect_one_row(row, CORE_RESET_PIXELS, core_slot, COMPLETE));
     if (kind == CORE_FIRST_FRAME) begin
-      send_workload_row(row, ROW_PIXELS, 1'b1);
+      send_workload_row(row, CORE_RESET_PIXELS, 1'b1);
       check_status(0, 1, -1, -1, $sformatf("after core reset run %0d", kind));
       reg_expect(ADDRESS_FRAME_COUNT, 0, 32'hFFFF_FFFF, "FRAME_COUNT after a core reset");
       reg_write_word(ADDRESS_STATUS, 32'h7);
@@ -1324,7 +1329,7 @@ module view_renderer_tb;
       check_status(0, 1, -1, -1, $sformatf("after core reset run %0d", kind));
       reg_expect(ADDRESS_FRAME_COUNT, 0, 32'hFFFF_FFFF, "FRAME_COUNT after a core reset");
       reg_write_word(ADDRESS_STATUS, 32'h7);
-      send_workload_row(row, ROW_PIXELS, 1'b1);
+      send_workload_row(row, CORE_RESET_PIXELS, 1'b1);
     end
   endtask
 
@@ -1337,8 +1342,8 @@ module view_renderer_tb;
     write_settings(core_slot);
     commit_settings(1'b1);
     row = next_workload_row();
-    void'(expect_one_row(row, ROW_PIXELS, core_slot, COMPLETE));
-    send_workload_row(row, ROW_PIXELS, 1'b1);
+    void'(expect_one_row(row, CORE_RESET_PIXELS, core_slot, COMPLETE));
+    send_workload_row(row, CORE_RESET_PIXELS, 1'b1);
     for (int kind = 0; kind <= CORE_FIRST_FRAME; kind++) core_reset_run(kind);
     send_closing_pixel();
     wait_frames(frame_total);
@@ -1365,8 +1370,8 @@ module view_renderer_tb;
     commit_settings(1'b1);
 
     row_x = next_workload_row();
-    void'(expect_one_row(row_x, ROW_PIXELS, WORKLOAD * CASE_FRAMES, COMPLETE));
-    send_workload_row(row_x, ROW_PIXELS, 1'b1);
+    void'(expect_one_row(row_x, SHORT_ROW_PIXELS, WORKLOAD * CASE_FRAMES, COMPLETE));
+    send_workload_row(row_x, SHORT_ROW_PIXELS, 1'b1);
     video_idle(16);
 
     // a frame cut in its third row: the gather is in line 0 of the first pair, which must complete alone
@@ -1512,7 +1517,7 @@ module view_renderer_tb;
       fork
         send_workload_row(row, ROW_PIXELS, 1'b1);
         if (delay < 7) begin
-          wait (video_row_pixels >= 100);
+          while (video_row_pixels < 100) @(video_row_pixels);
           register_reset_commit(delay % 6, delay == 6, (delay % 2 == 0) ? WORKLOAD * CASE_FRAMES + 1 : WORKLOAD * CASE_FRAMES,
                                 next_slot);
         end
@@ -1563,8 +1568,8 @@ module view_renderer_tb;
     reg_expect(ADDRESS_FRAME_COUNT, 0, 32'hFFFF_FFFF, "FRAME_COUNT after a core reset");
     reg_write_word(ADDRESS_STATUS, 32'h7);
     row = next_workload_row();
-    void'(expect_one_row(row, ROW_PIXELS, DEFAULT_SLOT, COMPLETE));
-    send_workload_row(row, ROW_PIXELS, 1'b1);
+    void'(expect_one_row(row, SHORT_ROW_PIXELS, DEFAULT_SLOT, COMPLETE));
+    send_workload_row(row, SHORT_ROW_PIXELS, 1'b1);
     video_idle(16);
     send_closing_pixel();
     wait_frames(frame_total);
@@ -1622,7 +1627,7 @@ module view_renderer_tb;
   task automatic status_sweep(input int offset, input int count_before, output bit result);
     logic [31:0] data;
     real release_time;
-    wait (hold_reached);
+    while (!hold_reached) @(hold_reached);
     reg_write_word(ADDRESS_STATUS, 32'h1 << STATUS_DONE);
     reg_read_word(ADDRESS_STATUS, data);
     if (data[STATUS_DONE] !== 1'b0) fail("frame_done set before the last pixel entered the panel output");
@@ -1661,7 +1666,7 @@ module view_renderer_tb;
     logic [31:0] data;
     logic [31:0] previous;
     string values;
-    wait (hold_reached);
+    while (!hold_reached) @(hold_reached);
     reg_expect(ADDRESS_FRAME_COUNT, count_before, 32'hFFFF_FFFF, "FRAME_COUNT before the last pixel");
     @(negedge reg_clk);
     ready_forced_low = 1'b0;
@@ -1704,12 +1709,12 @@ module view_renderer_tb;
 
     // two COMMITs within one frame: the second set applies
     row = next_workload_row();
-    void'(expect_one_row(row, ROW_PIXELS, WORKLOAD * CASE_FRAMES, COMPLETE));
+    void'(expect_one_row(row, SHORT_ROW_PIXELS, WORKLOAD * CASE_FRAMES, COMPLETE));
     video_row_pixels = 0;
     fork
-      send_workload_row(row, ROW_PIXELS, 1'b1);
+      send_workload_row(row, SHORT_ROW_PIXELS, 1'b1);
       begin
-        wait (video_row_pixels >= 1);
+        while (video_row_pixels < 1) @(video_row_pixels);
         repeat (5) @(negedge reg_clk);
         check_status(0, 0, 0, 0, "commit_pending after the frame start that applies it");
         write_settings(WORKLOAD * CASE_FRAMES + 1);
@@ -1720,8 +1725,8 @@ module view_renderer_tb;
     join
     video_idle(16);
     row = next_workload_row();
-    void'(expect_one_row(row, ROW_PIXELS, VARIANT_SLOT, COMPLETE));
-    send_workload_row(row, ROW_PIXELS, 1'b1);
+    void'(expect_one_row(row, SHORT_ROW_PIXELS, VARIANT_SLOT, COMPLETE));
+    send_workload_row(row, SHORT_ROW_PIXELS, 1'b1);
     video_idle(16);
     wait_frames(1);
     repeat (6) @(negedge reg_clk);
@@ -1804,7 +1809,7 @@ module view_renderer_tb;
         end
       end
       for (int f = 1; f < 4; f++) begin
-        wait (cut_frame_sent == f - 1);
+        while (cut_frame_sent != f - 1) @(cut_frame_sent);
         repeat (2) @(negedge reg_clk);
         write_settings(slots[f]);
         commit_settings(1'b1);
@@ -1827,6 +1832,71 @@ module view_renderer_tb;
     check_status(0, 1, 1, 0, "after the core reset that ends the short-frame case");
     reg_write_word(ADDRESS_STATUS, 32'h7);
     test_frame_cuts();
+    first_pixel_timing();
+  endtask
+
+  // first pixel timing
+  // single-row frames start 1,200 video clocks apart. each row's warp then starts while the gather of the row before
+  // it still holds the other disparity set, and that gather ends first, so the frame's own gather waits for the warp
+  // and its first pixel follows the frame start that closes its row by a fixed number of core cycles. the counts are
+  // release 1.0's timing, measured once on its RTL, and not a figure of the specification.
+  localparam int TIMING_FRAMES = 3;
+  localparam int TIMING_SPACING = 1200;
+  localparam int TIMING_ROW_PIXELS = 64;
+  int first_pixel_release [0:TIMING_FRAMES-1] = '{2200, 2200, 2196};
+  bit first_pixel_watch = 1'b0;
+  real first_pixel_from = 0.0;
+  int first_pixel_cycles = -1;
+
+  always @(posedge core_clk) begin
+    if (first_pixel_watch && panel_valid === 1'b1 && panel_frame_start === 1'b1) begin
+      first_pixel_cycles = $rtoi(($realtime - first_pixel_from) / core_period + 0.5);
+      first_pixel_watch = 1'b0;
+    end
+  end
+
+  task automatic first_pixel_timing();
+    int rows [0:TIMING_FRAMES-1];
+    int seen [0:TIMING_FRAMES-1];
+    string line;
+    logic [31:0] count_before;
+
+    // the closing pixel of the cut frames becomes a frame of one row at the first frame start
+    void'(expect_one_row(0, 1, DEFAULT_SLOT, COMPLETE));
+    for (int f = 0; f < TIMING_FRAMES; f++) begin
+      rows[f] = next_workload_row();
+      void'(expect_one_row(rows[f], TIMING_ROW_PIXELS, DEFAULT_SLOT, COMPLETE));
+    end
+    reg_read_word(ADDRESS_FRAME_COUNT, count_before);
+
+    for (int f = 0; f <= TIMING_FRAMES; f++) begin
+      @(negedge video_clk);
+      if (f > 0) begin
+        first_pixel_from = $realtime + VIDEO_HALF;
+        first_pixel_cycles = -1;
+        first_pixel_watch = 1'b1;
+      end
+      if (f < TIMING_FRAMES) begin
+        send_workload_row(rows[f], TIMING_ROW_PIXELS, 1'b1, 1'b1, TIMING_SPACING - TIMING_ROW_PIXELS);
+        if (f > 0) seen[f - 1] = first_pixel_cycles;
+      end else begin
+        send_row(case_row_start[WORKLOAD][0], 1, 1'b1, 1'b1, 4);
+      end
+    end
+    wait_frames(frame_total);
+    seen[TIMING_FRAMES - 1] = first_pixel_cycles;
+    drain(2000);
+
+    line = "";
+    for (int f = 0; f < TIMING_FRAMES; f++) begin
+      line = {line, $sformatf(" %0d", seen[f])};
+      if (seen[f] != first_pixel_release[f])
+        fail($sformatf("timing frame %0d: first pixel %0d core cycles after the frame start that closes its row, release 1.0 gives %0d",
+                       f, seen[f], first_pixel_release[f]));
+    end
+    $display("first pixel of each timing frame, core cycles after the frame start that closes its row:%s", line);
+    check_status(0, 0, 1, 0, "end of the timing frames");
+    reg_expect(ADDRESS_FRAME_COUNT, count_before + TIMING_FRAMES + 1, 32'hFFFF_FFFF, "FRAME_COUNT after the timing frames");
   endtask
 
   // power cycles
@@ -1842,12 +1912,12 @@ module view_renderer_tb;
     rows[0] = next_workload_row();
     rows[1] = next_workload_row();
     model_row_count = 0;
-    model_use_row(0, case_row_start[WORKLOAD][rows[0]], ROW_PIXELS);
-    model_use_row(1, case_row_start[WORKLOAD][rows[1]], ROW_PIXELS);
+    model_use_row(0, case_row_start[WORKLOAD][rows[0]], SHORT_ROW_PIXELS);
+    model_use_row(1, case_row_start[WORKLOAD][rows[1]], SHORT_ROW_PIXELS);
     void'(expect_model_frame(DEFAULT_SLOT, COMPLETE));
-    send_workload_row(rows[0], ROW_PIXELS, 1'b1);
+    send_workload_row(rows[0], SHORT_ROW_PIXELS, 1'b1);
     video_idle(16);
-    send_workload_row(rows[1], ROW_PIXELS, 1'b0);
+    send_workload_row(rows[1], SHORT_ROW_PIXELS, 1'b0);
     video_idle(16);
     send_closing_pixel();
     wait_frames(frame_total);
@@ -1879,6 +1949,62 @@ module view_renderer_tb;
 
   task automatic test_power_cycle();
     for (int phase = 0; phase < 4; phase++) power_cycle(phase);
+    register_reset_at_core_release(0, WORKLOAD * CASE_FRAMES + 1);
+    register_reset_at_core_release(1, WORKLOAD * CASE_FRAMES + 1);
+  endtask
+
+  // register resets as the core leaves reset
+  // the core is released at the first falling core_clk edge after falling reg_clk edge r, and the register side sees
+  // it in reset up to rising edge r + 1, which is release 1.0's timing. a register reset that falls at edge r - 1 is in
+  // force from edge r + 1 (j + 2) and returns the transfer register to the reset values. one that falls at edge r is
+  // in force from r + 2 and keeps the committed set. each case comes after a resend and one COMMIT. after an odd
+  // number of commits and resends the release keeps the set at r + 1 as well, because its handshake is still open.
+  task automatic register_reset_at_core_release(input int lag, input int slot);
+    logic [31:0] data;
+    int tries;
+    int row;
+    int applied;
+    write_settings(slot);
+    commit_settings(1'b1);
+
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    cut_outstanding();
+    tries = 0;
+    do begin
+      reg_read_word(ADDRESS_STATUS, data);
+      tries++;
+    end while (data[STATUS_CORE_RESET] !== 1'b1 && tries < 10);
+    if (data[STATUS_CORE_RESET] !== 1'b1) fail("core_in_reset never read 1 during a core reset");
+    repeat (4) @(negedge reg_clk);
+
+    if (lag == 0) begin
+      reg_rst_n = 1'b0;
+      @(negedge reg_clk);
+    end else begin
+      @(negedge reg_clk);
+      reg_rst_n = 1'b0;
+    end
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (3 + lag) @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+
+    // the resend has no acknowledge, so the frame start waits for it
+    repeat (40) @(negedge reg_clk);
+    applied = (lag == 0) ? DEFAULT_SLOT : slot;
+    $display("register reset in force %0d reg_clk edges before the core is seen out of reset: settings slot %0d", 1 - lag,
+             applied);
+    check_status(0, -1, 0, 0, "after a register reset as the core leaves reset");
+    reg_write_word(ADDRESS_STATUS, 32'h7);
+    row = next_workload_row();
+    void'(expect_one_row(row, CORE_RESET_PIXELS, applied, COMPLETE));
+    send_workload_row(row, CORE_RESET_PIXELS, 1'b1);
+    video_idle(16);
+    send_closing_pixel();
+    wait_frames(frame_total);
+    drain(2000);
+    check_status(0, 0, 1, 0, "end of the register reset as the core leaves reset");
   endtask
 
   // frame starts soon after a core reset
@@ -1899,7 +2025,7 @@ module view_renderer_tb;
       rows[1] = next_workload_row();
       model_row_count = 0;
       model_use_row(0, case_row_start[WORKLOAD][rows[0]], 1);
-      model_use_row(1, case_row_start[WORKLOAD][rows[1]], ROW_PIXELS);
+      model_use_row(1, case_row_start[WORKLOAD][rows[1]], SHORT_ROW_PIXELS);
       void'(expect_model_frame(slot, COMPLETE));
 
       // same timing as the first-frame run of the core resets, then the lead in video edges
@@ -1908,7 +2034,7 @@ module view_renderer_tb;
       repeat (2) @(posedge core_clk);
       repeat (8 + leads[i]) @(posedge video_clk);
       send_workload_row(rows[0], 1, 1'b1, 1'b0, 0);
-      send_workload_row(rows[1], ROW_PIXELS, 1'b0);
+      send_workload_row(rows[1], SHORT_ROW_PIXELS, 1'b0);
       video_idle(16);
       send_closing_pixel();
       wait_frames(frame_total);
@@ -1961,8 +2087,8 @@ module view_renderer_tb;
 
     // events are still recorded after the reset
     rows[0] = next_workload_row();
-    void'(expect_one_row(rows[0], ROW_PIXELS, slot, COMPLETE));
-    send_workload_row(rows[0], ROW_PIXELS, 1'b1);
+    void'(expect_one_row(rows[0], SHORT_ROW_PIXELS, slot, COMPLETE));
+    send_workload_row(rows[0], SHORT_ROW_PIXELS, 1'b1);
     video_idle(16);
     send_closing_pixel();
     wait_frames(frame_total);
