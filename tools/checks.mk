@@ -11,7 +11,7 @@ LATENCY_SOURCES = $(addprefix $(LATENCY_RTL)/,clock_gate.sv disparity_select.sv 
 # four-state run from all unknown, on the RTL of a file list
 XPROP_RTL_LIST ?= $(RTL_LIST)
 
-.PHONY: check-latency check-xprop check-scan
+.PHONY: check-latency check-xprop check-scan check-frame-end
 
 check-latency:
 	@mkdir -p $(CHECKS_DIR)/latency
@@ -26,6 +26,20 @@ check-xprop:
 	  > $(CHECKS_DIR)/xprop/sim.log 2>&1; status=$$?; \
 	  grep -h "^judged\|^FIGURE\|^ERROR\|error:\|^XPROP" $(CHECKS_DIR)/xprop/sim.log | head -n 40; \
 	  [ $$status -eq 0 ] && grep -qx "XPROP PASS" $(CHECKS_DIR)/xprop/sim.log
+
+# finding E5 at rows 1078 to 1080 of a whole frame, on the patched copy
+# the frame is far beyond the bench's time bar, so its test runs here alone, in about 15 s. a pass needs the line that
+# counts the whole frame as well as the bench's own pass, so a run that stops early, crashes or times out fails.
+FRAME_END_SOURCE ?= $(ECO_SOURCE)
+FRAME_END_LOG = $(abspath $(CHECKS_DIR))/frame_end/sim.log
+
+check-frame-end: $(ECO_DESIGN)
+	@mkdir -p $(CHECKS_DIR)/frame_end
+	cd $(FRAME_END_SOURCE) && timeout 600 $(SIMULATE) $(CELL_MODELS) -f rtl/files.f tb/view_renderer_tb.sv \
+	  --top view_renderer_tb --threads 1 --build-threads 2 +test=frame_end > $(FRAME_END_LOG) 2>&1; status=$$?; \
+	  grep -h "^frame end\|^ERROR\|error:\|^BENCH" $(FRAME_END_LOG) | head -n 40; \
+	  [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(FRAME_END_LOG) && ! grep -q "^ERROR\|^BENCH FAIL" $(FRAME_END_LOG) && \
+	  grep -qx "frame end: 1080 rows, 8294400 panel pixels checked, input_overflow 1" $(FRAME_END_LOG)
 
 # Gate-level models: the kit models RVT cells only, so the script maps each LVT and SLVT cell to its
 # RVT twin. Timing checks are off, because the shift runs without delays.
