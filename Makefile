@@ -73,6 +73,7 @@ ci-checks:
 
 ci-eco:
 	$(MAKE) eco-model-test
+	$(MAKE) check-frame-end CHECKS_DIR=$(ECO_DIR)/checks
 	$(MAKE) eco-mutants
 
 ci-layout:
@@ -120,3 +121,4 @@ checks-eco: eco-final $(ECO_FUNC_SDC)
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO_FINAL_DIR)/6_final.def CHECK_NETLIST=$(ECO_FINAL_DIR)/6_final.v \
 	  CHECK_CHAINS=$(ECO_DIR)/scan_chains.txt CHECK_SDC=$(ECO_FUNC_SDC) CHECKS_DIR=$(ECO_DIR)/checks \
 	  LATENCY_RTL=$(ECO_SOURCE)/rtl XPROP_RTL_LIST=$(ECO_RTL_LIST)
+	$(MAKE) --no-print-directory check-frame-end CHECKS_DIR=$(ECO_DIR)/checks
