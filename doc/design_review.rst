@@ -192,4 +192,4 @@ The plan for release 1.1 (the ``input_overflow`` status bit as a functional ECO)
      - Row 1078 closes at 100 pixels (about 32 video clocks of padding), row 1079 carries 10 pixels, and the line start of row 1080 follows 10 clocks later. The FIFO fills and about 17 pixels of row 1080 are lost, while the plan said that pixels after row 1079 set nothing, because the write side counts no rows.
      - minor
      - Fixed in the specification. Every pixel that finds the FIFO full sets the bit, whatever its row.
-     - bench run test=line_lengths: rows of 100 and 10 pixels with the next line start ten clocks later, bit 3 = 1. The bench sends the pattern as rows 0 to 2 of a frame, not at rows 1078 to 1080, which it does not reach in a short run; the write side counts no rows, so the loss is the same.
+     - test=frame_end of the patched bench, which ``make check-frame-end`` runs among the own checks of release 1.1 and in CI: a whole frame of 1,080 rows whose rows 1078 and 1079 carry 100 and 10 pixels, with the line start of row 1080 ten clocks later. Bit 3 reads 0 after row 1077 and 1 after the frame, the frame is done with no overrun or abort, and all 8,294,400 panel pixels match the model. Rows 0 to 1076 carry 1,000 pixels with 200 clocks of blanking, and row 1077 is whole with 1,300, so that row 1079 finds its color entry free. With the nominal 280 clocks after row 1077, the gather of rows 1076 and 1077 still holds that entry, and row 1079 is dropped as an overrun, the weakness of short rows that the README lists. Bench run test=line_lengths also sends the pattern as rows 0 to 2.

@@ -251,6 +251,8 @@ Requests that meet
      - The core receives the transfer register again, and every frame from the first one after the flush is rendered with the last committed settings, including a frame that started before the set arrived.
    * - The register reset is asserted while the register side sees the core in reset, as at power-up when all resets are asserted together.
      - The transfer register returns to the register reset values, and the core starts with them.
+   * - A register reset takes hold at the last ``reg_clk`` edge that still sees the core in reset, and at no earlier one.
+     - The transfer register returns to the register reset values only when no commit handshake is open at that edge, as after an even number of COMMITs and resends since the last joint reset. Otherwise it keeps the committed set, the core takes that set as a pending set, and ``commit_pending`` reads 1 until a frame start applies it. A register reset that holds for two or more edges while the register side sees the core in reset always returns the reset values.
    * - A STATUS write clears a bit in the same register cycle as a new event for that bit.
      - The bit stays set.
    * - A STATUS write clears frame_aborted while ``core_in_reset`` reads 1.
