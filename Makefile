@@ -13,6 +13,7 @@ include flow/pictures.mk
 include flow/eco.mk
 include tools/eco.mk
 include tools/checks.mk
+include tools/proofs.mk
 include scripts/checks.mk
 
 .PHONY: all ci test model-test docs-check bench mutants coverage early signoff cases views views-1.0 \
