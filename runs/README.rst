@@ -316,9 +316,41 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - n/a
      - n/a
      - eco.rst
+   * - 31
+     - equivalence runs of the nine surviving mutants against the unmutated RTL, from the reset
+     - 8c8e7df (its scripts)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants.rst, eco.rst
+   * - 32
+     - CI on a clean clone: lock, design, bench, coverage and mutants of both configurations
+     - 3caaa9c
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants.rst, eco.rst
+   * - 33
+     - release 1.0 and 1.1: make signoff --release on a clean clone, new benches
+     - 3caaa9c
+     - +23.9 (sign-off)
+     - n/a
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - 9,355
+     - release.rst
 
 Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept. Runs 12 to 15 rebuilt the layout from synthesis on the fixed outline, after the core-reset fix of the second review; run 15 judged the layout of run 14. Runs 16 to 22 moved to the widened die and closed the clock-trunk rule (trunk_closure.rst); their setup slack counts the scan ports too, which the flow's constraints leave free.
 
 Release 1.0 is the layout and the views of run 24, made on commit f59e4c9 from a clean clone with an empty build folder. Run 23 judged the same layout, rebuilt identically, and wrote the record that run 24 was held to.
 
 Runs 25 and 26 are the release 1.1 ECO on the routed database of release 1.0 (runs/eco.rst). Their area is the flow's standard-cell area after the ECO. Run 27 judged the ECO database of run 26 with the release 1.1 configuration and wrote its record. Run 28, a release run of commit c00732c, failed the release 1.1 configuration for want of the equivalence reference. Release 1.1 is the layout and the views of run 29, made on commit ec7fe9d from a clean clone with an empty build folder. Run 30 judged the final bench of commit 26272dc.
+
+Runs 31 to 33 settle the surviving mutants, the frame-end case of finding E5 and the bench time. Run 31 is a series of equivalence runs, listed with their commands in mutants.rst and eco.rst. Run 33 rebuilt both layouts, whose DEFs equal those of run 29, and judged them with the new benches.

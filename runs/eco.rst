@@ -82,7 +82,7 @@ What failed or went unchecked
 * The random and exhaustive comparison takes only nets with at most 20 leaves in their support. Larger matches would need a proof, and none was tried.
 * The router rerouted 15 nets that the edit did not touch. The rule that only nets whose pins changed are rerouted holds for the wires that the stage removed, not for the router's repairs.
 * A few of the new gates stand on the way between the FIFO's write side and the register port, not beside either end. No slew or capacitance miss results.
-* The mutation check of the ECO's configuration draws its mutants from the modules that the ECO changes (event_handshake, register_port, input_stage, async_fifo and the top), and the bench passes its bars there (26 of 30 and 18 of 20 with the bench of commit 26272dc, run 30). Six mutants survive, all on lines that release 1.0 already had. Each was judged, by reasoning and not by proof, to change nothing at the ports, so no test was added for them:
+* The mutation check of the ECO's configuration draws its mutants from the modules that the ECO changes (event_handshake, register_port, input_stage, async_fifo and the top), and the bench passes its bars there (26 of 30 and 18 of 20 with the bench of commit 26272dc, run 30). Six mutants survive, all on lines that release 1.0 already had. Each was judged, by reasoning and not by proof, to change nothing at the ports, and no test was added for them then. The section below settles this list again, and one of the six, ``row_partial`` stuck at 1, turned out to show at the ports:
 
   ===========================================  ==========================================================================
   mutant                                       reason it does not show at the ports
@@ -99,3 +99,59 @@ What failed or went unchecked
   ===========================================  ==========================================================================
 
   Twelve mutants of the new logic were also made by hand and run through the twelve runs. Eleven fail a run, among them the toggle synchronizer of findings E1 and E2 in place of the handshake, a clear that wins over a set, a missing pending flop, and a flag that the video reset leaves raised. The twelfth, ``~dest_rst`` taken out of the pulse, changes nothing, because the sticky bit's reset has priority.
+
+Survivors of the release 1.1 draw, settled again
+------------------------------------------------
+
+The six survivors of run 30 were worked through against *View renderer specification* and *View renderer interface*, and each was then put to the equivalence checker against the unmutated RTL (run 31). The checks that catch a mutant were seen to fail on it before they were kept. The mutants' patches are in tests/mutants, and ``make mutant-proofs`` repeats the proofs (tools/README.rst, section "Mutant proofs").
+
+Mutant 7, ``row_partial`` stuck at 1, shows at the ports as timing. A row whose length is a multiple of eight, closed by a line or frame start, writes its closing word at once instead of through the padder, so the row is complete one core cycle early and the frame's first ``panel_valid`` comes a cycle early. Bench run test=line_lengths now closes a one-row frame of 64 pixels and needs its first panel pixel 2,198 core cycles after the video edge that samples the closing frame start. The mutant gives "a row of 64 pixels closed by a frame start: first panel pixel after 2197 core cycles, expected 2198". The count is release 1.1's own timing, measured on its RTL, and not a figure of the specification.
+
+For the other five no case at the ports was found, and no proof settled them, so they stay survivors:
+
+==================================  ================================================  ==================================================
+mutant                              why no port shows it                              equivalence run against the unmutated RTL
+==================================  ================================================  ==================================================
+19, reset value of ``pack_take``    one extra capture of the packers at the first     whole design: differs at a depth macro's write
+                                    edge after a core reset, whose clock gates are    data while its ce is low, after a core reset one
+                                    open in every reset cycle anyway, and the         tick long; with idle macro pins tied off, no
+                                    captured value is the same, because the FIFO's    answer in 942 s; input stage alone: differs at
+                                    read data, ``pack_slot`` and ``pack_closing``     ``write_color`` while ``write_valid`` is low
+                                    cannot change in the reset
+21, ``write_valid`` not reset       at the first reset edge a pending word of the     whole design: differs at a depth macro's write
+                                    aborted row is written to its own color entry     enable with ce high, the extra write itself,
+                                    and depth buffer, and every entry is written in   after a core reset in mid-row (332 s)
+                                    full before a gather reads it
+25, ``keep_mask[0]`` stuck at 1     the mask reaches a stored word only through a     whole design: no answer in 1,200 s, nor in 825 s
+                                    closing write, which needs ``row_partial``, and   with idle macro pins tied off; input stage alone:
+                                    then bit 0 is already 1                           differs at ``write_color`` while ``write_valid``
+                                                                                      is low
+97, ``push`` ignoring the flush     the first flush cycle stores the pixel captured   whole design: differs at a depth macro's write
+                                    before it into the word at the write pointer,     enable, an extra write, after a video reset one
+                                    which is not yet readable and is written again    tick long with ``video_valid`` high (807 s);
+                                    before the reader reaches it, but see below       with legal resets, see below
+107, extra read of color entry 0    only macro 0's ce and address change, as extra    whole design: no answer in 1,145 s
+                                    reads while the gather reads entries 1 or 2, and
+                                    macro 0's output is selected only after the
+                                    gather moves to entry 0, which it does only at
+                                    the start of a gather or in a reset
+==================================  ================================================  ==================================================
+
+The equivalence runs start both designs from all three resets held for 16 rounds of every clock, hold ``scan_en`` and ``scan_mode`` at 0, compare the 13 macros at their pins as black boxes, and leave the resets free afterwards. The differences of mutants 19 and 97 in the table need reset pulses one tick long, which *View renderer interface* does not allow (a reset must be low for at least four edges of its clock), and those of 19, 21 and 97 show at macro pins only, with no port difference found. "No answer" is no pass.
+
+A second series therefore put each unit in a harness that lets only legal reset pulses through, the same in both copies, and for the input stage masked the outputs that the top reads only under ``write_valid``, ``row_complete`` or ``row_start`` (tools/README.rst, section "Legal resets and idle writes"):
+
+==========================================  ======  ====  ==============================================================
+target                                      wall    exit  verdict
+==========================================  ======  ====  ==============================================================
+``make mutant-proof-E25-unit-masked``       547 s   2     no answer, nor with direct resets (572 s) or with registers
+                                                          that no reset sets chosen after the reset (613 s)
+``make mutant-proof-E19-unit-masked``       508 s   2     no answer, nor in the two other forms (866 and 856 s)
+``make mutant-proof-E21-legal``             1109 s  1     differs: after a legal core reset in mid-row the mutant writes
+                                                          a depth macro (ce high) in the reset
+``make mutant-proof-E97-unit-masked-rows``  30 s    1     differs at ``row_frame_start`` while ``row_start`` is high
+==========================================  ======  ====  ==============================================================
+
+Mutant 97's difference is the one that may reach the ports. In its trace both domains are reset, and a legal video reset follows while pixels arrive. At the end of the flush handshake ``write_flushing`` rises once more while ``capture_valid``, registered one edge late, is still high. The release drops that pixel, and the mutant pushes it into the FIFO, from which the input stage reads it as a row start with another frame-start flag, which the row sequencer takes. So the reason given in the table for mutant 97 is wrong in this case. No bench case was built from the trace for this release, whose sign-off run had already judged the bench, so mutant 97 stays a survivor, with a likely case at the ports: a video reset while the flush of a recent reset of both domains is still ending, with ``video_valid`` high. The reasons given for 19, 21, 25 and 107 rest on reading the RTL, not on a proof.
+
+The bench was also made faster. The release 1.0 part wakes its waits on the variables they test and sends shorter rows where a case needs no full line (runs/mutants.rst), and the patch's overflow tests add about 5 s. The twelve runs took 26.5 s in all (``make eco-bench`` on commit bd314ba), against 42 to 50 s before. In run 32, CI of commit 3caaa9c, the mutation check of the ECO's configuration caught 27 of 30 mutants over all modules and 18 of 20 in control logic, against 26 of 30 and 18 of 20 in run 30, and its bench took 25.6 s.

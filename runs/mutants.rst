@@ -35,3 +35,36 @@ number run           how the run shows it
 The other three are judged impossible to show at the ports against the specification. Mutant 96 can only add a re-send while the register side sees the core in reset, and that toggle reaches the core together with the reset acknowledge, so it is taken as stale and changes nothing. Mutant 101 flips the disparity-set pointer in idle cycles, but a warp still takes a free set for its lanes and its gather alike and starts at most one cycle later. Mutant 107 makes one lane load SHIFT in every busy cycle instead of the start cycle, and the value it loads stays constant for the whole warp. The twelve runs take about 25 s together, and the mutation check about 12 minutes.
 
 After the core-reset fix of commit 794ab9e and the second review's tests, the mutation check in a run of ``.ci/run`` on a clean clone of commit 66bd74b caught 30 of 30 mutants over all modules and 17 of 20 in control logic again, with one more mutant in each group proved equivalent. The survivors are the same three mutants, and the changed RTL numbers the first of them 95 in this draw.
+
+Survivors of release 1.0's draw, settled
+----------------------------------------
+
+The three survivors were then worked through against *View renderer specification* and *View renderer interface*, and the reasoning above proved wrong for two of them. Both now fail a bench run, and the checks that catch them were seen to fail on their mutants before they were kept:
+
+====== ============ =========================================================================================
+number run          case, and what the mutant gives
+====== ============ =========================================================================================
+95     reset_reg    A register reset that holds from the last ``reg_clk`` edge that still sees the core in
+                    reset must return the transfer register to the reset values, so the next frame renders
+                    with them. The mutant's resend, made when the register side first sees the core in
+                    reset, is stale, but it keeps the commit handshake open through the whole core reset,
+                    and the open handshake blocks the load: "after a register reset as the core leaves
+                    reset: STATUS 00000100, commit_pending should be 0", then "frame 13 line 0 x 0: expected
+                    cbb404fd, seen cc2404e9". A second case, with the register reset one edge later, expects
+                    the committed set and pins the boundary.
+101    short_frame  Three frames of one 64-pixel row each, 1,200 video clocks apart, whose gathers wait for
+                    their own warps, must show their first pixel 2,200, 2,200 and 2,196 core cycles after the
+                    frame start that closes the row. The mutant starts every warp a cycle late: "timing frame
+                    0: first pixel 2201 core cycles after the frame start that closes its row, release 1.0
+                    gives 2200".
+====== ============ =========================================================================================
+
+The counts of mutant 101's check are release 1.0's own timing, measured once on its RTL, and not figures of the specification. The section uses no random stimulus and gave the same counts from two random initial states, and the gate-level check repeats it on both netlists. An RTL change that moves the timing needs the counts measured again.
+
+Mutant 107 survives. In lane 5 it skips the load of SHIFT in the start cycle and loads the value in every later cycle of a first-row warp instead. The lane's clock runs only while it is busy, starts or is in reset, and its first-row flag and SHIFT are row sequencer registers that change only when a warp starts, which needs every lane idle. So every later load writes the value that the release takes at the start, and the first pixel reaches stage 2, which reads SHIFT, about six cycles after the start. No case at the ports was found. The equivalence checker, run against the unmutated RTL from the reset with the macros as black boxes (run 31, ``make mutant-proof-M107``), gave no answer in 1,150 s on the whole design, and the lane alone, whose start, first-row flag and SHIFT are then free inputs, differs at its write data. The mutant therefore stays a survivor, and the reason rests on reading the RTL. The same runs on mutants 95 and 101 gave no answer on the whole design and a difference on the register port and the row sequencer alone, which their tests confirm.
+
+The first case also showed a weakness of the released RTL. When the register reset takes hold at that last edge and the count of COMMITs and resends since the last joint reset is odd, the commit handshake is already open, so the transfer register keeps the committed set and ``commit_pending`` reads 1. The bench's case is the even one, and its comment says so. *View renderer interface* now lists the odd one among the conflicts, and the README among the weaknesses.
+
+The bench was also made faster for the gate-level and mutation checks, which repeat it. Its waits now wake on the variables they test, which halves the simulator's wall time at the same simulated time, and frames whose case needs no full row send rows of 640 or 256 pixels. Simulated time fell from 2,271 to 2,001 us and the twelve runs' total from 37.3 s to 22.6 s (``make bench`` on commit f3d4578).
+
+In run 32, CI of commit 3caaa9c, the mutation check of release 1.0's configuration caught 30 of 30 mutants over all modules and 19 of 20 in control logic, one more in each group proved equivalent, against 30 of 30 and 17 of 20 before.

@@ -135,3 +135,35 @@ Run 30 judged the patch of commit 26272dc, whose bench builds in minutes, with t
 
 What run 29 did not cover in full is what run 24 did not: DRC on 128 of the die's 640 windows, LVS of metal and vias only, and 374 of the RTL check's 41,258 compare points left to random cycles.
 
+
+Run 33 is the release run of commit 3caaa9c, which brought the benches that settle the surviving mutants, the whole-frame test of finding E5 and the faster bench runs (runs/mutants.rst and runs/eco.rst). It was ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone with an empty build folder, from 23:23 to 01:32 UTC, with CI of the same commit (run 32) and equivalence runs beside it. Both layouts came out unchanged: the DEF of release 1.0 and that of the ECO equal those of run 29 line for line. The release 1.1 configuration gave SIGNOFF PASS with 30 checks passed and nothing open, the release 1.0 configuration SIGNOFF PASS with 29, both with their record checks passed. The views of both releases passed their check, every own check passed on both layouts, and the whole-frame test of finding E5 passed among the own checks of release 1.1. The make output held no override warning.
+
+::
+
+    PASS  bench        17 of 17 items passed, 323 s
+    PASS  mutants      17 of 17 items passed, 872 s
+    PASS  gatesim      24 of 24 items passed, 2027 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS view_renderer_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS  mutants      2 of 2 items passed, 1051 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS view_renderer: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    views: pass, 13 files
+    views: pass, 13 files
+    checks passed: check-utilization check-skew check-slvt check-latency check-manufacturability check-manufacturability-probes check-scan check-xprop
+    checks passed: check-utilization check-skew check-slvt check-latency check-manufacturability check-manufacturability-probes check-scan check-xprop
+    frame end: 1080 rows, 8294400 panel pixels checked, input_overflow 1
+
+===============================  =====================  =====================
+item (run 33)                    release 1.0            release 1.1
+===============================  =====================  =====================
+setup, func, SS                  +24.0 ps               +23.9 ps
+hold, FF                         +5.9 ps                +5.9 ps
+power, workload, TT              70.9 mW                70.9 mW
+cell area                        9,349.5 um2            9,354.5 um2
+bench runs, in all               22.7 s                 26.0 s
+mutants caught, all              30 of 30               27 of 30
+mutants caught, control logic    19 of 20               18 of 20
+===============================  =====================  =====================
+
+The gate-level check passed every bench run on both netlists of each release, from three random starts and from all ones, the exact first-pixel counts included. The commits after 3caaa9c change the interface and the design review's text, add the equivalence runs' scripts, patches and make targets, and write these records. None of them changes a file that the sign-off command or the layout reads.
