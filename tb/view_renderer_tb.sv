@@ -136,21 +136,41 @@ module view_renderer_tb;
   endfunction
 
   // clocks
-  // core and video run at exactly 7:1, so a fixed offset gives seven distinct core phases within a video period. the
-  // register clock's edges fall on odd picoseconds and the others' on even ones, so no two domains ever clock at the
-  // same instant and every simulator orders the crossings alike.
+  // rising edges of core_clk and video_clk fall on even picoseconds, and those of reg_clk on odd ones. each rising edge
+  // of the core clock goes to the even picosecond nearest its exact time, so the mean period is the one asked for, and
+  // at 962 or 841.75 ps the core runs at exactly 7:1 or 8:1 to the video clock, with seven or eight fixed phases in a
+  // video period. at both ratios the core's offset keeps its rising edges off the video clock's, and at other periods
+  // a core edge that would meet a video one goes 2 ps later, so no two domains ever clock at the same instant and every
+  // simulator orders the crossings alike. a stopped clock is held low and starts again at its next rising edge.
+  localparam int CORE_FIRST_RISE_PS = 618;
+  localparam int VIDEO_FIRST_RISE_PS = 5278;
+  localparam int VIDEO_PERIOD_PS = 6734;
+  int core_period_fs = 962000;
   bit video_running = 1'b1;
   bit core_running = 1'b1;
 
   initial begin
     real period;
+    longint cycle;
+    longint rise_ps;
+    longint fall_ps;
+    longint next_rise_ps;
     if ($value$plusargs("period_ns=%f", period)) core_period = period;
+    core_period_fs = $rtoi(core_period * 1.0e6 + 0.5);
     core_clk = 1'b0;
-    #0.137;
+    rise_ps = CORE_FIRST_RISE_PS;
+    #(real'(rise_ps) / 1000.0);
+    cycle = 0;
     forever begin
-      #(core_period / 2.0);
-      if (core_running) core_clk = ~core_clk;
-      else core_clk = 1'b0;
+      core_clk = core_running;
+      cycle++;
+      next_rise_ps = CORE_FIRST_RISE_PS + 2 * ((cycle * core_period_fs + 1000) / 2000);
+      if ((next_rise_ps - VIDEO_FIRST_RISE_PS) % VIDEO_PERIOD_PS == 0) next_rise_ps += 2;
+      fall_ps = rise_ps + (next_rise_ps - rise_ps) / 2;
+      #(real'(fall_ps - rise_ps) / 1000.0);
+      core_clk = 1'b0;
+      #(real'(next_rise_ps - fall_ps) / 1000.0);
+      rise_ps = next_rise_ps;
     end
   end
 
@@ -159,8 +179,9 @@ module view_renderer_tb;
     #1.911;
     forever begin
       #(VIDEO_HALF);
-      if (video_running) video_clk = ~video_clk;
-      else video_clk = 1'b0;
+      video_clk = video_running;
+      #(VIDEO_HALF);
+      video_clk = 1'b0;
     end
   end
 
@@ -171,6 +192,25 @@ module view_renderer_tb;
       #(REG_HALF);
       reg_clk = ~reg_clk;
     end
+  end
+
+  realtime core_rise = -1.0;
+  realtime video_rise = -1.0;
+  realtime reg_rise = -1.0;
+
+  always @(posedge core_clk) begin
+    core_rise = $realtime;
+    if (core_rise == video_rise || core_rise == reg_rise) fail("core_clk rises together with another clock");
+  end
+
+  always @(posedge video_clk) begin
+    video_rise = $realtime;
+    if (video_rise == core_rise || video_rise == reg_rise) fail("video_clk rises together with another clock");
+  end
+
+  always @(posedge reg_clk) begin
+    reg_rise = $realtime;
+    if (reg_rise == core_rise || reg_rise == video_rise) fail("reg_clk rises together with another clock");
   end
 
   // reset tracking
@@ -196,6 +236,41 @@ module view_renderer_tb;
     reg_sync <= {reg_sync[0], reg_rst_n};
     reg_req_at_edge <= reg_req;
   end
+
+  // core cycle counts
+  // spans are counted in rising edges of core_clk, not derived from the period. the core count at each rising edge of
+  // video_clk is kept for a while, so that a span can start at a video edge.
+  localparam int VIDEO_EDGE_RECORD = 1 << 18;
+  longint core_edges = 0;
+  longint video_edges = 0;
+  longint core_edges_at_video [VIDEO_EDGE_RECORD];
+
+  always @(posedge core_clk) core_edges <= core_edges + 1;
+
+  always @(posedge video_clk) begin
+    core_edges_at_video[(video_edges + 1) % VIDEO_EDGE_RECORD] = core_edges;
+    video_edges <= video_edges + 1;
+  end
+
+  // rising edges of core_clk since video edge number video_edge
+  function automatic longint core_edges_since(input longint video_edge);
+    if (video_edge > video_edges || video_edges - video_edge >= VIDEO_EDGE_RECORD) begin
+      fail($sformatf("core edges since video edge %0d asked at video edge %0d", video_edge, video_edges));
+      return -1;
+    end
+    return core_edges - core_edges_at_video[video_edge % VIDEO_EDGE_RECORD];
+  endfunction
+
+  // exact cycle counts
+  // a few items check exact cycle counts, which are the RTL's own timing, measured on it at each core period listed
+  // here, and not figures of the specification. at a period with no measured counts those items fail.
+  localparam int TIMED_PERIODS = 1;
+  localparam int TIMED_PERIOD_FS [TIMED_PERIODS] = '{962000};
+
+  function automatic int timed_set();
+    for (int set = 0; set < TIMED_PERIODS; set++) if (core_period_fs == TIMED_PERIOD_FS[set]) return set;
+    return -1;
+  endfunction
 
   // case data
   logic [39:0] video_memory [0:CASE_TOTAL*VIDEO_SPACE-1];
@@ -628,8 +703,8 @@ module view_renderer_tb;
 
   // row timing for FIGURE line_cycles (workload only)
   bit measure_rows = 1'b0;
-  real video_entry_time [0:VIDEO_SPACE-1];
-  real pair_end_previous = 0.0;
+  longint video_entry_edge [0:VIDEO_SPACE-1];
+  longint pair_end_previous = 0;
   int line_cycles_worst = 0;
 
   function automatic bit may_end(input int frame, input int pixel);
@@ -646,12 +721,12 @@ module view_renderer_tb;
     check_pixel = 0;
   endfunction
 
-  function automatic void measure_pair(input real accept_time);
+  function automatic void measure_pair(input longint accept_edge);
     int pair;
     int row;
     int ready_index;
-    real start_time;
-    int cycles;
+    longint start_edge;
+    longint cycles;
     pair = check_pixel / PAIR_PIXELS - 1;
     if (check_frame >= case_frames[WORKLOAD]) return;
     if (pair + 1 < case_frame_rows[WORKLOAD][check_frame]) begin
@@ -660,14 +735,14 @@ module view_renderer_tb;
     end else begin
       ready_index = case_frame_video[WORKLOAD][check_frame + 1];
     end
-    start_time = video_entry_time[ready_index - WORKLOAD * VIDEO_SPACE];
-    if (pair_end_previous > start_time) start_time = pair_end_previous;
-    cycles = $rtoi((accept_time - start_time) / core_period + 0.5);
-    if (cycles > line_cycles_worst) line_cycles_worst = cycles;
-    pair_end_previous = accept_time;
+    start_edge = accept_edge - core_edges_since(video_entry_edge[ready_index - WORKLOAD * VIDEO_SPACE]);
+    if (pair_end_previous > start_edge) start_edge = pair_end_previous;
+    cycles = accept_edge - start_edge;
+    if (cycles > line_cycles_worst) line_cycles_worst = int'(cycles);
+    pair_end_previous = accept_edge;
   endfunction
 
-  function automatic void accept_pixel(input logic [31:0] seen, input real accept_time);
+  function automatic void accept_pixel(input logic [31:0] seen, input longint accept_edge);
     logic [31:0] expected;
     bit done;
     done = 1'b0;
@@ -695,7 +770,7 @@ module view_renderer_tb;
     end
     if (check_frame < frame_total) begin
       check_pixel++;
-      if (measure_rows && check_pixel % PAIR_PIXELS == 0) measure_pair(accept_time);
+      if (measure_rows && check_pixel % PAIR_PIXELS == 0) measure_pair(accept_edge);
       if (check_frame == hold_frame && check_pixel == hold_pixel) begin
         ready_forced_low = 1'b1;
         hold_reached = 1'b1;
@@ -748,7 +823,7 @@ module view_renderer_tb;
       if (transfer_previous && ready_next && !in_reset && panel_valid !== 1'b1 && check_frame < frame_total &&
           check_pixel % PAIR_PIXELS != 0 && !(frame_policy[check_frame] != COMPLETE && check_pixel % LINE_PIXELS == 0))
         fail($sformatf("gap in the panel stream within a pair of lines at frame %0d pixel %0d", check_frame, check_pixel));
-      if (panel_valid === 1'b1 && ready_next && !core_reset_applied) accept_pixel(word, $realtime + core_period / 2.0);
+      if (panel_valid === 1'b1 && ready_next && !core_reset_applied) accept_pixel(word, core_edges + 1);
       offered_waiting = panel_valid === 1'b1 && !ready_next && !in_reset;
       offered_word = word;
       transfer_previous = panel_valid === 1'b1 && ready_next && !in_reset;
@@ -897,7 +972,7 @@ module view_renderer_tb;
   int video_frame_sent = -1;
   int video_frame_pixels = 0;
   int committed_frame = -1;
-  real video_last_entry = 0.0;
+  longint video_last_entry = 0;
 
   task automatic video_drive(input logic [39:0] word);
     video_valid = 1'b1;
@@ -905,7 +980,7 @@ module view_renderer_tb;
     video_line_start = word[38];
     video_rgb = word[37:8];
     video_depth = word[7:0];
-    video_last_entry = $realtime + VIDEO_HALF;
+    video_last_entry = video_edges + 1;
   endtask
 
   task automatic video_send(input logic [39:0] word);
@@ -986,7 +1061,7 @@ module view_renderer_tb;
         end
       end
       if (index * VIDEO_SPACE + i == abort_entry) abort_mark = check_pixel;
-      video_entry_time[i] = video_last_entry;
+      video_entry_edge[i] = video_last_entry;
       video_frame_pixels++;
     end
     video_idle(4);
@@ -1067,7 +1142,8 @@ module view_renderer_tb;
     finish_case(WORKLOAD, 0, 0);
   endtask
 
-  // with 16 clocks of blanking, row 3 arrives about 4,000 cycles before the stalled gather frees its color entry
+  // with 16 clocks of blanking, row 3 arrives while the stalled gather still holds its color entry, about 4,000 cycles
+  // before the entry is freed at 7:1. at 8:1 the margin is smaller and the frame ends a line later.
   task automatic test_stall();
     stall_after = 2000;
     stall_length = 10000;
@@ -1080,7 +1156,7 @@ module view_renderer_tb;
     check_status(0, 0, 1, 0, "after clearing overrun and frame_aborted");
 
     // again at the nominal blanking, with a stall of 9,000 cycles in the second pair, which is within the 9,680 that
-    // a pair can absorb. the closing pixel above becomes a frame of one row at the first frame start, and the case's
+    // a pair can absorb at 7:1, and more at 8:1. the closing pixel above becomes a frame of one row at the first frame start, and the case's
     // writes assume the register reset values.
     abort_entry = -1;
     model_check(WORKLOAD);
@@ -1212,12 +1288,13 @@ module view_renderer_tb;
     settings_image[VARIANT_SLOT][3] = 32'hC9;
   endtask
 
-  // core reset sub-runs: 0 to 6 core phase, then these
-  localparam int CORE_STALL = 7;
-  localparam int CORE_VIDEO_STOPPED = 8;
-  localparam int CORE_LONG = 9;
-  localparam int CORE_AFTER_COMMIT = 10;
-  localparam int CORE_FIRST_FRAME = 11;
+  // core reset sub-runs: one for each core phase in a video period, seven at 7:1 and eight at 8:1, then these
+  localparam int CORE_PHASES_MAX = 8;
+  localparam int CORE_STALL = 8;
+  localparam int CORE_VIDEO_STOPPED = 9;
+  localparam int CORE_LONG = 10;
+  localparam int CORE_AFTER_COMMIT = 11;
+  localparam int CORE_FIRST_FRAME = 12;
 
   int core_slot = 0;
 
@@ -1226,7 +1303,7 @@ module view_renderer_tb;
     int acks_before;
     logic [31:0] data;
 
-    if (kind < CORE_STALL) begin
+    if (kind < CORE_PHASES_MAX) begin
       @(posedge video_clk);
       repeat (kind) @(posedge core_clk);
       pulse_core_reset(4);
@@ -1298,6 +1375,17 @@ module view_renderer_tb;
     end
   endtask
 
+  // core rising edges in a video period
+  function automatic int core_phases();
+    int phases;
+    phases = (2 * 3367000 + core_period_fs / 2) / core_period_fs;
+    if (phases > CORE_PHASES_MAX) begin
+      fail($sformatf("%0d core phases in a video period, the core reset runs cover %0d", phases, CORE_PHASES_MAX));
+      phases = CORE_PHASES_MAX;
+    end
+    return phases;
+  endfunction
+
   task automatic core_reset_run(input int kind);
     int row;
     int trigger;
@@ -1344,7 +1432,8 @@ module view_renderer_tb;
     row = next_workload_row();
     void'(expect_one_row(row, CORE_RESET_PIXELS, core_slot, COMPLETE));
     send_workload_row(row, CORE_RESET_PIXELS, 1'b1);
-    for (int kind = 0; kind <= CORE_FIRST_FRAME; kind++) core_reset_run(kind);
+    for (int kind = 0; kind < core_phases(); kind++) core_reset_run(kind);
+    for (int kind = CORE_STALL; kind <= CORE_FIRST_FRAME; kind++) core_reset_run(kind);
     send_closing_pixel();
     wait_frames(frame_total);
     drain(2000);
@@ -1771,7 +1860,8 @@ module view_renderer_tb;
   // gather of the row before it run after the next frame start, and the new row 0 takes the next color entry. the
   // single-row frame's row is closed by the next frame start, so it is warped and gathered after that start. a set
   // committed during each frame is pending at the cut and must apply from the next frame only. the short rows leave
-  // each color entry free in time: the single row is 1,200 pixels, and a gather takes about 1,100 video cycles.
+  // each color entry free in time: the single row is 1,200 pixels, and a gather takes about 1,100 video cycles at 7:1
+  // and 970 at 8:1.
   int cut_rows [0:3][0:7];
   int cut_counts [0:3];
   int cut_last [0:3];
@@ -1838,24 +1928,25 @@ module view_renderer_tb;
   // first pixel timing
   // single-row frames start 1,200 video clocks apart. each row's warp then starts while the gather of the row before
   // it still holds the other disparity set, and that gather ends first, so the frame's own gather waits for the warp
-  // and its first pixel follows the frame start that closes its row by a fixed number of core cycles. the counts are
-  // release 1.0's timing, measured once on its RTL, and not a figure of the specification.
+  // and its first pixel follows the frame start that closes its row by a fixed number of core cycles: the rising edges
+  // of core_clk after the video edge that samples that frame start, up to the one that raises panel_valid.
   localparam int TIMING_FRAMES = 3;
   localparam int TIMING_SPACING = 1200;
   localparam int TIMING_ROW_PIXELS = 64;
-  int first_pixel_release [0:TIMING_FRAMES-1] = '{2200, 2200, 2196};
+  localparam int FIRST_PIXEL_CYCLES [TIMED_PERIODS][TIMING_FRAMES] = '{'{2200, 2200, 2196}};
   bit first_pixel_watch = 1'b0;
-  real first_pixel_from = 0.0;
+  longint first_pixel_from = 0;
   int first_pixel_cycles = -1;
 
   always @(posedge core_clk) begin
     if (first_pixel_watch && panel_valid === 1'b1 && panel_frame_start === 1'b1) begin
-      first_pixel_cycles = $rtoi(($realtime - first_pixel_from) / core_period + 0.5);
+      first_pixel_cycles = int'(core_edges_since(first_pixel_from));
       first_pixel_watch = 1'b0;
     end
   end
 
   task automatic first_pixel_timing();
+    int set;
     int rows [0:TIMING_FRAMES-1];
     int seen [0:TIMING_FRAMES-1];
     string line;
@@ -1872,7 +1963,7 @@ module view_renderer_tb;
     for (int f = 0; f <= TIMING_FRAMES; f++) begin
       @(negedge video_clk);
       if (f > 0) begin
-        first_pixel_from = $realtime + VIDEO_HALF;
+        first_pixel_from = video_edges + 1;
         first_pixel_cycles = -1;
         first_pixel_watch = 1'b1;
       end
@@ -1888,11 +1979,13 @@ module view_renderer_tb;
     drain(2000);
 
     line = "";
+    set = timed_set();
+    if (set < 0) fail($sformatf("timing frames: no first-pixel counts were measured at a core period of %0d fs", core_period_fs));
     for (int f = 0; f < TIMING_FRAMES; f++) begin
       line = {line, $sformatf(" %0d", seen[f])};
-      if (seen[f] != first_pixel_release[f])
-        fail($sformatf("timing frame %0d: first pixel %0d core cycles after the frame start that closes its row, release 1.0 gives %0d",
-                       f, seen[f], first_pixel_release[f]));
+      if (set >= 0 && seen[f] != FIRST_PIXEL_CYCLES[set][f])
+        fail($sformatf("timing frame %0d: first pixel %0d core cycles after the frame start that closes its row, the RTL gives %0d at %0d fs",
+                       f, seen[f], FIRST_PIXEL_CYCLES[set][f], core_period_fs));
     end
     $display("first pixel of each timing frame, core cycles after the frame start that closes its row:%s", line);
     check_status(0, 0, 1, 0, "end of the timing frames");
