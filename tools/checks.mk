@@ -11,7 +11,7 @@ LATENCY_SOURCES = $(addprefix $(LATENCY_RTL)/,clock_gate.sv disparity_select.sv 
 # four-state run from all unknown, on the RTL of a file list
 XPROP_RTL_LIST ?= $(RTL_LIST)
 
-.PHONY: check-latency check-xprop check-scan check-frame-end
+.PHONY: check-latency check-xprop check-scan check-frame-end check-bench-grade
 
 check-latency:
 	@mkdir -p $(CHECKS_DIR)/latency
@@ -40,6 +40,19 @@ check-frame-end: $(ECO_DESIGN)
 	  grep -h "^frame end\|^ERROR\|error:\|^BENCH" $(FRAME_END_LOG) | head -n 40; \
 	  [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(FRAME_END_LOG) && ! grep -q "^ERROR\|^BENCH FAIL" $(FRAME_END_LOG) && \
 	  grep -qx "frame end: 1080 rows, 8294400 panel pixels checked, input_overflow 1" $(FRAME_END_LOG)
+
+# release 1.1's bench runs at the core period of the 1,188 MHz grade, whose exact counts the bench holds beside those
+# of 962 ps. the bench is built once and its runs go side by side, each needing BENCH PASS and no error line.
+GRADE_BENCH_DIR = $(abspath $(CHECKS_DIR))/bench_grade
+
+check-bench-grade: $(ECO_DESIGN)
+	@rm -rf $(GRADE_BENCH_DIR); mkdir -p $(GRADE_BENCH_DIR)
+	cd $(ECO_SOURCE) && $(VERILATE) --binary --timing -Wno-fatal -j 4 --top-module view_renderer_tb \
+	  -Mdir $(GRADE_BENCH_DIR)/obj -o bench $(CELL_MODELS) -f rtl/files.f tb/view_renderer_tb.sv \
+	  > $(GRADE_BENCH_DIR)/build.log 2>&1 || { tail -n 20 $(GRADE_BENCH_DIR)/build.log; exit 1; }
+	$(PYTHON) scripts/bench_period.py --design $(ECO_DESIGN) --binary $(GRADE_BENCH_DIR)/obj/bench --cwd $(ECO_SOURCE) \
+	  --period-ns $(GRADE_CORE_PERIOD_NS) --out $(GRADE_BENCH_DIR) --jobs 6 \
+	  --show "first pixel of each" --show "a row of 64 pixels closed"
 
 # Gate-level models: the kit models RVT cells only, so the script maps each LVT and SLVT cell to its
 # RVT twin. Timing checks are off, because the shift runs without delays.
