@@ -75,6 +75,7 @@ ci-checks:
 ci-eco:
 	$(MAKE) eco-model-test
 	$(MAKE) check-frame-end CHECKS_DIR=$(ECO_DIR)/checks
+	$(MAKE) check-bench-grade CHECKS_DIR=$(ECO_DIR)/checks
 	$(MAKE) eco-mutants
 
 ci-layout:
@@ -123,3 +124,4 @@ checks-eco: eco-final $(ECO_FUNC_SDC)
 	  CHECK_CHAINS=$(ECO_DIR)/scan_chains.txt CHECK_SDC=$(ECO_FUNC_SDC) CHECKS_DIR=$(ECO_DIR)/checks \
 	  LATENCY_RTL=$(ECO_SOURCE)/rtl XPROP_RTL_LIST=$(ECO_RTL_LIST)
 	$(MAKE) --no-print-directory check-frame-end CHECKS_DIR=$(ECO_DIR)/checks
+	$(MAKE) --no-print-directory check-bench-grade CHECKS_DIR=$(ECO_DIR)/checks

@@ -11,6 +11,9 @@ MANUFACTURABILITY_REPORT ?= $(CHECKS_DIR)/manufacturability.rpt
 CORE_SKEW_MAX_PS := 80
 GATHER_LATENCY_MAX_CYCLES := 12
 SHIFT_PERIOD_NS := 10
+
+# core period of the 1,188 MHz speed grade, eight times the video reference
+GRADE_CORE_PERIOD_NS := 0.84175
 LEAF_CLOCK_LAYERS := M2-M5
 
 OPENROAD_BANNER := ^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components
