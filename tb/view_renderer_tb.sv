@@ -1420,6 +1420,83 @@ module view_renderer_tb;
     check_abort_prefix(aborted, "video reset in mid-frame");
     check_status(0, -1, 1, 0, "end of the video resets");
     reg_expect(ADDRESS_FRAME_COUNT, frames_complete, 32'hFFFF_FFFF, "FRAME_COUNT at the end");
+    video_reset_at_flush_end();
+  endtask
+
+  // video resets at the end of a joint flush
+  // both domains are reset together, and the video reset that follows has its edge j at edge k + lead of the joint
+  // release, so that it meets the end of the joint flush from either side. rows without a frame start arrive through
+  // the end of the last flush, and none of them may reach the panel.
+  bit flush_watch = 1'b0;
+  bit flush_offered = 1'b0;
+
+  always @(negedge core_clk) if (flush_watch && panel_valid === 1'b1) flush_offered = 1'b1;
+
+  task automatic send_line_starts(input int count);
+    logic [39:0] word;
+    for (int i = 0; i < count; i++) begin
+      word = video_memory[case_row_start[WORKLOAD][0] + i];
+      word[39] = 1'b0;
+      word[38] = i % 8 == 0;
+      video_send(word);
+    end
+  endtask
+
+  task automatic flush_end_step(input int lead);
+    string what;
+    logic [31:0] count;
+    logic [31:0] status;
+    what = $sformatf("video reset at edge k + %0d of a joint reset", lead);
+    flush_offered = 1'b0;
+
+    // joint reset
+    @(negedge video_clk);
+    core_rst_n = 1'b0;
+    video_rst_n = 1'b0;
+    video_idle(4);
+    core_rst_n = 1'b1;
+    video_rst_n = 1'b1;
+    flush_watch = 1'b1;
+
+    // the panel is watched for 200 register cycles, well past the settings resend and the first pair of lines
+    fork
+      begin
+        repeat (lead - 1) @(negedge video_clk);
+        pulse_video_reset();
+      end
+      begin
+        send_line_starts(lead + 24);
+        video_idle(16);
+      end
+      repeat (200) @(negedge reg_clk);
+    join
+    flush_watch = 1'b0;
+
+    reg_read_word(ADDRESS_FRAME_COUNT, count);
+    reg_read_word(ADDRESS_STATUS, status);
+    if (flush_offered || count !== 32'h0 || status[STATUS_ABORTED] !== 1'b1)
+      fail($sformatf("%s: panel pixel %s, FRAME_COUNT %0d, STATUS %08h; expected none, 0 and frame_aborted set", what,
+                     flush_offered ? "offered" : "not offered", count, status));
+    reg_write_word(ADDRESS_STATUS, 32'h7);
+  endtask
+
+  // panel_ready is held low through the steps, so that a pixel from a flush fails its step once and then waits
+  task automatic video_reset_at_flush_end();
+    int row;
+    ready_forced_low = 1'b1;
+    for (int lead = 1; lead <= 8; lead++) flush_end_step(lead);
+    ready_forced_low = 1'b0;
+
+    // a frame after the last flush
+    row = next_workload_row();
+    void'(expect_one_row(row, 64, WORKLOAD * CASE_FRAMES, COMPLETE));
+    send_workload_row(row, 64, 1'b1);
+    video_idle(700);
+    send_closing_pixel();
+    wait_frames(frame_total);
+    drain(2000);
+    check_status(0, 0, 1, 0, "frame after the joint resets");
+    reg_expect(ADDRESS_FRAME_COUNT, 1, 32'hFFFF_FFFF, "FRAME_COUNT after the joint resets");
   endtask
 
   // register resets
@@ -2123,7 +2200,7 @@ module view_renderer_tb;
     case (test_name)
       "workload", "backpressure": watchdog_ns = 400000.0;
       "stall": watchdog_ns = 500000.0;
-      "reset_core": watchdog_ns = 800000.0;
+      "reset_core", "reset_video": watchdog_ns = 800000.0;
       "reset_reg", "short_frame": watchdog_ns = 500000.0;
       default: watchdog_ns = 300000.0;
     endcase
