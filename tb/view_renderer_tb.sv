@@ -1427,8 +1427,12 @@ module view_renderer_tb;
   // both domains are reset together, and the video reset that follows has its edge j at edge k + lead of the joint
   // release, so that it meets the end of the joint flush from either side. rows without a frame start arrive through
   // the end of the last flush, and none of them may reach the panel.
+  // with a phase, core_clk also stops at the first core edge after video edge k + 2, gives two edges after the video
+  // domain's last edge in reset, and stops again for two video periods and phase eighths of one, while no pixel
+  // arrives. the flush then must stay open until the core has answered the video reset.
   bit flush_watch = 1'b0;
   bit flush_offered = 1'b0;
+  bit flush_restart = 1'b0;
 
   always @(negedge core_clk) if (flush_watch && panel_valid === 1'b1) flush_offered = 1'b1;
 
@@ -1442,12 +1446,15 @@ module view_renderer_tb;
     end
   endtask
 
-  task automatic flush_end_step(input int lead);
+  task automatic flush_end_step(input int lead, input int phase);
     string what;
     logic [31:0] count;
     logic [31:0] status;
     what = $sformatf("video reset at edge k + %0d of a joint reset", lead);
+    if (phase >= 0) what = $sformatf("%s, core_clk stopped twice and restarted %0d/8 into a video period", what, phase);
+    $display("%s", what);
     flush_offered = 1'b0;
+    flush_restart = 1'b0;
 
     // joint reset
     @(negedge video_clk);
@@ -1465,8 +1472,28 @@ module view_renderer_tb;
         pulse_video_reset();
       end
       begin
-        send_line_starts(lead + 24);
+        if (phase < 0) begin
+          send_line_starts(lead + 24);
+        end else begin
+          wait (flush_restart);
+          send_line_starts(24);
+        end
         video_idle(16);
+      end
+      begin
+        if (phase >= 0) begin
+          repeat (3) @(posedge video_clk);
+          @(posedge core_clk);
+          core_running = 1'b0;
+          repeat (lead + 3) @(posedge video_clk);
+          core_running = 1'b1;
+          repeat (2) @(posedge core_clk);
+          core_running = 1'b0;
+          repeat (2) @(posedge video_clk);
+          flush_restart = 1'b1;
+          #(phase * VIDEO_HALF / 4.0);
+          core_running = 1'b1;
+        end
       end
       repeat (200) @(negedge reg_clk);
     join
@@ -1477,14 +1504,16 @@ module view_renderer_tb;
     if (flush_offered || count !== 32'h0 || status[STATUS_ABORTED] !== 1'b1)
       fail($sformatf("%s: panel pixel %s, FRAME_COUNT %0d, STATUS %08h; expected none, 0 and frame_aborted set", what,
                      flush_offered ? "offered" : "not offered", count, status));
-    reg_write_word(ADDRESS_STATUS, 32'h7);
+    reg_write_word(ADDRESS_STATUS, 32'hF);
   endtask
 
-  // panel_ready is held low through the steps, so that a pixel from a flush fails its step once and then waits
+  // panel_ready is held low through the steps, so that a pixel from a flush fails its step once and then waits. the
+  // steps with core_clk stopped come last, because the FIFO's own assertion stops some simulators at the first that
+  // fails.
   task automatic video_reset_at_flush_end();
     int row;
     ready_forced_low = 1'b1;
-    for (int lead = 1; lead <= 8; lead++) flush_end_step(lead);
+    for (int lead = 1; lead <= 8; lead++) flush_end_step(lead, -1);
     ready_forced_low = 1'b0;
 
     // a frame after the last flush
@@ -1497,6 +1526,11 @@ module view_renderer_tb;
     drain(2000);
     check_status(0, 0, 1, 0, "frame after the joint resets");
     reg_expect(ADDRESS_FRAME_COUNT, 1, 32'hFFFF_FFFF, "FRAME_COUNT after the joint resets");
+
+    ready_forced_low = 1'b1;
+    for (int lead = 1; lead <= 8; lead++)
+      for (int phase = 0; phase < 8; phase++) flush_end_step(lead, phase);
+    ready_forced_low = 1'b0;
   endtask
 
   // register resets
