@@ -52,7 +52,7 @@ check-bench-grade: $(ECO_DESIGN)
 	  > $(GRADE_BENCH_DIR)/build.log 2>&1 || { tail -n 20 $(GRADE_BENCH_DIR)/build.log; exit 1; }
 	$(PYTHON) scripts/bench_period.py --design $(ECO_DESIGN) --binary $(GRADE_BENCH_DIR)/obj/bench --cwd $(ECO_SOURCE) \
 	  --period-ns $(GRADE_CORE_PERIOD_NS) --out $(GRADE_BENCH_DIR) --jobs 6 \
-	  --show "first pixel of each" --show "a row of 64 pixels closed"
+	  --show "first pixel of each" --show "a row of 64 pixels closed" --pending tb/pending --key project:check-bench-grade
 
 # Gate-level models: the kit models RVT cells only, so the script maps each LVT and SLVT cell to its
 # RVT twin. Timing checks are off, because the shift runs without delays.
