@@ -35,6 +35,7 @@ Every bench run named below passes on the RTL in the sign-off command's bench ch
      - | bench run test=reset_core
        | bench run test=reset_video
        | the assertions in ``async_fifo`` on depth and on one Gray bit per clock
+       | open: a video reset within eight video edges of a joint reset, with ``core_clk`` stopped and restarted around it, ends the write-side flush on the joint flush's acknowledge, and the depth assertion fails (test=reset_video, tb/pending)
    * - R4
      - A frame of 1,078 rows leaves gather 1077 waiting for row 1078 while it holds the ring entry that the next frame's row 0 needs, and the panel stops until a reset. A 10,000-cycle stall of ``panel_ready`` exceeds the 9,680 cycles that the ring tolerates, and a line of 2,200 pixels wraps the 8-bit word address and overwrites the start of its row.
      - serious

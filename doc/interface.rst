@@ -253,6 +253,8 @@ Requests that meet
      - The transfer register returns to the register reset values, and the core starts with them.
    * - A register reset takes hold at the last ``reg_clk`` edge that still sees the core in reset, and at no earlier one.
      - The transfer register returns to the register reset values only when no commit handshake is open at that edge, as after an even number of COMMITs and resends since the last joint reset. Otherwise it keeps the committed set, the core takes that set as a pending set, and ``commit_pending`` reads 1 until a frame start applies it. A register reset that holds for two or more edges while the register side sees the core in reset always returns the reset values.
+   * - A video reset falls within eight video edges of the end of a joint reset of the core and the video domain, and ``core_clk`` stops and starts again around it while no pixel arrives.
+     - The flush should stay open until the core has answered the video reset. Releases 1.0 and 1.1 can instead end the write side's flush on the core's acknowledge of the joint flush. When the core clock then restarts late in a video period, the write pointer is cleared after the read side has left its flush, the read side reads past it, and words of earlier rows, with frame starts, reach the panel and set overrun. This is an open miss of both releases.
    * - A STATUS write clears a bit in the same register cycle as a new event for that bit.
      - The bit stays set.
    * - A STATUS write clears frame_aborted while ``core_in_reset`` reads 1.

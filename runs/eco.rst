@@ -156,26 +156,26 @@ Mutant 97's difference is the one that may reach the ports. In its trace both do
 
 The second rise comes from the write side taking the core's acknowledge of the joint flush for the acknowledge of the video reset. It drops its request and ends its flush, and the acknowledge of the new request then raises ``write_flushing`` again. In the trace the core clock ticks no faster than the video clock, so the core sees the new request late. Bench run test=reset_video now drives this case from the ports. Both domains are reset together, and a video reset follows with its edge j at edges k + 1 to k + 8 of the joint release, so that it meets the end of the joint flush from both sides. Rows of line starts arrive through the end of the last flush. In each step no pixel may reach the panel, FRAME_COUNT must read 0 and frame_aborted 1, and a frame sent after the steps is checked against the reference model. With ``core_clk`` at its full rate every step passes on both releases and on the mutant, at 0.962 and at 0.84175 ns. At seven or eight core cycles to a video cycle the core answers within three of its cycles, so a second rise lasts one video edge at most and no pixel is pushed before it. The mutant's extra write then goes to word 0, which the next push writes again before the reader reaches it. A throwaway bench of the input stage alone, not kept, swept the core's release (0 to 40 core cycles after the video's), the video reset (0 to 14 video edges after the release) and one stop of ``core_clk`` at any core phase, and found no difference at either period.
 
-A second form of each step stops ``core_clk`` twice while no pixel arrives, since *View renderer integration*, section "Clocks", asks for the full rate only while video arrives. *View renderer interface* allows a stopped core clock, and *View renderer specification*, section "Resets", requires the flush to stay open until the stopped clock runs again. The clock stops at the first core edge after video edge k + 2, runs for two edges after the video domain's last edge in reset, and stops again for two video periods and 0 to 7 eighths of a third. The first pixel is sampled at the video edge after the restart. At restart phases 6/8 and 7/8, for every lead, both releases end the write-side flush before the core has seen the video reset, push one pixel, and clear the write pointer in the second flush after the reader has left its own. The reader then reads past the write pointer, the FIFO's assertion on ``read_count`` fails, and stale words with frame starts reach the panel. These 16 of the 64 stopped steps fail on both releases at both periods, and the other 48 pass. On release 1.1 the first prints::
+A second form of each step stops ``core_clk`` twice while no pixel arrives, since *View renderer integration*, section "Clocks", asks for the full rate only while video arrives. *View renderer interface* allows a stopped core clock, and *View renderer specification*, section "Resets", requires the flush to stay open until the stopped clock runs again. The clock stops at the first core edge after video edge k + 2, runs for two edges after the video domain's last edge in reset, and stops again for two video periods and 0 to 7 eighths of a third. The first pixel is sampled at the video edge after the restart. At the late restart phases, for every lead, both releases end the write-side flush before the core has seen the video reset, push one pixel, and clear the write pointer in the second flush after the reader has left its own. The reader then reads past the write pointer, the FIFO's assertion on ``read_count`` fails, and stale words with frame starts reach the panel. With the bench's merged clocks, whose core edges restart only on their own slots, the steps at phases 5/8 to 7/8 fail at 962 ps (24 of the 64 stopped steps) and those at 6/8 and 7/8 at 841.75 ps (16 of 64), the same on both releases, with the FIFO's assertions taken out and the bench's limit of 20 errors raised. On release 1.1 the first at 841.75 ps prints::
 
     video reset at edge k + 1 of a joint reset, core_clk stopped twice and restarted 6/8 into a video period: panel
     pixel offered, FRAME_COUNT 0, STATUS 0000000b; expected none, 0 and frame_aborted set
 
 STATUS also shows overrun, and on release 1.1 ``input_overflow``, which the stale rows cause (00000003 on release 1.0).
 
-This is a listed miss of both releases, and the RTL is unchanged. In Verilator the FIFO's assertion stops the run at that step, so the sign-off bench reports test=reset_video as failed in ``async_fifo.sv`` at line 214 (release 1.0) and 216 (release 1.1). The mutant fails the same 16 steps with the same lines and no other. Its extra write can be read only after such an underflow of the release itself, so no port case catches it while the releases pass, and mutant 97 stays a survivor.
+This is a listed miss of both releases, and the RTL is unchanged. The sign-off bench stops at the FIFO's assertion in the first failing step, so it reports test=reset_video as failed in ``async_fifo.sv`` at line 214 (release 1.0) and 216 (release 1.1). tb/pending lists the run in the bench and gate-level checks of both configurations, and the coverage and mutation checks, which need every run to pass on the unmutated RTL. The mutant fails the same steps with the same lines and no other. Its extra write can be read only after such an underflow of the release itself, so no port case catches it while the releases pass, and mutant 97 stays a survivor.
 
-Commit 64d396e holds the full-rate steps alone, and run RUN-E97, the mutation checks of commit 64d396e on branch e97, found the counts unchanged:
+Commit 64d396e holds the full-rate steps alone, and the mutation checks of that commit (run 34) found the counts unchanged:
 
 ===========================================  ===========  =============  ==========
 mutation check                               all modules  control logic  wall
 ===========================================  ===========  =============  ==========
 release 1.1, run 32 (CI of commit 3caaa9c)   27 of 30     18 of 20
-release 1.1, run RUN-E97                     27 of 30     18 of 20       3 min 32 s
+release 1.1, run 34                          27 of 30     18 of 20       3 min 32 s
 release 1.0, run 32 (CI of commit 3caaa9c)   30 of 30     19 of 20
-release 1.0, run RUN-E97                     30 of 30     19 of 20       5 min 0 s
+release 1.0, run 34                          30 of 30     19 of 20       5 min 0 s
 ===========================================  ===========  =============  ==========
 
-From commit fcf54d6, which adds the stopped steps, test=reset_video fails on the unmutated RTL, so the coverage and mutation checks of both configurations stop with an error and give no counts. The full-rate steps take test=reset_video of release 1.0 from 1.0 to 1.5 s in the sign-off bench, and the twelve runs of ``make eco-bench`` took 17.2 s in all on commit 64d396e. The whole sweep takes test=reset_video of release 1.1 to 4.6 s in the mutation check's build, where the twelve runs take 25.3 s.
+From commit fcf54d6, which adds the stopped steps, test=reset_video fails on the unmutated RTL, so the coverage and mutation checks of both configurations stop with an error, give no counts and stay open until the RTL is mended. The full-rate steps take test=reset_video of release 1.0 from 1.0 to 1.5 s in the sign-off bench, and the twelve runs of ``make eco-bench`` took 17.2 s in all on commit 64d396e. The whole sweep takes test=reset_video of release 1.1 to 4.6 s in the mutation check's build, where the twelve runs take 25.3 s.
 
 The bench was also made faster. The release 1.0 part wakes its waits on the variables they test and sends shorter rows where a case needs no full line (runs/mutants.rst), and the patch's overflow tests add about 5 s. The twelve runs took 26.5 s in all (``make eco-bench`` on commit bd314ba), against 42 to 50 s before. In run 32, CI of commit 3caaa9c, the mutation check of the ECO's configuration caught 27 of 30 mutants over all modules and 18 of 20 in control logic, against 26 of 30 and 18 of 20 in run 30, and its bench took 25.6 s.

@@ -59,7 +59,7 @@ number run          case, and what the mutant gives
                     gives 2200".
 ====== ============ =========================================================================================
 
-The counts of mutant 101's check are release 1.0's own timing, measured once on its RTL, and not figures of the specification. The section uses no random stimulus and gave the same counts from two random initial states, and the gate-level check repeats it on both netlists. An RTL change that moves the timing needs the counts measured again.
+The counts of mutant 101's check are release 1.0's own timing, measured on its RTL, and not figures of the specification. Since commit e6c0698 they count rising ``core_clk`` edges from the video edge that samples the frame start, and the bench holds them for a core period of 962 ps only (runs/bench_grade.rst). The mutant still fails the check, and with the new bench it also drops one of the cut frames before it. The section uses no random stimulus and gave the same counts from two random initial states, and the gate-level check repeats it on both netlists. An RTL change that moves the timing needs the counts measured again.
 
 Mutant 107 survives. In lane 5 it skips the load of SHIFT in the start cycle and loads the value in every later cycle of a first-row warp instead. The lane's clock runs only while it is busy, starts or is in reset, and its first-row flag and SHIFT are row sequencer registers that change only when a warp starts, which needs every lane idle. So every later load writes the value that the release takes at the start, and the first pixel reaches stage 2, which reads SHIFT, about six cycles after the start. No case at the ports was found. The equivalence checker, run against the unmutated RTL from the reset with the macros as black boxes (run 31, ``make mutant-proof-M107``), gave no answer in 1,150 s on the whole design, and the lane alone, whose start, first-row flag and SHIFT are then free inputs, differs at its write data. The mutant therefore stays a survivor, and the reason rests on reading the RTL. The same runs on mutants 95 and 101 gave no answer on the whole design and a difference on the register port and the row sequencer alone, which their tests confirm.
 
@@ -67,4 +67,4 @@ The first case also showed a weakness of the released RTL. When the register res
 
 The bench was also made faster for the gate-level and mutation checks, which repeat it. Its waits now wake on the variables they test, which halves the simulator's wall time at the same simulated time, and frames whose case needs no full row send rows of 640 or 256 pixels. Simulated time fell from 2,271 to 2,001 us and the twelve runs' total from 37.3 s to 22.6 s (``make bench`` on commit f3d4578).
 
-In run 32, CI of commit 3caaa9c, the mutation check of release 1.0's configuration caught 30 of 30 mutants over all modules and 19 of 20 in control logic, one more in each group proved equivalent, against 30 of 30 and 17 of 20 before.
+In run 32, CI of commit 3caaa9c, the mutation check of release 1.0's configuration caught 30 of 30 mutants over all modules and 19 of 20 in control logic, one more in each group proved equivalent, against 30 of 30 and 17 of 20 before. Run 34 gave the same counts on commits e6c0698 and 64d396e. From commit fcf54d6 bench run test=reset_video fails on the released RTL (runs/eco.rst), so the mutation and coverage checks stop before any mutant is judged and stay open in tb/pending.
