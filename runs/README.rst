@@ -346,6 +346,36 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - 0
      - 9,355
      - release.rst
+   * - 34
+     - lock, design, bench, coverage and mutants of both configurations, with core cycles counted as edges and with the full-rate flush-end sweep
+     - e6c0698, 64d396e
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_grade.rst, eco.rst
+   * - 35
+     - CI on a clean clone, with the flush-handshake miss open
+     - 4ad547e
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release.rst
+   * - 36
+     - release 1.0 and 1.1: make signoff on a clean clone, open for the flush-handshake miss
+     - 551a80a
+     - +23.9 (sign-off)
+     - n/a
+     - +5.9 (sign-off)
+     - 0
+     - 0
+     - 9,355
+     - release.rst
 
 Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept. Runs 12 to 15 rebuilt the layout from synthesis on the fixed outline, after the core-reset fix of the second review; run 15 judged the layout of run 14. Runs 16 to 22 moved to the widened die and closed the clock-trunk rule (trunk_closure.rst); their setup slack counts the scan ports too, which the flow's constraints leave free.
 
@@ -353,4 +383,4 @@ Release 1.0 is the layout and the views of run 24, made on commit f59e4c9 from a
 
 Runs 25 and 26 are the release 1.1 ECO on the routed database of release 1.0 (runs/eco.rst). Their area is the flow's standard-cell area after the ECO. Run 27 judged the ECO database of run 26 with the release 1.1 configuration and wrote its record. Run 28, a release run of commit c00732c, failed the release 1.1 configuration for want of the equivalence reference. Release 1.1 is the layout and the views of run 29, made on commit ec7fe9d from a clean clone with an empty build folder. Run 30 judged the final bench of commit 26272dc.
 
-Runs 31 to 33 settle the surviving mutants, the frame-end case of finding E5 and the bench time. Run 31 is a series of equivalence runs, listed with their commands in mutants.rst and eco.rst. Run 33 rebuilt both layouts, whose DEFs equal those of run 29, and judged them with the new benches.
+Runs 31 to 33 settle the surviving mutants, the frame-end case of finding E5 and the bench time. Run 31 is a series of equivalence runs, listed with their commands in mutants.rst and eco.rst. Run 33 rebuilt both layouts, whose DEFs equal those of run 29, and judged them with the new benches. Runs 34 to 36 judged the benches that count core cycles in clock edges, with exact counts for the 1,188 MHz grade's core period, and that sweep video resets over the end of a joint flush. That sweep found the flush-handshake miss of both releases, which tb/pending lists, so run 36 left both configurations open.

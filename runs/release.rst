@@ -167,3 +167,37 @@ mutants caught, control logic    19 of 20               18 of 20
 ===============================  =====================  =====================
 
 The gate-level check passed every bench run on both netlists of each release, from three random starts and from all ones, the exact first-pixel counts included. The commits after 3caaa9c change the interface and the design review's text, add the equivalence runs' scripts, patches and make targets, and write these records. None of them changes a file that the sign-off command or the layout reads.
+
+Run 36 judged the benches that count core cycles in clock edges, hold exact counts for the 841.75 ps core period of the 1,188 MHz grade (runs/bench_grade.rst) and sweep video resets over the end of a joint flush (runs/eco.rst). It was ``make signoff`` without the release flag, on a clean clone of commit 551a80a with an empty build folder, from 03:25 to 04:33 UTC, with CI of commit 4ad547e (run 35) beside it. The release bars were not applied, because tb/pending now lists the flush-handshake miss of both releases, which a release run allows no room for. Both configurations gave SIGNOFF OPEN, with only the four checks of that miss open: the bench, gate-level, coverage and mutation checks. Every other check passed, the record checks among them, the views of both releases passed their check, every own check passed on both layouts, the whole-frame test of finding E5 passed, and release 1.1's bench at 841.75 ps passed eleven runs with test=reset_video open. The SHA-256 of release 1.0's DEF is ``15f2a5aaa97a1bb19cc8e656848e07c5416dcb55835aff06161d2920346d648e`` and that of the ECO's ``595b4eea9fee2b83f55dab53ba56ee8ef9eaee03a2d1e76160398c0d002273f2``. The DEFs of run 29 are not on this machine, so they were not compared line for line, but the layouts' recorded figures came out exactly as in runs/signoff.csv.
+
+::
+
+    OPEN  gatesim      22 of 24 items passed, 1269 s
+            fail synth/test=reset_video: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR at
+            246966.291 ns: video reset at edge k + 1 of a joint reset, core_clk stopped twice and restarted 5/8
+            into a video period: panel pixel offered, FRAME_COUNT 0, STATUS 0000000b; expected none, 0 and
+            frame_aborted [open: the same flush-handshake miss in test=reset_video, on the netlists]
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN view_renderer_eco (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN view_renderer (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+    views: pass, 13 files
+    views: pass, 13 files
+    checks passed: check-utilization check-skew check-slvt check-latency check-manufacturability check-manufacturability-probes check-scan check-xprop
+    checks passed: check-utilization check-skew check-slvt check-latency check-manufacturability check-manufacturability-probes check-scan check-xprop
+    frame end: 1080 rows, 8294400 panel pixels checked, input_overflow 1
+    bench at 0.84175 ns: 11 of 12 runs passed, 1 open, OPEN
+
+===============================  =====================  =====================
+item (run 36)                    release 1.0            release 1.1
+===============================  =====================  =====================
+setup, func, SS                  +24.0 ps               +23.9 ps
+hold, FF                         +5.9 ps                +5.9 ps
+power, workload, TT              70.9 mW                70.9 mW
+cell area                        9,349.5 um2            9,354.5 um2
+bench runs passed                11 of 12               11 of 12
+gate-level runs passed           22 of 24               22 of 24
+mutants caught                   not judged             not judged
+===============================  =====================  =====================
+
+The gate-level check passed the eleven other bench runs on both netlists of each release, from three random starts and from all ones, with the exact counts of 962 ps, and failed test=reset_video on every start at the same step as the RTL. With test=reset_video failing on the unmutated RTL, the coverage and mutation checks judged nothing. Their last counts are those of run 34. The run took 67 minutes and at most 14 GB.
