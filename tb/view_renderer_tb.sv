@@ -41,6 +41,7 @@ module view_renderer_tb;
   localparam int STATUS_DONE = 2;
   localparam int STATUS_PENDING = 8;
   localparam int STATUS_CORE_RESET = 9;
+  localparam logic [31:0] STATUS_UNUSED = 32'hFFFF_FCF8;
 
   // settings slots: case frames at case * CASE_FRAMES + frame, then the bench's own
   localparam int SLOT_TOTAL = 64;
@@ -51,7 +52,7 @@ module view_renderer_tb;
 
   // expected frames
   localparam int EXPECT_SPACE = 262144;
-  localparam int FRAME_LIMIT = 64;
+  localparam int FRAME_LIMIT = 256;
   localparam int COMPLETE = 0;
   localparam int ABORTABLE = 1;
   localparam int CUTTABLE = 2;
@@ -148,6 +149,7 @@ module view_renderer_tb;
   int core_period_fs = 962000;
   bit video_running = 1'b1;
   bit core_running = 1'b1;
+  bit reg_running = 1'b1;
 
   initial begin
     real period;
@@ -190,7 +192,9 @@ module view_renderer_tb;
     #6.291;
     forever begin
       #(REG_HALF);
-      reg_clk = ~reg_clk;
+      reg_clk = reg_running;
+      #(REG_HALF);
+      reg_clk = 1'b0;
     end
   end
 
@@ -230,7 +234,10 @@ module view_renderer_tb;
     core_sync <= {core_sync[0], core_rst_n};
   end
 
+  int reg_edge_count = 0;
+
   always @(posedge reg_clk) begin
+    reg_edge_count++;
     reg_reset_applied <= !reg_sync[1];
     if (!reg_sync[1]) reg_judged <= 1'b1;
     reg_sync <= {reg_sync[0], reg_rst_n};
@@ -545,6 +552,12 @@ module view_renderer_tb;
   int frame_seen [0:FRAME_LIMIT-1];
   int frame_total = 0;
 
+  // a quiet frame keeps its first mismatch for the run that expects it, which reports it once, so that one bad frame
+  // does not use up the error limit
+  bit frame_quiet [0:FRAME_LIMIT-1];
+  int frame_errors [0:FRAME_LIMIT-1];
+  string frame_error_text [0:FRAME_LIMIT-1];
+
   function automatic int add_frame(input int base, input int length, input int policy);
     if (frame_total >= FRAME_LIMIT) begin
       fail("expected frame table full");
@@ -554,6 +567,9 @@ module view_renderer_tb;
     frame_length[frame_total] = length;
     frame_policy[frame_total] = policy;
     frame_seen[frame_total] = 0;
+    frame_quiet[frame_total] = 1'b0;
+    frame_errors[frame_total] = 0;
+    frame_error_text[frame_total] = "";
     frame_total++;
     return frame_total - 1;
   endfunction
@@ -742,6 +758,15 @@ module view_renderer_tb;
     pair_end_previous = accept_edge;
   endfunction
 
+  function automatic void frame_fault(input string message);
+    if (!frame_quiet[check_frame]) begin
+      fail(message);
+    end else begin
+      if (frame_errors[check_frame] == 0) frame_error_text[check_frame] = message;
+      frame_errors[check_frame]++;
+    end
+  endfunction
+
   function automatic void accept_pixel(input logic [31:0] seen, input longint accept_edge);
     logic [31:0] expected;
     bit done;
@@ -759,11 +784,11 @@ module view_renderer_tb;
           close_frame();
         end else if (seen[31] === 1'b1 && check_pixel == 0 && check_frame + 1 < frame_total &&
                      seen === expect_memory[frame_base[check_frame + 1]]) begin
-          fail($sformatf("frame %0d was not rendered, the next frame came instead", check_frame));
+          frame_fault($sformatf("frame %0d was not rendered, the next frame came instead", check_frame));
           close_frame();
         end else begin
-          fail($sformatf("frame %0d line %0d x %0d: expected %08h, seen %08h", check_frame, check_pixel / LINE_PIXELS,
-                         check_pixel % LINE_PIXELS, expected, seen));
+          frame_fault($sformatf("frame %0d line %0d x %0d: expected %08h, seen %08h", check_frame,
+                                check_pixel / LINE_PIXELS, check_pixel % LINE_PIXELS, expected, seen));
           done = 1'b1;
         end
       end
@@ -962,7 +987,7 @@ module view_renderer_tb;
     if (done >= 0 && data[STATUS_DONE] !== done[0]) fail($sformatf("%s: STATUS %08h, frame_done should be %0d", what, data, done));
     if (pending >= 0 && data[STATUS_PENDING] !== pending[0]) fail($sformatf("%s: STATUS %08h, commit_pending should be %0d", what, data, pending));
     if (data[STATUS_CORE_RESET] !== 1'b0) fail($sformatf("%s: STATUS %08h, core_in_reset should be 0", what, data));
-    if ((data & 32'hFFFF_FCF8) !== 32'h0) fail($sformatf("%s: STATUS %08h has unused bits set", what, data));
+    if ((data & STATUS_UNUSED) !== 32'h0) fail($sformatf("%s: STATUS %08h has unused bits set", what, data));
   endtask
 
   // video driver
@@ -2301,6 +2326,401 @@ module view_renderer_tb;
     reg_expect(ADDRESS_FRAME_COUNT, 1, 32'hFFFF_FFFF, "FRAME_COUNT at the end");
   endtask
 
+  // stopped clocks around register and core resets
+  // *View renderer interface* lets core_clk stop: a COMMIT may be written while it is stopped or the core is in reset
+  // (section "Requests that meet"), and *View renderer specification*, section "Resets", keeps a flush open until the
+  // stopped clock runs again. *View renderer integration*, section "Clocks", asks for the full core rate only while
+  // video arrives, so core_clk stops here only while no pixel arrives. each reset is held for four edges of its own
+  // clock while that clock runs, as *View renderer interface*, section "Resets at the ports", requires, and nothing in
+  // the documents keeps reg_clk running around a core reset. the register side counts its promises in register cycles
+  // ("within four register cycles", "within about three register cycles before the reset"), which here are rising edges
+  // of reg_clk, however long it stands still.
+  localparam int EVENT_NONE = 0;
+  localparam int EVENT_DONE = 1;
+  localparam int EVENT_ABORTED = 2;
+  localparam int EVENT_OVERRUN = 3;
+  localparam int SWEEP_EVENTS = 4;
+  localparam int SWEEP_ROW_PIXELS = 64;
+  localparam real REG_FIRST_RISE = 16.291;
+
+  int sweep_row = 0;
+  int sweep_overrun_rows [0:2];
+  int sweep_base_slot = 0;
+  int sweep_alt_slot = 0;
+  int sweep_check_base [0:1];
+  int sweep_closing_base = 0;
+  int sweep_overrun_base = 0;
+  int sweep_steps = 0;
+  int sweep_failures = 0;
+  string sweep_faults = "";
+  bit sweep_commit_done = 1'b0;
+  logic [31:0] sweep_commit_data;
+
+  function automatic string event_name(input int kind);
+    case (kind)
+      EVENT_DONE: return "frame_done crossing";
+      EVENT_ABORTED: return "frame_aborted crossing";
+      EVENT_OVERRUN: return "overrun crossing";
+      default: return "no event";
+    endcase
+  endfunction
+
+  function automatic string commit_name(input int commit_stop);
+    string name;
+    name = "no COMMIT";
+    if (commit_stop == 0) name = "COMMIT open, reg_clk stopped after edge n";
+    if (commit_stop > 0) name = $sformatf("COMMIT open, reg_clk stopped after edge n + %0d", commit_stop);
+    return name;
+  endfunction
+
+  function automatic void sweep_note(input string text);
+    if (sweep_faults == "") sweep_faults = text;
+    else sweep_faults = {sweep_faults, "; ", text};
+  endfunction
+
+  // the first rising edge of reg_clk after the given time, whether or not the clock runs
+  function automatic real reg_slot_after(input real time_ns);
+    return REG_FIRST_RISE + 2.0 * REG_HALF * ($floor((time_ns - REG_FIRST_RISE) / (2.0 * REG_HALF)) + 1.0);
+  endfunction
+
+  task automatic until_reg_edge(input int edge_index);
+    while (reg_edge_count < edge_index) @(reg_edge_count);
+  endtask
+
+  function automatic int sweep_frame(input int base, input int length, input int policy);
+    int frame;
+    frame = add_frame(base, length, policy);
+    frame_quiet[frame] = 1'b1;
+    return frame;
+  endfunction
+
+  // a bit given as -1 may read either way
+  task automatic sweep_status(input int overrun, input int aborted, input int done, input int pending,
+                              input string when);
+    logic [31:0] data;
+    logic [31:0] expected;
+    logic [31:0] mask;
+    int bits [0:3];
+    int values [0:3];
+    bits = '{STATUS_OVERRUN, STATUS_ABORTED, STATUS_DONE, STATUS_PENDING};
+    values = '{overrun, aborted, done, pending};
+    expected = 32'h0;
+    mask = STATUS_UNUSED | (32'h1 << STATUS_CORE_RESET);
+    for (int i = 0; i < 4; i++) begin
+      if (values[i] >= 0) begin
+        mask[bits[i]] = 1'b1;
+        expected[bits[i]] = values[i][0];
+      end
+    end
+    reg_read_word(ADDRESS_STATUS, data);
+    if ((data & mask) !== (expected & mask))
+      sweep_note($sformatf("STATUS %08h %s, expected %08h under mask %08h", data, when, expected, mask));
+  endtask
+
+  task automatic sweep_frame_count(input int expected, input string when);
+    logic [31:0] data;
+    reg_read_word(ADDRESS_FRAME_COUNT, data);
+    if (data !== expected) sweep_note($sformatf("FRAME_COUNT %0d %s, expected %0d", data, when, expected));
+  endtask
+
+  // rows 0 and 1 of a frame, then the line start of row 2, which finds the depth buffer of row 0 held by its warp and
+  // is dropped as an overrun. with stop_core the core clock stops at the first core edge after the video edge that
+  // samples that line start, before the FIFO shows it to the core, so the core drops the row only once its clock runs
+  // again.
+  task automatic sweep_overrun(input bit stop_core);
+    logic [39:0] word;
+    send_workload_row(sweep_overrun_rows[0], SWEEP_ROW_PIXELS, 1'b1, 1'b0, 0);
+    send_workload_row(sweep_overrun_rows[1], SWEEP_ROW_PIXELS, 1'b0, 1'b0, 0);
+    word = video_memory[case_row_start[WORKLOAD][sweep_overrun_rows[2]]];
+    word[39:38] = 2'b01;
+    video_send(word);
+    @(posedge video_clk);
+    if (stop_core) begin
+      @(posedge core_clk);
+      core_running = 1'b0;
+    end
+    video_idle(1);
+  endtask
+
+  // waits for the frames of a step, and cuts those that do not come, so that the checker is in line for the next step
+  task automatic sweep_frames(input int first);
+    real deadline;
+    deadline = $realtime + 40000.0;
+    while (check_frame < frame_total && $realtime < deadline) #10.0;
+    if (check_frame < frame_total) begin
+      sweep_note($sformatf("frame %0d not rendered within 40 us", check_frame));
+      cut_outstanding();
+    end
+    for (int f = first; f < frame_total; f++)
+      if (frame_errors[f] > 0)
+        sweep_note($sformatf("%0d pixel faults, the first: %s", frame_errors[f], frame_error_text[f]));
+  endtask
+
+  // sets the check row, the two settings slots and their expected frames, then leaves no frame in progress, the base
+  // set in force and STATUS clear
+  task automatic sweep_start();
+    sweep_base_slot = WORKLOAD * CASE_FRAMES;
+    sweep_alt_slot = VARIANT_SLOT;
+    sweep_row = next_workload_row();
+    for (int i = 0; i < 3; i++) sweep_overrun_rows[i] = next_workload_row();
+    model_row_count = 0;
+    model_use_row(0, case_row_start[WORKLOAD][sweep_row], SWEEP_ROW_PIXELS);
+    sweep_check_base[0] = model_render(sweep_base_slot);
+    sweep_check_base[1] = model_render(sweep_alt_slot);
+    model_row_count = 0;
+    model_use_row(0, case_row_start[WORKLOAD][0], 1);
+    sweep_closing_base = model_render(sweep_base_slot);
+    model_row_count = 0;
+    model_use_row(0, case_row_start[WORKLOAD][sweep_overrun_rows[0]], SWEEP_ROW_PIXELS);
+    model_use_row(1, case_row_start[WORKLOAD][sweep_overrun_rows[1]], SWEEP_ROW_PIXELS);
+    sweep_overrun_base = model_render(sweep_base_slot);
+    sweep_steps = 0;
+    sweep_failures = 0;
+
+    pulse_video_reset();
+    video_idle(16);
+    write_settings(sweep_base_slot);
+    commit_settings(1'b1);
+    send_closing_pixel();
+    pulse_video_reset();
+    video_idle(16);
+    repeat (8) @(negedge reg_clk);
+    reg_write_word(ADDRESS_STATUS, 32'hF);
+    check_status(0, 0, 0, 0, "before the stopped-clock sweep");
+  endtask
+
+  // the check frame, with the set that the step leaves in force. a COMMIT of the base set between its frame start and
+  // the closing one puts that set back, and a video reset drops the frame that the closing pixel opens.
+  task automatic sweep_finish(input string what, input int first_frame, input int slot, input bit commit);
+    void'(sweep_frame(sweep_check_base[slot], PAIR_PIXELS, COMPLETE));
+    send_workload_row(sweep_row, SWEEP_ROW_PIXELS, 1'b1);
+    video_idle(16);
+    if (commit) begin
+      sweep_status(-1, -1, -1, 0, "after the frame start that takes the committed set");
+      write_settings(sweep_base_slot);
+      commit_settings(1'b1);
+    end
+    send_closing_pixel();
+    sweep_frames(first_frame);
+    pulse_video_reset();
+    video_idle(16);
+    repeat (8) @(negedge reg_clk);
+    reg_write_word(ADDRESS_STATUS, 32'hF);
+    sweep_status(0, 0, 0, 0, "after the step");
+    sweep_steps++;
+    if (sweep_faults == "") begin
+      $display("%s: as documented", what);
+    end else begin
+      sweep_failures++;
+      fail({what, ": ", sweep_faults});
+    end
+  endtask
+
+  // register resets with core_clk stopped
+  // core_clk stops before the COMMIT, which is first sampled at edge n = j - 2, and restarts phase eighths of a
+  // reg_clk period after edge k + 1, the last at which the register logic is in reset, so every event that the core
+  // raises after the restart must be recorded. each event is left pending in the core, which raises it once its clock
+  // runs: the last pixels of a frame held by panel_ready, a video reset that the core has not seen, and the line start
+  // of a row that the core will drop. the COMMIT gets no reg_ack, and the core must still take the set, as pending,
+  // and apply it at the next frame start.
+  task automatic register_reset_step(input int phase, input bit commit, input int event_kind);
+    string what;
+    int first_frame;
+    int frame;
+    int count_before;
+    int release_edge;
+    real commit_time;
+    logic [31:0] data;
+
+    what = "no COMMIT";
+    if (commit) what = "COMMIT open";
+    what = $sformatf("register reset, core_clk stopped and restarted %0d/8 of a period after edge k + 1, %s, %s", phase,
+                     what, event_name(event_kind));
+    sweep_faults = "";
+    first_frame = frame_total;
+    reg_read_word(ADDRESS_FRAME_COUNT, data);
+    count_before = data;
+    if (commit) write_settings(sweep_alt_slot);
+
+    case (event_kind)
+      EVENT_DONE: begin
+        frame = sweep_frame(sweep_check_base[0], PAIR_PIXELS, COMPLETE);
+        hold_frame = frame;
+        hold_pixel = PAIR_PIXELS - 3;
+        void'(sweep_frame(sweep_closing_base, PAIR_PIXELS, COMPLETE));
+        send_workload_row(sweep_row, SWEEP_ROW_PIXELS, 1'b1);
+        video_idle(16);
+        send_closing_pixel();
+        while (!hold_reached) @(hold_reached);
+        core_running = 1'b0;
+        hold_reached = 1'b0;
+        hold_frame = -1;
+        ready_forced_low = 1'b0;
+      end
+      EVENT_ABORTED: begin
+        send_closing_pixel();
+        video_idle(16);
+        core_running = 1'b0;
+        pulse_video_reset();
+      end
+      EVENT_OVERRUN: begin
+        void'(sweep_frame(sweep_overrun_base, 2 * PAIR_PIXELS, ABORTABLE));
+        sweep_overrun(1'b1);
+      end
+      default: core_running = 1'b0;
+    endcase
+
+    // k is release_edge, j is k - 4 and n is k - 6
+    release_edge = reg_edge_count + 9;
+    commit_time = $realtime;
+    if (commit) begin
+      until_reg_edge(release_edge - 7);
+      @(negedge reg_clk);
+      commit_time = $realtime;
+      reg_req = 1'b1;
+      reg_write = 1'b1;
+      reg_addr = ADDRESS_COMMIT;
+      reg_wdata = 32'h0;
+    end
+    until_reg_edge(release_edge - 5);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b0;
+    until_reg_edge(release_edge - 2);
+    @(negedge reg_clk);
+    reg_req = 1'b0;
+    reg_write = 1'b0;
+    reg_addr = 8'h00;
+    until_reg_edge(release_edge - 1);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+    until_reg_edge(release_edge + 1);
+    #(phase * REG_HALF / 4.0);
+    core_running = 1'b1;
+    if (commit && last_ack_time > commit_time) sweep_note("the COMMIT cut by the register reset was acknowledged");
+
+    // events are due within four register cycles, and the held frame and the overrun row take a few core cycles
+    repeat (12) @(negedge reg_clk);
+    if (event_kind == EVENT_OVERRUN) drain(3000);
+    sweep_status(int'(event_kind == EVENT_OVERRUN), int'(event_kind == EVENT_ABORTED || event_kind == EVENT_OVERRUN),
+                 int'(event_kind == EVENT_DONE), int'(commit), "after the register reset");
+    sweep_frame_count(count_before + int'(event_kind == EVENT_DONE), "after the register reset");
+    sweep_finish(what, first_frame, int'(commit), commit);
+  endtask
+
+  // every event at every phase without a COMMIT, then a COMMIT at every phase with the events in turn. a step gathers
+  // its faults into one error, and the COMMIT steps come last, so that a miss there hides no other step.
+  task automatic register_reset_sweep();
+    sweep_start();
+    for (int phase = 0; phase < 8; phase++)
+      for (int kind = EVENT_NONE; kind < SWEEP_EVENTS; kind++) register_reset_step(phase, 1'b0, kind);
+    for (int phase = 0; phase < 8; phase++) register_reset_step(phase, 1'b1, phase % SWEEP_EVENTS);
+    $display("register resets with core_clk stopped: %0d steps, %0d failed", sweep_steps, sweep_failures);
+  endtask
+
+  // core resets with reg_clk stopped
+  // reg_clk stops after the edge that takes the COMMIT (edge n) or the one after it, or after any edge without one,
+  // and starts again at the first of its rising edges that comes (phase + 1/2) eighths of its period after core_rst_n
+  // falls. the reset lasts four core cycles, so at the first phases the register side runs again before the core
+  // logic leaves reset. the events are raised while reg_clk is stopped, so no register cycle passes between them and
+  // the reset: frame_done and overrun may then be lost, and frame_aborted is set by the reset itself. the COMMIT must
+  // be acknowledged only after the core has taken the resent set, which it takes only after core_in_reset has fallen.
+  task automatic core_reset_step(input int phase, input int commit_stop, input int event_kind);
+    string what;
+    int first_frame;
+    int frame;
+    int commit_edge;
+    bit commit;
+    real restart;
+    logic [31:0] data;
+
+    commit = commit_stop >= 0;
+    what = $sformatf("core reset, reg_clk stopped and restarted %0d/8 of a period after core_rst_n falls, %s, %s",
+                     phase, commit_name(commit_stop), event_name(event_kind));
+    sweep_faults = "";
+    first_frame = frame_total;
+    if (commit) write_settings(sweep_alt_slot);
+    if (event_kind == EVENT_DONE) begin
+      frame = sweep_frame(sweep_check_base[0], PAIR_PIXELS, COMPLETE);
+      hold_frame = frame;
+      hold_pixel = PAIR_PIXELS - 3;
+      send_workload_row(sweep_row, SWEEP_ROW_PIXELS, 1'b1);
+      video_idle(16);
+      send_closing_pixel();
+      while (!hold_reached) @(hold_reached);
+    end
+    if (event_kind == EVENT_ABORTED) begin
+      send_closing_pixel();
+      video_idle(16);
+    end
+
+    @(negedge reg_clk);
+    commit_edge = reg_edge_count + 1;
+    sweep_commit_done = 1'b0;
+    if (commit) begin
+      fork
+        begin
+          reg_access(1'b1, ADDRESS_COMMIT, 32'h0, sweep_commit_data, 1'b1, 200);
+          sweep_commit_done = 1'b1;
+        end
+      join_none
+    end
+    until_reg_edge(commit ? commit_edge + commit_stop : commit_edge);
+    reg_running = 1'b0;
+
+    case (event_kind)
+      EVENT_DONE: begin
+        hold_reached = 1'b0;
+        hold_frame = -1;
+        ready_forced_low = 1'b0;
+        drain(30);
+      end
+      EVENT_ABORTED: begin
+        pulse_video_reset();
+        video_idle(16);
+      end
+      EVENT_OVERRUN: begin
+        void'(sweep_frame(sweep_overrun_base, 2 * PAIR_PIXELS, ABORTABLE));
+        sweep_overrun(1'b0);
+        drain(200);
+      end
+      default: ;
+    endcase
+
+    // at least one rising edge of reg_clk is left out
+    restart = reg_slot_after($realtime + 3.0 * REG_HALF);
+    #(restart - (phase + 0.5) * REG_HALF / 4.0 - $realtime);
+    reg_running = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    cut_outstanding();
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    if (commit) begin
+      while (!sweep_commit_done) @(sweep_commit_done);
+      reg_read_word(ADDRESS_STATUS, data);
+      if (data[STATUS_CORE_RESET] !== 1'b0)
+        sweep_note($sformatf("STATUS %08h right after the COMMIT's reg_ack, before the core can take the set", data));
+    end
+
+    // the settings resend has no acknowledge of its own
+    repeat (40) @(negedge reg_clk);
+    sweep_status(event_kind == EVENT_OVERRUN ? -1 : 0, 1, event_kind == EVENT_DONE ? -1 : 0, 0, "after the core reset");
+    sweep_frame_count(0, "after the core reset");
+    sweep_finish(what, first_frame, int'(commit), commit);
+  endtask
+
+  // every event at every phase without a COMMIT, then, for each of the two edges after which reg_clk stops, a COMMIT at
+  // every phase with the events in turn. the COMMIT steps come last, as in the register reset sweep.
+  task automatic core_reset_sweep();
+    sweep_start();
+    for (int phase = 0; phase < 8; phase++)
+      for (int kind = EVENT_NONE; kind < SWEEP_EVENTS; kind++) core_reset_step(phase, -1, kind);
+    for (int phase = 0; phase < 8; phase++) core_reset_step(phase, 0, phase % SWEEP_EVENTS);
+    for (int phase = 0; phase < 8; phase++) core_reset_step(phase, 1, (phase + 2) % SWEEP_EVENTS);
+    $display("core resets with reg_clk stopped: %0d steps, %0d failed", sweep_steps, sweep_failures);
+  endtask
+
   // main
   initial begin
     real watchdog_ns;
@@ -2327,8 +2747,10 @@ module view_renderer_tb;
     case (test_name)
       "workload", "backpressure": watchdog_ns = 400000.0;
       "stall": watchdog_ns = 500000.0;
-      "reset_core", "reset_video": watchdog_ns = 800000.0;
-      "reset_reg", "short_frame": watchdog_ns = 500000.0;
+      "reset_core": watchdog_ns = 2400000.0;
+      "reset_video": watchdog_ns = 800000.0;
+      "reset_reg": watchdog_ns = 1800000.0;
+      "short_frame": watchdog_ns = 500000.0;
       default: watchdog_ns = 300000.0;
     endcase
     fork
@@ -2359,11 +2781,13 @@ module view_renderer_tb;
         test_reset_core();
         test_reset_settings();
         test_reset_events();
+        core_reset_sweep();
       end
       "reset_video": test_reset_video();
       "reset_reg": begin
         test_reset_reg();
         test_power_cycle();
+        register_reset_sweep();
       end
       "registers": test_registers();
       "extremes": test_extremes();
