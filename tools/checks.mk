@@ -11,7 +11,7 @@ LATENCY_SOURCES = $(addprefix $(LATENCY_RTL)/,clock_gate.sv disparity_select.sv 
 # four-state run from all unknown, on the RTL of a file list
 XPROP_RTL_LIST ?= $(RTL_LIST)
 
-.PHONY: check-latency check-xprop check-scan check-frame-end check-bench-grade
+.PHONY: check-latency check-xprop check-scan check-frame-end check-bench-grade check-fifo
 
 check-latency:
 	@mkdir -p $(CHECKS_DIR)/latency
@@ -41,18 +41,31 @@ check-frame-end: $(ECO_DESIGN)
 	  [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(FRAME_END_LOG) && ! grep -q "^ERROR\|^BENCH FAIL" $(FRAME_END_LOG) && \
 	  grep -qx "frame end: 1080 rows, 8294400 panel pixels checked, input_overflow 1" $(FRAME_END_LOG)
 
-# release 1.1's bench runs at the core period of the 1,188 MHz grade, whose exact counts the bench holds beside those
+# release 1.2's bench runs at the core period of the 1,188 MHz grade, whose exact counts the bench holds beside those
 # of 962 ps. the bench is built once and its runs go side by side, each needing BENCH PASS and no error line.
 GRADE_BENCH_DIR = $(abspath $(CHECKS_DIR))/bench_grade
+GRADE_BENCH_SOURCE ?= $(ECO12_SOURCE)
+GRADE_BENCH_DESIGN ?= $(ECO12_DESIGN)
 
-check-bench-grade: $(ECO_DESIGN)
+check-bench-grade: $(GRADE_BENCH_DESIGN)
 	@rm -rf $(GRADE_BENCH_DIR); mkdir -p $(GRADE_BENCH_DIR)
-	cd $(ECO_SOURCE) && $(VERILATE) --binary --timing -Wno-fatal -j 4 --top-module view_renderer_tb \
+	cd $(GRADE_BENCH_SOURCE) && $(VERILATE) --binary --timing -Wno-fatal -j 4 --top-module view_renderer_tb \
 	  -Mdir $(GRADE_BENCH_DIR)/obj -o bench $(CELL_MODELS) -f rtl/files.f tb/view_renderer_tb.sv \
 	  > $(GRADE_BENCH_DIR)/build.log 2>&1 || { tail -n 20 $(GRADE_BENCH_DIR)/build.log; exit 1; }
-	$(PYTHON) scripts/bench_period.py --design $(ECO_DESIGN) --binary $(GRADE_BENCH_DIR)/obj/bench --cwd $(ECO_SOURCE) \
+	$(PYTHON) scripts/bench_period.py --design $(GRADE_BENCH_DESIGN) --binary $(GRADE_BENCH_DIR)/obj/bench --cwd $(GRADE_BENCH_SOURCE) \
 	  --period-ns $(GRADE_CORE_PERIOD_NS) --out $(GRADE_BENCH_DIR) --jobs 6 \
 	  --show "first pixel of each" --show "a row of 64 pixels closed" --pending tb/pending --key project:check-bench-grade
+
+# the input FIFO alone, on release 1.2's and release 1.1's RTL at each core period. the RTL sets no time unit, so the
+# simulator gives it one. release 1.1's runs fail on the stale acknowledge and are listed in tb/pending.
+FIFO_BENCH_FILES = tb/fifo/fifo_bench_pkg.sv tb/fifo/sync_bit.sv {rtl}/async_fifo.sv {rtl}/clock_gate.sv \
+  tb/cells/ICGx1_ASAP7_75t_L.sv tb/fifo/async_fifo_tb.sv
+
+check-fifo: $(ECO_DESIGN) $(ECO12_DESIGN)
+	$(PYTHON) scripts/fifo_bench.py --out $(CHECKS_DIR)/fifo --jobs 4 --seed $(FIFO_SEED) --cases $(FIFO_CASES) \
+	  --simulate "$(SIMULATE) --timescale 1ns/1ps --threads 1 $(FIFO_BENCH_FILES) --top async_fifo_tb {plusargs}" \
+	  --release release_1_2 $(FIFO_RTL_1_2) --release release_1_1 $(FIFO_RTL_1_1) +exact_edges=0 \
+	  --period-ns $(FIFO_CORE_PERIODS_NS) --pending tb/pending --key project:check-fifo
 
 # Gate-level models: the kit models RVT cells only, so the script maps each LVT and SLVT cell to its
 # RVT twin. Timing checks are off, because the shift runs without delays.
