@@ -11,13 +11,17 @@ include flow/flow.mk
 include flow/views.mk
 include flow/pictures.mk
 include flow/eco.mk
+include flow/crossing.mk
 include tools/eco.mk
+include flow/eco12.mk
+include tools/eco12.mk
 include tools/checks.mk
 include tools/proofs.mk
 include scripts/checks.mk
 
-.PHONY: all ci test model-test docs-check bench mutants coverage early signoff cases views views-1.0 \
-  eco-model-test eco-bench eco-mutants checks-eco ci-checks ci-eco ci-layout
+.PHONY: all ci test model-test docs-check bench mutants coverage early signoff cases views views-1.0 views-1.1 \
+  eco-model-test eco-bench eco-mutants checks-eco ci-checks ci-eco ci-layout \
+  eco12-model-test eco12-bench eco12-mutants checks-eco12 ci-eco12
 
 all: place
 
@@ -58,10 +62,22 @@ eco-bench: $(ECO_DESIGN)
 eco-mutants: $(ECO_DESIGN)
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 6
 
-# CI runs three lanes side by side: the short checks with the released bench, the ECO's patched copy,
+# release 1.2: the same for its patched copy and configuration
+ECO12_CONFIG := signoff/view_renderer_1_2.toml
+
+eco12-model-test: $(ECO12_DESIGN)
+	cd $(ECO12_SOURCE) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+eco12-bench: $(ECO12_DESIGN)
+	$(SIGNOFF) run $(ECO12_CONFIG) --only lock,design,bench --out build/signoff/eco12_bench
+
+eco12-mutants: $(ECO12_DESIGN)
+	$(SIGNOFF) run $(ECO12_CONFIG) --only lock,design,bench,coverage,mutants -j 6
+
+# CI runs four lanes side by side: the short checks with the released bench, each ECO's patched copy,
 # and the layout through placement. Each lane's output is printed when it ends.
 ci:
-	$(MAKE) -j 3 --output-sync=target ci-checks ci-eco ci-layout
+	$(MAKE) -j 4 --output-sync=target ci-checks ci-eco ci-eco12 ci-layout
 	@echo "CI PASS"
 
 ci-checks:
@@ -75,8 +91,14 @@ ci-checks:
 ci-eco:
 	$(MAKE) eco-model-test
 	$(MAKE) check-frame-end CHECKS_DIR=$(ECO_DIR)/checks
-	$(MAKE) check-bench-grade CHECKS_DIR=$(ECO_DIR)/checks
 	$(MAKE) eco-mutants
+
+ci-eco12:
+	$(MAKE) eco12-model-test
+	$(MAKE) check-frame-end CHECKS_DIR=$(ECO12_DIR)/checks FRAME_END_SOURCE=$(ECO12_SOURCE)
+	$(MAKE) check-bench-grade CHECKS_DIR=$(ECO12_DIR)/checks
+	$(MAKE) check-fifo CHECKS_DIR=$(ECO12_DIR)/checks
+	$(MAKE) eco12-mutants
 
 ci-layout:
 	$(MAKE) place
@@ -87,16 +109,18 @@ ci-layout:
 
 test: ci
 
-# whole sign-off of the released layout and of the ECO on it, the hand-off views of both and the
-# project's own checks on both; a release adds SIGNOFF_FLAGS=--release, which allows nothing open and
-# holds the main figures to runs/signoff.csv, written by earlier whole runs with --record. The views
-# and own checks run beside the two sign-off runs, with their output kept in build/signoff_extras.log
-# and printed at the end. Every step runs, and the target fails if one of them failed.
+# whole sign-off of the released layout and of both ECOs, the hand-off views of the three releases
+# and the project's own checks on each; a release adds SIGNOFF_FLAGS=--release, which allows nothing
+# open and holds the main figures to runs/signoff.csv, written by earlier whole runs with --record.
+# The views and own checks run beside the sign-off runs, with their output kept in
+# build/signoff_extras.log and printed at the end. The sign-off runs go one after another, each with
+# the machine's cores and memory to itself. Every step runs, and the target fails if one of them failed.
 SIGNOFF_FLAGS ?=
-signoff: final eco-final
+signoff: final eco-final eco12-final
 	status=0; \
-	{ $(MAKE) --no-print-directory views-1.0 views checks checks-eco -k > build/signoff_extras.log 2>&1; \
-	  echo $$? > build/signoff_extras.status; } & \
+	{ $(MAKE) --no-print-directory views-1.0 views-1.1 views checks checks-eco checks-eco12 -k \
+	  > build/signoff_extras.log 2>&1; echo $$? > build/signoff_extras.status; } & \
+	$(SIGNOFF) run $(ECO12_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	wait; \
@@ -104,16 +128,21 @@ signoff: final eco-final
 	[ "$$(cat build/signoff_extras.status)" = 0 ] || { echo "views or own checks failed"; status=1; }; \
 	exit $$status
 
-# hand-off views: release 1.1 from the ECO's database into build/views, release 1.0 from the released one
+# hand-off views: release 1.2 from its ECO database into build/views, release 1.1 into build/views_1_1
+# and release 1.0 from the released database into build/views_1_0
 ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_FUNC_SDC := $(ECO_DIR)/func.sdc
+ECO12_FUNC_SDC := $(ECO12_DIR)/func.sdc
 
-$(ECO_FUNC_SDC): constraints/view_renderer_func.sdc constraints/view_renderer_eco_func.sdc
+$(ECO_FUNC_SDC) $(ECO12_FUNC_SDC): constraints/view_renderer_func.sdc constraints/view_renderer_eco_func.sdc
 	mkdir -p $(@D)
 	cat $^ > $@
 
-views: eco-final $(ECO_FUNC_SDC)
-	$(MAKE) --no-print-directory handoff-views VIEW_SOURCE=$(ECO_FINAL_DIR) VIEWS_DIR=build/views SDC_func=$(ECO_FUNC_SDC)
+views: eco12-final $(ECO12_FUNC_SDC)
+	$(MAKE) --no-print-directory handoff-views VIEW_SOURCE=$(ECO12_FINAL_DIR) VIEWS_DIR=build/views SDC_func=$(ECO12_FUNC_SDC)
+
+views-1.1: eco-final $(ECO_FUNC_SDC)
+	$(MAKE) --no-print-directory handoff-views VIEW_SOURCE=$(ECO_FINAL_DIR) VIEWS_DIR=build/views_1_1 SDC_func=$(ECO_FUNC_SDC)
 
 views-1.0: final
 	$(MAKE) --no-print-directory handoff-views VIEWS_DIR=build/views_1_0
@@ -124,4 +153,12 @@ checks-eco: eco-final $(ECO_FUNC_SDC)
 	  CHECK_CHAINS=$(ECO_DIR)/scan_chains.txt CHECK_SDC=$(ECO_FUNC_SDC) CHECKS_DIR=$(ECO_DIR)/checks \
 	  LATENCY_RTL=$(ECO_SOURCE)/rtl XPROP_RTL_LIST=$(ECO_RTL_LIST)
 	$(MAKE) --no-print-directory check-frame-end CHECKS_DIR=$(ECO_DIR)/checks
-	$(MAKE) --no-print-directory check-bench-grade CHECKS_DIR=$(ECO_DIR)/checks
+
+# the same on release 1.2's database, with its patched RTL; the grade's bench runs on release 1.2
+checks-eco12: eco12-final $(ECO12_FUNC_SDC)
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO12_FINAL_DIR)/6_final.def \
+	  CHECK_NETLIST=$(ECO12_FINAL_DIR)/6_final.v CHECK_CHAINS=$(ECO12_CHAINS) CHECK_SDC=$(ECO12_FUNC_SDC) \
+	  CHECKS_DIR=$(ECO12_DIR)/checks LATENCY_RTL=$(ECO12_SOURCE)/rtl XPROP_RTL_LIST=$(ECO12_RTL_LIST)
+	$(MAKE) --no-print-directory check-frame-end CHECKS_DIR=$(ECO12_DIR)/checks FRAME_END_SOURCE=$(ECO12_SOURCE)
+	$(MAKE) --no-print-directory check-bench-grade CHECKS_DIR=$(ECO12_DIR)/checks
+	$(MAKE) --no-print-directory check-fifo CHECKS_DIR=$(ECO12_DIR)/checks

@@ -71,6 +71,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF with the SRAM macros")
     parser.add_argument("--out", required=True, help="picture (PNG)")
     parser.add_argument("--width", type=int, default=1000)
+    parser.add_argument("--title", default="view_renderer release 1.1: the input overflow ECO's cells, the macros and the FIFO")
     args = parser.parse_args()
 
     added, removed = read_changes(args.changes)
@@ -119,7 +120,7 @@ def main():
         mark("removed", *start_cells[name])
         counts["removed"] += 1
 
-    canvas.text(legend, "view_renderer release 1.1: the input overflow ECO's cells, the macros and the FIFO",
+    canvas.text(legend, args.title,
                 die.left, die.top + 8, pixels=pictures.TITLE_PIXELS, align="left")
     captions = {"added": f"{counts['added']} cells added", "removed": f"{counts['removed']} cells removed",
                 "fifo": f"input FIFO ({counts['fifo']} cells)",

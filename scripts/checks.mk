@@ -14,6 +14,14 @@ SHIFT_PERIOD_NS := 10
 
 # core period of the 1,188 MHz speed grade, eight times the video reference
 GRADE_CORE_PERIOD_NS := 0.84175
+
+# input FIFO bench: the release 1.2 and release 1.1 copies, both core periods, and the seed that CI repeats
+FIFO_RTL_1_2 ?= build/eco12/src/rtl
+FIFO_RTL_1_1 ?= $(ECO_SOURCE)/rtl
+FIFO_CORE_PERIODS_NS := 0.962 $(GRADE_CORE_PERIOD_NS)
+FIFO_SEED ?= 1
+FIFO_CASES ?= 3000
+
 LEAF_CLOCK_LAYERS := M2-M5
 
 OPENROAD_BANNER := ^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components
