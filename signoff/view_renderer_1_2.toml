@@ -105,8 +105,9 @@ modes = ["func"]
 reason = "outside reset pin, synchronized by two flops in the register domain"
 
 # mutants on the changed logic
-# The patch changes async_fifo alone, so the draw is kept to it and every other module is frozen.
-# The top cannot be kept and stays in the draw.
+# The patch changes async_fifo alone, so the draw is kept to it and to the modules that enclose it,
+# the input stage and the top, since a kept module takes everything inside it out of the draw. The
+# other modules directly under the top are frozen, and with them the modules inside them.
 [[mutants.keep]]
 module = "sync_bit"
 reason = "released and frozen"
@@ -132,26 +133,6 @@ module = "sram_256x128"
 reason = "released and frozen"
 
 [[mutants.keep]]
-module = "input_stage"
-reason = "released and frozen"
-
-[[mutants.keep]]
-module = "event_sync"
-reason = "released and frozen"
-
-[[mutants.keep]]
-module = "event_handshake"
-reason = "released and frozen"
-
-[[mutants.keep]]
-module = "gray_count_sync"
-reason = "released and frozen"
-
-[[mutants.keep]]
-module = "settings_transfer"
-reason = "released and frozen"
-
-[[mutants.keep]]
 module = "register_port"
 reason = "released and frozen"
 
@@ -164,23 +145,11 @@ module = "depth_arbiter"
 reason = "released and frozen"
 
 [[mutants.keep]]
-module = "lane_word_assembler"
-reason = "released and frozen"
-
-[[mutants.keep]]
 module = "view_lane"
 reason = "released and frozen"
 
 [[mutants.keep]]
 module = "view_map"
-reason = "released and frozen"
-
-[[mutants.keep]]
-module = "disparity_select"
-reason = "released and frozen"
-
-[[mutants.keep]]
-module = "bilinear_tap"
 reason = "released and frozen"
 
 [[mutants.keep]]
