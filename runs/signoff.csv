@@ -14,6 +14,21 @@ view_renderer,setup_slack_ns,0.023971
 view_renderer,synth_cells,50054
 view_renderer,timed_endpoints,56313
 view_renderer,wire_length_um,506775
+view_renderer_1_2,bench_line_cycles,7704
+view_renderer_1_2,cell_area_um2,9359.31
+view_renderer_1_2,core_area_um2,61139.9
+view_renderer_1_2,die_area_um2,63872.1
+view_renderer_1_2,die_aspect_ratio,1.6
+view_renderer_1_2,excepted_endpoints,1536
+view_renderer_1_2,exceptions,38
+view_renderer_1_2,hold_slack_ns,0.005819
+view_renderer_1_2,max_delays_ns,37.696
+view_renderer_1_2,period_ns,0.962
+view_renderer_1_2,power_mw,70.948
+view_renderer_1_2,setup_slack_ns,0.023928
+view_renderer_1_2,synth_cells,50126
+view_renderer_1_2,timed_endpoints,56377
+view_renderer_1_2,wire_length_um,508127
 view_renderer_eco,bench_line_cycles,7704
 view_renderer_eco,cell_area_um2,9354.54
 view_renderer_eco,core_area_um2,61139.9
