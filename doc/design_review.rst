@@ -6,7 +6,7 @@ Before any design work, the architecture was reviewed by reviewers who had no pa
 
 A serious fault gives wrong output, stops the renderer or misses a rule or target. A minor one is confined to a corner case or to a check that would fail. R16 was found during implementation, after the review.
 
-Every bench run named below passes on the RTL in the sign-off command's bench check, where all twelve runs end in BENCH PASS and the workload run gives ``bench_line_cycles`` 7,704. The gate-level runs passed in the whole sign-off run of the current layout (run 15 of the run table), and the project's own checks give the results noted beside them.
+Every bench run named below passed on the RTL in the sign-off command's bench check, where all twelve runs ended in BENCH PASS and the workload run gave ``bench_line_cycles`` 7,704. The gate-level runs passed in the whole sign-off run of that layout (run 15 of the run table), and the project's own checks give the results noted beside them. Since then the benches have gained sweeps with stopped clocks around each reset, and three runs now fail on misses that tb/pending lists: test=reset_video in releases 1.0 and 1.1 (fixed in release 1.2, below), and test=reset_reg and test=reset_core in all three releases (runs/eco_1_2.rst).
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +35,7 @@ Every bench run named below passes on the RTL in the sign-off command's bench ch
      - | bench run test=reset_core
        | bench run test=reset_video
        | the assertions in ``async_fifo`` on depth and on one Gray bit per clock
-       | open: a video reset within eight video edges of a joint reset, with ``core_clk`` stopped and restarted around it, ends the write-side flush on the joint flush's acknowledge, and the depth assertion fails (test=reset_video, tb/pending)
+       | open in releases 1.0 and 1.1: a video reset within eight video edges of a joint reset, with ``core_clk`` stopped and restarted around it, ends the write-side flush on the joint flush's acknowledge, and the depth assertion fails (test=reset_video, tb/pending). Release 1.2 fixes it (Release 1.2 below).
    * - R4
      - A frame of 1,078 rows leaves gather 1077 waiting for row 1078 while it holds the ring entry that the next frame's row 0 needs, and the panel stops until a reset. A 10,000-cycle stall of ``panel_ready`` exceeds the 9,680 cycles that the ring tolerates, and a line of 2,200 pixels wraps the 8-bit word address and overwrites the start of its row.
      - serious
@@ -194,3 +194,43 @@ The plan for release 1.1 (the ``input_overflow`` status bit as a functional ECO)
      - minor
      - Fixed in the specification. Every pixel that finds the FIFO full sets the bit, whatever its row.
      - test=frame_end of the patched bench, which ``make check-frame-end`` runs among the own checks of release 1.1 and in CI: a whole frame of 1,080 rows whose rows 1078 and 1079 carry 100 and 10 pixels, with the line start of row 1080 ten clocks later. Bit 3 reads 0 after row 1077 and 1 after the frame, the frame is done with no overrun or abort, and all 8,294,400 panel pixels match the model. Rows 0 to 1076 carry 1,000 pixels with 200 clocks of blanking, and row 1077 is whole with 1,300, so that row 1079 finds its color entry free. With the nominal 280 clocks after row 1077, the gather of rows 1076 and 1077 still holds that entry, and row 1079 is dropped as an overrun, the weakness of short rows that the README lists. Bench run test=line_lengths also sends the pattern as rows 0 to 2.
+
+Release 1.2
+-----------
+
+The plan for release 1.2 (an unambiguous flush handshake for the input FIFO, as a functional ECO on release 1.1's routed database) was reviewed against the requirements and the whole plan by a reviewer who had no part in it, by working the new handshake edge by edge through resets of each side alone, together and overlapping, a reset again in each phase, and clock stops in each phase. The handshake that resulted is given in *View renderer specification*, section "Input FIFO flush".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The plan held each side in flush while it saw the other side's flushing level, but did not say when a level falls. At a joint reset with both clocks running, both handshakes complete, but each side's level is its flush state, which stays high while it sees the other's level, so neither level falls and the flush never ends.
+     - serious
+     - Fixed. A side's level falls when its own handshake ends, after its request has been answered and the acknowledge has fallen again. A side is in flush while its own level is high, while it sees the other's level or while its own acknowledge is high, and only the level holds the other side.
+     - the FIFO bench's joint and overlapping resets and its no-deadlock bound, which a copy whose level falls when the acknowledge rises fails (run 38), and test=reset_video's joint-reset steps
+   * - F2
+     - Two synchronizer stages for the level against three for the pointer keep their order only if the two crossing paths differ by less than about one core period, and the constraints allow one core period each. At 962 ps, with both pointers of an empty FIFO at N, a video reset clears the write pointer and raises the level on one edge. The pointer resolves at core edge k while the level arrives 930 ps later at a first stage clocked 80 ps early, so the read side sees a write pointer of 0 without the level and pops word N, which can carry a frame start.
+     - serious
+     - Fixed. A reset clears its side's pointer one edge of its own clock after it raises the level, so the level leads by a whole period of that clock. Releases 1.0 and 1.1 clear the pointer on the request's edge. In release 1.1's routed database the request lags the earliest pointer bit by at most 32.7 ps, against the 962 ps that the third stage covers (run 37), so the released layouts do not show the case.
+     - the FIFO bench, whose crossing model delays each bit up to the constraints' bound plus the clock skew, and which fails 13 and 19 cases on a copy that clears the pointer on the reset's own edge (run 38); the flush crossing report of release 1.1's routed database (run 37)
+   * - F3
+     - The plan's four-lane figures for the speed grade give 55.8% utilization at eight lanes.
+     - not a fault
+     - None needed. Release 1.0 was built with eight lanes from its first synthesis (*View renderer specification*, section "Lane count"), so the cells and taps of the released layout already hold them, and the speed grade does not add the cells of four more lanes.
+     - the utilization check of the speed grade's layout, when it is built
+   * - F4
+     - Every released flop is on a scan chain, so a flush flop that the new cones replace still drives its successor's scan input and is never removed as logic that drives nothing. The unused flops and their cones would ship while a removed-cell target of "at most" the cone passes with zero.
+     - minor
+     - Fixed. The ECO takes the replaced flops off their chains and joins each chain around them before the removal step, and the removed-cell target is exactly the replaced cone.
+     - sign-off frozen and goals of the release 1.2 configuration, with exactly 19 cells removed, and the scan shift through all 16 chains of the release 1.2 layout (runs 42 and 43)
+   * - F5
+     - Release 1.2's port edges after a reset, if measured on its own RTL, pass whatever the RTL does. If the patch registered the acknowledge-seen-low condition once more, every first accepted video edge would come one edge later than the interface states, and the bench would still pass.
+     - minor
+     - Fixed. The specification derives the edges, and the bench takes them from it. After a video reset with the core running the edge is exact, because a round trip through the core domain fits in one video period.
+     - test=reset_video's frame starts at edges k to k + 9 and the core-reset run's first accepted edge, seen failing on copies that accept one edge later or earlier (run 39)

@@ -8,7 +8,7 @@ The view renderer is integrated as a hard block, ``view_renderer``, laid out fla
 Views
 =====
 
-Release 1.1 is the release 1.0 layout with the ECO that adds the STATUS bit ``input_overflow``. ``make eco-final`` writes its routed database, ``build/eco/final/6_final.odb``, together with its DEF, netlist and GDS, from the release 1.0 database that ``make final`` writes into ``build/pnr/final``. ``make views`` takes every view of release 1.1 from the ECO's database and writes the hand-off set to ``build/views/``, and ``make views-1.0`` writes the same set of release 1.0 to ``build/views_1_0/``. Neither rebuilds a layout, and a new database makes them write every view again. The pins, the outline, the clock trees and every released cell's place are the same in both releases, so a chip can take release 1.1 in the place of release 1.0.
+Release 1.2 is the release 1.1 layout with the ECO that replaces the input FIFO's flush handshake, and release 1.1 is the release 1.0 layout with the ECO that adds the STATUS bit ``input_overflow``. ``make eco12-final`` writes release 1.2's routed database, ``build/eco12/final/6_final.odb``, together with its DEF, netlist and GDS, from release 1.1's database, which ``make eco-final`` writes into ``build/eco/final`` from the release 1.0 database of ``make final``. ``make views`` takes every view of release 1.2 from its database and writes the hand-off set to ``build/views/``, and ``make views-1.1`` and ``make views-1.0`` write the same sets of releases 1.1 and 1.0 to ``build/views_1_1/`` and ``build/views_1_0/``. None of them rebuilds a layout, and a new database makes them write every view again. The pins, the outline, the clock trees and every released cell's place are the same in the three releases, so a chip can take release 1.2 in the place of release 1.0 or 1.1.
 
 ===================  ========================================  ============================================================
 View                 File                                      Content
@@ -216,8 +216,13 @@ Reset            Clock          Minimum low time  First accepting edge
 ``reg_rst_n``    ``reg_clk``    4 edges, 80 ns    k + 2, a request sampled high there is performed
 ``core_rst_n``   ``core_clk``   4 edges, 3.85 ns  k + 2, where ``panel_ready`` is first used, and the first pixel
                                                   is pixel 0 of line 0 of a frame after the flush and a frame start
-``video_rst_n``  ``video_clk``  4 edges, 26.9 ns  k + 5, while ``core_clk`` runs and the core is out of reset
+``video_rst_n``  ``video_clk``  4 edges, 26.9 ns  k + 9 in release 1.2 and k + 5 in releases 1.0 and 1.1, while
+                                                  ``core_clk`` runs and the core is out of reset
 ===============  =============  ================  ================================================================
+
+In release 1.2 the chip's reset sequencing may rely on the following. The core and video resets may be asserted alone, together or overlapping in either order, again during the flush of an earlier one, and with either clock stopped during or after them. No pixel captured before the flush ends on either side reaches the panel. Once both clocks run and neither reset is asserted, each side of the FIFO leaves its flush within 12 edges of its own clock and 9 of the other's (*View renderer specification*, section "Input FIFO flush"). After a core reset the video port accepts pixels again from the ninth ``video_clk`` edge after core edge k + 2.
+
+**Erratum of releases 1.0 and 1.1.** After a joint reset of the core and video domains, a video reset that falls within about eight ``video_clk`` edges of the joint release can end the FIFO's flush on the core's acknowledge of the joint flush, if ``core_clk`` is stopped and restarted around it. Words of earlier rows, with their frame starts, can then reach the panel and set overrun. A chip that uses release 1.0 or 1.1 must keep ``core_clk`` running from a joint reset until at least eight ``video_clk`` edges after ``video_rst_n`` is released, or not assert ``video_rst_n`` again in that time. Release 1.2 fixes the handshake, and its ``video_rst_n`` row above gives the edge that moves.
 
 
 Reserved M7 tracks
@@ -263,7 +268,7 @@ The block's own static IR drop, from its supply pins to its cells, is limited to
 Scan
 ====
 
-The block is full scan with 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and lies within one clock domain, which shifts it. In the layout of release 1.1 chains 0 to 13 are on ``core_clk`` with 878 or 879 flops each, chain 14 is on ``video_clk`` with 393 flops and chain 15 on ``reg_clk`` with 347. Release 1.0 had 389 and 343, and the ECO added its four flops of each domain in mid-chain. Each link runs from a flop's QN output to the next flop's SI input, so a bit is inverted at every flop, and the test patterns must follow the chain list. No chain ends on the first stage of a synchronizer. The SRAMs are not scanned.
+The block is full scan with 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and lies within one clock domain, which shifts it. In the layout of release 1.2 chains 0 to 13 are on ``core_clk`` with 878 or 879 flops each, but chain 7 with 884, chain 14 is on ``video_clk`` with 397 flops and chain 15 on ``reg_clk`` with 347. Release 1.1 had 879 flops in chains 6 and 7 and 393 in chain 14, and release 1.0 had 389 in chain 14 and 343 in chain 15. Each ECO added its flops in mid-chain, and release 1.2's took the two flops that it replaces out of chains 6 and 14. Each link runs from a flop's QN output to the next flop's SI input, so a bit is inverted at every flop, and the test patterns must follow the chain list. No chain ends on the first stage of a synchronizer. The SRAMs are not scanned.
 
 ==========  ===========  =============  ====================  ========================================
 Mode        ``scan_en``  ``scan_mode``  ``scan_in``           Clocks
@@ -284,4 +289,4 @@ The kit's SRAMs have typical timing views only. Every timing view, the block's s
 Open items
 ==========
 
-The results table of the README gives the state of every sign-off check and own check of the release. The manufacturability report in the views gives the state of the product's three rules for the database that the views come from, and it is clean for the layouts of both releases (runs 24 and 28).
+The results table of the README gives the state of every sign-off check and own check of the release. Release 1.2 is not signed off: the benches find two misses of the settings crossing around a register reset with ``core_clk`` stopped and around a core reset that meets a COMMIT, in all three releases (*View renderer interface*, section "Requests that meet", and the core reset's effect on a COMMIT). The manufacturability report in the views gives the state of the product's three rules for the database that the views come from, and it is clean for the layouts of the three releases (runs 24, 28 and 42).

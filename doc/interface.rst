@@ -200,11 +200,11 @@ The transfer register has no reset value of its own, because a register reset al
      - ``panel_ready`` is used from edge k + 2. The first pixel after the reset is pixel 0 of line 0 of a frame, with ``panel_frame_start``, after the flush and a frame start.
    * - video
      - Pixels from edge j + 2 on are ignored, and earlier ones are lost in the flush.
-     - Edge k + 5 while ``core_clk`` runs and the core is out of reset. The write side drops its flush request at edge k + 2, because the core acknowledged it during the reset, and sees the core's acknowledge fall at edge k + 4. With the core in reset or its clock stopped, the first edge after the acknowledge is seen to fall. Rendering starts with the first pixel that carries a frame start.
+     - Edge k + 9 in release 1.2 while ``core_clk`` runs and the core is out of reset. The write side raises its flush request at edge k + 2, sees the core's acknowledge high at edge k + 4 and low again at edge k + 7, and ends its flush at edge k + 8. With the core in reset or its clock stopped, the first edge after the write side has seen the core answer its request and the core's own flush end. In releases 1.0 and 1.1 the edge is k + 5, because the core acknowledges the request during the reset. Rendering starts with the first pixel that carries a frame start.
 
 Each reset also reaches the other ports:
 
-* A core reset flushes the video FIFO. Video pixels are lost from the core's entry into reset until the flush completes, within eight ``video_clk`` edges after the core leaves reset. The core renders from the first frame start that it accepts after the flush. FRAME_COUNT returns to 0, and frame_aborted is set. A COMMIT in progress is acknowledged after the core has left reset and taken the set.
+* A core reset flushes the video FIFO. Video pixels are lost from the core's entry into reset until the flush completes. In release 1.2 the ninth ``video_clk`` edge after core edge k + 2 is the first that accepts a pixel again, and in releases 1.0 and 1.1 the flush completes within eight ``video_clk`` edges after the core leaves reset. The core renders from the first frame start that it accepts after the flush. FRAME_COUNT returns to 0, and frame_aborted is set. A COMMIT in progress is acknowledged after the core has left reset and taken the set. In releases 1.0 to 1.2 a COMMIT whose set the core took in the register cycle before the reset can instead be acknowledged while ``core_in_reset`` still reads 1, before the set is sent again, because the register side can see the core's acknowledge together with its settings request from before the reset. The set that the core uses after the reset is the committed one all the same. This is an open miss of all three releases.
 * A video reset aborts the frame in progress, and the panel completes the line in progress and then waits for the next frame. A frame is in progress from its frame start until the next one, so the reset aborts it even when all 1,080 of its rows have been received. Its rows not yet rendered are lost, and frame_aborted is set even when the whole frame has already been sent and counted. The register port is not affected.
 * A register reset returns the working registers and sticky bits to their reset values and leaves the video and panel streams and the core's settings unchanged. An event that reaches the register side while it is in reset is not recorded.
 
@@ -246,7 +246,7 @@ Requests that meet
    * - A COMMIT is written while the core is in reset or ``core_clk`` is stopped.
      - ``reg_ack`` follows once the core runs out of reset and has taken the set. The set is applied at the first frame start after the flush.
    * - The register domain is reset while a COMMIT waits for the core.
-     - The core still takes the transfer register, unchanged, and applies it at the next frame start. That COMMIT gets no ``reg_ack``. A request still high at edge k + 2 is a new access, and a COMMIT then commits the working registers' reset values.
+     - The core still takes the transfer register, unchanged, and applies it at the next frame start. That COMMIT gets no ``reg_ack``. A request still high at edge k + 2 is a new access, and a COMMIT then commits the working registers' reset values. If ``core_clk`` is stopped from before the COMMIT until after the register reset, releases 1.0 to 1.2 instead withdraw the COMMIT: the register side sets its commit toggle back to the acknowledge that it last saw, the core never takes the transfer register, and ``commit_pending`` reads 0. This is an open miss of all three releases.
    * - The core is reset after a COMMIT.
      - The core receives the transfer register again, and every frame from the first one after the flush is rendered with the last committed settings, including a frame that started before the set arrived.
    * - The register reset is asserted while the register side sees the core in reset, as at power-up when all resets are asserted together.
@@ -254,7 +254,7 @@ Requests that meet
    * - A register reset takes hold at the last ``reg_clk`` edge that still sees the core in reset, and at no earlier one.
      - The transfer register returns to the register reset values only when no commit handshake is open at that edge, as after an even number of COMMITs and resends since the last joint reset. Otherwise it keeps the committed set, the core takes that set as a pending set, and ``commit_pending`` reads 1 until a frame start applies it. A register reset that holds for two or more edges while the register side sees the core in reset always returns the reset values.
    * - A video reset falls within eight video edges of the end of a joint reset of the core and the video domain, and ``core_clk`` stops and starts again around it while no pixel arrives.
-     - The flush should stay open until the core has answered the video reset. Releases 1.0 and 1.1 can instead end the write side's flush on the core's acknowledge of the joint flush. When the core clock then restarts late in a video period, the write pointer is cleared after the read side has left its flush, the read side reads past it, and words of earlier rows, with frame starts, reach the panel and set overrun. This is an open miss of both releases.
+     - Release 1.2 keeps the flush open until the core has answered the video reset, and no pixel of the earlier rows reaches the panel. Releases 1.0 and 1.1 can instead end the write side's flush on the core's acknowledge of the joint flush. When the core clock then restarts late in a video period, the write pointer is cleared after the read side has left its flush, the read side reads past it, and words of earlier rows, with frame starts, reach the panel and set overrun. This is an erratum of both releases, fixed in release 1.2.
    * - A STATUS write clears a bit in the same register cycle as a new event for that bit.
      - The bit stays set.
    * - A STATUS write clears frame_aborted while ``core_in_reset`` reads 1.

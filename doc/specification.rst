@@ -306,13 +306,49 @@ Each domain has its own active-low reset input (``core_rst_n``, ``video_rst_n``,
 
 When the register domain is reset while it sees the core in reset, as at power-up when all resets are asserted together, the transfer register also returns to the register reset values. The core then starts with the register reset values, and no unknown setting reaches it. This needs ``reg_rst_n`` low for at least four ``reg_clk`` edges after ``core_rst_n`` has gone low, which *View renderer interface* requires at power-up.
 
-The flush is a request held by the side that was reset until the other side acknowledges it, with a synchronizer in each direction, so a core reset shorter than a video cycle is still seen by the video side. While the flush is open the write side ignores ``video_valid`` and the read side treats the FIFO as empty. Both pointers return to zero before either side resumes. If the other side's clock is stopped, the flush stays open until that clock runs again.
+Input FIFO flush
+----------------
+
+A reset of the core or the video domain empties the input FIFO by a flush, which both sides of the FIFO take part in. While a side is in flush the write side ignores ``video_valid``, the read side treats the FIFO as empty, and each side holds its pointer at zero. The handshake below is release 1.2's. Releases 1.0 and 1.1 use a simpler one, given at the end of this section, which can end a flush too early.
+
+Each side has a flushing level, a request and an acknowledge, and each crosses to the other side through a ``sync_bit`` of two flops. The Gray pointers cross through three.
+
+* A side that sees its own reset raises its level, drops its request and its acknowledge, and returns to the first phase of its handshake. It stays in that phase while the reset lasts, so a reset during a handshake starts it again.
+* After the reset the side raises its request once it sees the other side's acknowledge low. It drops the request when it sees the acknowledge high, and drops its level when it sees the acknowledge low again, which ends its own handshake.
+* Each side acknowledges while it sees the other side's request.
+* A side is in flush while it sees its own reset, while its own level is high, while it sees the other side's level, and while its own acknowledge is high. Only the level holds the other side in flush, so a joint reset ends when both handshakes have ended.
+* A side clears its pointer while it is in flush, apart from the first edge of a reset, where its level rises. A reset therefore clears the pointer one edge of its own clock after the level has risen.
+
+An acknowledge that is still high from an earlier handshake is never taken as an answer, because a new request waits for it to fall. When a second reset cuts a handshake short, the acknowledge of the first request can still be on its way when the new request rises, and it is then taken as the answer. That is safe, because an acknowledge that has risen shows that the other side was in flush and had cleared its pointer, and the level holds it there until this side's handshake has ended. If the other side's clock is stopped or its domain is held in reset, the flush stays open until that side has answered and its level has fallen.
+
+**Order of the crossings.** The other side must see the level no later than the cleared pointer, or it takes a pointer of zero for new words. A video reset raises the level one video period (6,734 ps) before the pointer is cleared. The constraints bound every crossing path to one core period, so the level arrives at the core side at least 6,734 - 962 - 80 = 5,692 ps ahead of the pointer, the 80 ps being the core skew limit, and the pointer's third stage adds one core period more. A core reset raises the level one core period before it clears the read pointer, and both paths to the video side are bounded to that period, so the level arrives no later than the pointer plus the core skew. The pointer's third stage then gives the level a whole video period of lead.
+
+**Timing with both clocks running.** Counted in edges of the receiving clock, a change reaches the flop that reacts to it at the third edge after it: the two synchronizer stages and the reacting flop. A round trip through the core domain takes three core edges, less than one video period at 962 ps and at 841.75 ps, so the video side's edges are exact when the core runs and is out of reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset
+     - Release 1.2's handshake
+   * - video alone
+     - The write side raises its request at edge k + 2, sees the core's acknowledge high at edge k + 4, drops the request at k + 5, sees the acknowledge low at k + 7 and drops its level at k + 8. Edge k + 9 is the first that accepts a pixel. The read side leaves its flush three core edges after the level falls.
+   * - core alone
+     - The read side raises its request at core edge k + 2. Counted from that edge, the write side acknowledges at the third video edge, drops the acknowledge at the sixth and sees the core's level low at the eighth. The ninth video edge after core edge k + 2 is the first that accepts a pixel.
+   * - both
+     - Each side runs its own handshake, and the flush ends when both levels have fallen.
+
+With both clocks running and neither reset asserted from a time t0 on, a side waits at most one round trip for a stale acknowledge to fall and then makes two round trips. Its handshake therefore ends within 9 edges of each clock after t0, and it leaves its flush within 12 edges of its own clock and 9 of the other's after t0, once it has also seen the other side's level fall. A synchronizer that resolves one cycle late adds an edge to each crossing, which makes the bounds 12 edges of each clock for the handshake and 16 of its own and 12 of the other's for the flush. The FIFO testbench holds every flush to the second bound.
+
+**Releases 1.0 and 1.1.** A side that is reset holds its request until it sees the other side's acknowledge, and is in flush while its own request or acknowledge is high or while it sees the other side's. The request falls at the acknowledge, and also when the other side requests a flush itself. Each side clears its pointer at every edge in flush, the reset's first edge included. The acknowledge is a level that answers any request that it sees. After a joint reset of the core and video domains, the core's acknowledge of the joint flush stays high until the core sees the video side's request fall. If ``core_clk`` stops before that and a video reset follows, the new request finds the old acknowledge high and the write side leaves its flush. When the core clock restarts late in a video period, the write pointer is cleared after the read side has left its flush, and the read side reads words of earlier rows, with their frame starts. This is an erratum of both releases, fixed in release 1.2. With the core running, the first accepted video edge after a video reset is k + 5, and after a core reset the flush ends within eight video edges.
+
+Releases 1.0 and 1.1 also clear the write pointer at the edge that raises the request, so they keep the order of the crossings only if the request's path to the core side lags no pointer bit's by as much as one core period. The constraints allow more than that. In release 1.1's routed database the request lags the earliest pointer bit by at most 32.7 ps at the slow corner and 15.4 ps at the fast corner (run 37), which leaves 929 ps of the core period, so the released layouts do not show this case.
 
 
 Clock gating
 ============
 
-Clock gates are placed in the RTL through the wrapper ``clock_gate`` (ports ``clk``, ``enable``, ``test_enable``, ``gated_clk``), which holds one ICGx1_ASAP7_75t_L. The test enable is ``scan_en``. The domain's synchronized reset is ORed into every gate's enable, so that a synchronous reset reaches the gated flops. The RTL holds LANES + 26 = 34 gates, and the netlist of ``make synth`` holds 34 ICGx1 cells:
+Clock gates are placed in the RTL through the wrapper ``clock_gate`` (ports ``clk``, ``enable``, ``test_enable``, ``gated_clk``), which holds one ICGx1_ASAP7_75t_L. The test enable is ``scan_en``. The domain's synchronized reset is ORed into every gate's enable, so that a synchronous reset reaches the gated flops. From release 1.2 the FIFO's words are the exception. They hold data only, and loading them at a video reset overwrote words that the read side could still pop before it saw the flush. The RTL holds LANES + 26 = 34 gates, and the netlist of ``make synth`` holds 34 ICGx1 cells:
 
 =====================  ==========================================================================  =====
 Unit                   Gated registers                                                             Gates

@@ -376,6 +376,76 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - 0
      - 9,355
      - release.rst
+   * - 37
+     - release 1.1's routed database: the flush request's lag behind the cleared write pointer at the core side (``make flush-crossing``)
+     - cb2337b
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco_1_2.rst
+   * - 38
+     - FIFO bench on release 1.1's and release 1.2's FIFO at 962 and 841.75 ps, seeds 1 to 13 on release 1.2, and copies with one fault each
+     - 236a260
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco_1_2.rst
+   * - 39
+     - the benches of the three releases at both core periods, with the stopped-clock sweeps around each reset, copies with shifted first accepted edges, and the sign-off bench check of the three configurations
+     - 236a260
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco_1_2.rst
+   * - 40
+     - release 1.2 ECO on release 1.1's routed database, to GDS
+     - 236a260
+     - +17.6
+     - 0.0
+     - +7.4
+     - n/a
+     - 0
+     - 9,359.3
+     - eco_1_2.rst
+   * - 41
+     - release 1.2: whole sign-off run, failed on the missing record, with the settings-crossing misses open
+     - 236a260
+     - +23.9 (sign-off)
+     - n/a
+     - +5.8 (sign-off)
+     - n/a
+     - 0
+     - 9,359.3
+     - eco_1_2.rst
+   * - 42
+     - release 1.2: the project's own checks (``make checks-eco12``) and its views
+     - 236a260
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,359.3
+     - eco_1_2.rst
+   * - 43
+     - release 1.2: whole sign-off run with --record, open only for the settings-crossing misses
+     - d939835
+     - +23.9 (sign-off)
+     - n/a
+     - +5.8 (sign-off)
+     - n/a
+     - 0
+     - 9,359.3
+     - eco_1_2.rst
 
 Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept. Runs 12 to 15 rebuilt the layout from synthesis on the fixed outline, after the core-reset fix of the second review; run 15 judged the layout of run 14. Runs 16 to 22 moved to the widened die and closed the clock-trunk rule (trunk_closure.rst); their setup slack counts the scan ports too, which the flow's constraints leave free.
 
@@ -384,3 +454,5 @@ Release 1.0 is the layout and the views of run 24, made on commit f59e4c9 from a
 Runs 25 and 26 are the release 1.1 ECO on the routed database of release 1.0 (runs/eco.rst). Their area is the flow's standard-cell area after the ECO. Run 27 judged the ECO database of run 26 with the release 1.1 configuration and wrote its record. Run 28, a release run of commit c00732c, failed the release 1.1 configuration for want of the equivalence reference. Release 1.1 is the layout and the views of run 29, made on commit ec7fe9d from a clean clone with an empty build folder. Run 30 judged the final bench of commit 26272dc.
 
 Runs 31 to 33 settle the surviving mutants, the frame-end case of finding E5 and the bench time. Run 31 is a series of equivalence runs, listed with their commands in mutants.rst and eco.rst. Run 33 rebuilt both layouts, whose DEFs equal those of run 29, and judged them with the new benches. Runs 34 to 36 judged the benches that count core cycles in clock edges, with exact counts for the 1,188 MHz grade's core period, and that sweep video resets over the end of a joint flush. That sweep found the flush-handshake miss of both releases, which tb/pending lists, so run 36 left both configurations open.
+
+Runs 37 to 43 are release 1.2 (runs/eco_1_2.rst). Run 37 measured the order of the flush crossings in release 1.1's routed database, run 38 judged the FIFO alone, and run 39 the benches of the three releases with the new sweeps, which found the settings-crossing misses. Runs 40 to 43 built the ECO on release 1.1's database and judged it. Runs 38 to 42 ran on the files of commit 236a260 before it was made, and run 43 on commit d939835, which changed only the mutant draw.

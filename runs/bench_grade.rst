@@ -36,3 +36,8 @@ Runs
 The mutation checks of both configurations ran on commit e6c0698 (``make mutants`` and ``make eco-mutants``, part of run 34) and caught as many as before. Release 1.0 caught 30 of 30 over all modules and 19 of 20 in control logic, and release 1.1 caught 27 of 30 and 18 of 20. The twelve runs of ``make bench`` and ``make eco-bench`` took 15.0 s and 16.7 s of simulation. ``make check-bench-grade`` runs release 1.1's twelve bench runs at 841.75 ps, and on commit b8211aa all of them passed. The same target is part of ``make checks-eco`` and of CI. Since test=reset_video gained the stopped-clock steps of the flush-end sweep (runs/eco.rst), that run fails at both periods on the released RTL, and the target reports it as open, from its row in tb/pending, while the other eleven must pass. The target failed, as it should, when run at 0.9 ns, on the two count items, and when a probe list of open items held a row for test=workload, which passes. The frame-end test of finding E5 passed at both periods when run in the simulator.
 
 Not covered: the sign-off command's gate-level runs use the configuration's period only, so no netlist has run at 841.75 ps, and release 1.0's bench has no counts for 841.75 ps.
+
+Release 1.2
+-----------
+
+From release 1.2 the grade is built from release 1.2's RTL, so ``make check-bench-grade`` runs release 1.2's bench at 841.75 ps and is part of ``make checks-eco12`` and of CI's release 1.2 lane. The exact counts were measured again on release 1.2's RTL at both periods and equal release 1.1's (2,200, 2,200 and 2,196 at 962 ps, 2,200, 2,200 and 2,197 at 841.75 ps, and 2,197 and 2,198 for the row end), so the bench keeps them. Its first accepted edges after a reset are taken from the specification, not measured. test=reset_video passes at 841.75 ps, and test=reset_reg and test=reset_core, whose stopped-clock sweeps find the settings-crossing misses of runs/eco_1_2.rst, are reported as open from their rows in tb/pending while the other ten must pass (run 42).
