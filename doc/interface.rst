@@ -200,7 +200,7 @@ The transfer register has no reset value of its own, because a register reset al
      - ``panel_ready`` is used from edge k + 2. The first pixel after the reset is pixel 0 of line 0 of a frame, with ``panel_frame_start``, after the flush and a frame start.
    * - video
      - Pixels from edge j + 2 on are ignored, and earlier ones are lost in the flush.
-     - Edge k + 9 in release 1.2 while ``core_clk`` runs and the core is out of reset. The write side raises its flush request at edge k + 2, sees the core's acknowledge high at edge k + 4 and low again at edge k + 7, and ends its flush at edge k + 8. With the core in reset or its clock stopped, the first edge after the write side has seen the core answer its request and the core's own flush end. In releases 1.0 and 1.1 the edge is k + 5, because the core acknowledges the request during the reset. Rendering starts with the first pixel that carries a frame start.
+     - Edge k + 9 in release 1.2 while ``core_clk`` runs and the core is out of reset. The write side raises its flush request at edge k + 2, sees the core's acknowledge high at edge k + 4 and low again at edge k + 7, and ends its flush at edge k + 8. With the core in reset or its clock stopped, the first edge after the write side has seen the core's acknowledge rise and fall again and no longer sees the core's flushing level. In releases 1.0 and 1.1 the edge is k + 5, because the core acknowledges the request during the reset. Rendering starts with the first pixel that carries a frame start.
 
 Each reset also reaches the other ports:
 

@@ -315,7 +315,7 @@ Each side has a flushing level, a request and an acknowledge, and each crosses t
 
 * A side that sees its own reset raises its level, drops its request and its acknowledge, and returns to the first phase of its handshake. It stays in that phase while the reset lasts, so a reset during a handshake starts it again.
 * After the reset the side raises its request once it sees the other side's acknowledge low. It drops the request when it sees the acknowledge high, and drops its level when it sees the acknowledge low again, which ends its own handshake.
-* Each side acknowledges while it sees the other side's request.
+* Each side acknowledges while it sees the other side's request, outside its own reset.
 * A side is in flush while it sees its own reset, while its own level is high, while it sees the other side's level, and while its own acknowledge is high. Only the level holds the other side in flush, so a joint reset ends when both handshakes have ended.
 * A side clears its pointer while it is in flush, apart from the first edge of a reset, where its level rises. A reset therefore clears the pointer one edge of its own clock after the level has risen.
 

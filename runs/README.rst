@@ -446,6 +446,26 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - 0
      - 9,359.3
      - eco_1_2.rst
+   * - 44
+     - release 1.0, 1.1 and 1.2: make signoff on a clean clone, open for the listed misses
+     - 8fa2d28
+     - +23.9 (sign-off)
+     - n/a
+     - +5.8 (sign-off)
+     - n/a
+     - 0
+     - 9,359.3
+     - release.rst
+   * - 45
+     - CI on a clean clone, four lanes, with the listed misses open
+     - 96f6801
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release.rst
 
 Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept. Runs 12 to 15 rebuilt the layout from synthesis on the fixed outline, after the core-reset fix of the second review; run 15 judged the layout of run 14. Runs 16 to 22 moved to the widened die and closed the clock-trunk rule (trunk_closure.rst); their setup slack counts the scan ports too, which the flow's constraints leave free.
 
@@ -455,4 +475,4 @@ Runs 25 and 26 are the release 1.1 ECO on the routed database of release 1.0 (ru
 
 Runs 31 to 33 settle the surviving mutants, the frame-end case of finding E5 and the bench time. Run 31 is a series of equivalence runs, listed with their commands in mutants.rst and eco.rst. Run 33 rebuilt both layouts, whose DEFs equal those of run 29, and judged them with the new benches. Runs 34 to 36 judged the benches that count core cycles in clock edges, with exact counts for the 1,188 MHz grade's core period, and that sweep video resets over the end of a joint flush. That sweep found the flush-handshake miss of both releases, which tb/pending lists, so run 36 left both configurations open.
 
-Runs 37 to 43 are release 1.2 (runs/eco_1_2.rst). Run 37 measured the order of the flush crossings in release 1.1's routed database, run 38 judged the FIFO alone, and run 39 the benches of the three releases with the new sweeps, which found the settings-crossing misses. Runs 40 to 43 built the ECO on release 1.1's database and judged it. Runs 38 to 42 ran on the files of commit 236a260 before it was made, and run 43 on commit d939835, which changed only the mutant draw.
+Runs 37 to 43 are release 1.2 (runs/eco_1_2.rst). Run 37 measured the order of the flush crossings in release 1.1's routed database, run 38 judged the FIFO alone, and run 39 the benches of the three releases with the new sweeps, which found the settings-crossing misses. Runs 40 to 43 built the ECO on release 1.1's database and judged it. Runs 38 to 42 ran on the files of commit 236a260 before it was made, and run 43 on commit d939835, which changed only the mutant draw. Run 44 rebuilt and judged the three releases from a clean clone, and its figures are those of release 1.2.

@@ -201,3 +201,41 @@ mutants caught                   not judged             not judged
 ===============================  =====================  =====================
 
 The gate-level check passed the eleven other bench runs on both netlists of each release, from three random starts and from all ones, with the exact counts of 962 ps, and failed test=reset_video on every start at the same step as the RTL. With test=reset_video failing on the unmutated RTL, the coverage and mutation checks judged nothing. Their last counts are those of run 34. The run took 67 minutes and at most 14 GB.
+
+Run 44 is ``make signoff`` without the release flag, on a clean clone of commit 8fa2d28 with an empty build folder, from 07:05 to 08:45 UTC, with CI of commit 96f6801 (run 45) beside it. It builds and judges the three releases, with the benches that sweep stopped clocks around every reset. The release bars were not applied, because tb/pending lists the settings-crossing misses of all three releases (runs/eco_1_2.rst) and, for releases 1.0 and 1.1, the flush-handshake erratum. Each configuration gave SIGNOFF OPEN, with only the bench, gate-level, coverage and mutation checks open, and every other check passed, the record checks among them. The views of the three releases passed their check, every own check passed on the three layouts, the whole-frame test of finding E5 passed on releases 1.1 and 1.2, release 1.2's bench at 841.75 ps passed ten runs with test=reset_reg and test=reset_core open, and the FIFO bench passed on release 1.2's FIFO at both periods with release 1.1's runs open. ``make final`` and the release 1.1 ECO built DEFs equal to those of run 36, and the release 1.2 ECO one equal to run 40's:
+
+==========  ====================================================================
+release     SHA-256 of the final DEF
+==========  ====================================================================
+1.0         ``15f2a5aaa97a1bb19cc8e656848e07c5416dcb55835aff06161d2920346d648e``
+1.1         ``595b4eea9fee2b83f55dab53ba56ee8ef9eaee03a2d1e76160398c0d002273f2``
+1.2         ``a65015dd6cbf40fddd1e01c2f170aaa967e509deaa908a220ea5cbee9195a2f9``
+==========  ====================================================================
+
+::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN view_renderer_1_2 (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN view_renderer_eco (not signed off): 26 passed; open: bench, coverage, mutants, gatesim; not applicable: antenna, rebuilt, levels, faults
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF OPEN view_renderer (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults
+    views: pass, 13 files
+    views: pass, 13 files
+    views: pass, 13 files
+    bench at 0.84175 ns: 10 of 12 runs passed, 2 open, OPEN
+    fifo bench: 2 of 4 runs passed, 2 open, OPEN
+
+===============================  =====================  =====================  =====================
+item (run 44)                    release 1.0            release 1.1            release 1.2
+===============================  =====================  =====================  =====================
+setup, func, SS                  +24.0 ps               +23.9 ps               +23.9 ps
+hold, FF                         +5.9 ps                +5.9 ps                +5.8 ps
+power, workload, TT              70.9 mW                70.9 mW                70.9 mW
+cell area                        9,349.5 um2            9,354.5 um2            9,359.3 um2
+bench runs passed                9 of 12                9 of 12                10 of 12
+gate-level runs passed           18 of 24               18 of 24               20 of 24
+mutants caught                   not judged             not judged             not judged
+===============================  =====================  =====================  =====================
+
+The gate-level check failed on every start exactly the runs that fail on the RTL, and passed the others on both netlists of each release. With those runs failing on the unmutated RTL, the coverage and mutation checks judged nothing. The run took 100 minutes and at most 14 GB.
