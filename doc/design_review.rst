@@ -234,3 +234,48 @@ The plan for release 1.2 (an unambiguous flush handshake for the input FIFO, as 
      - minor
      - Fixed. The specification derives the edges, and the bench takes them from it. After a video reset with the core running the edge is exact, because a round trip through the core domain fits in one video period.
      - test=reset_video's frame starts at edges k to k + 9 and the core-reset run's first accepted edge, seen failing on copies that accept one edge later or earlier (run 39)
+
+Release 1.3
+-----------
+
+The plan for release 1.3 (the settings crossing made safe across register and core resets, as a functional ECO on release 1.2's routed database) first fixed only the two misses that the stopped-clock sweeps of release 1.2 had found. A reviewer who had no part in the plan read the requirements, the whole plan, and the released register port, settings crossing, synchronizers and interface rows, and worked register, core and joint resets at each edge of the commit handshake, stale synchronizer views, clock stops and power-up. The crossing that resulted is given in *View renderer specification*, section "Settings crossing". All six cases are faults of releases 1.0 to 1.2 as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - ``core_clk`` is stopped from before a COMMIT until after a register reset. The register reset copies the old acknowledge into the toggle, the core never sees the COMMIT, ``commit_pending`` reads 0 and the next frame keeps the old settings.
+     - serious
+     - Fixed. A register reset that finds the core released leaves the toggle and the transfer register alone, so an open handshake stays open, and a COMMIT written after it waits until the handshake has closed.
+     - test=reset_reg's stopped-clock sweep (run 47), and the register port bench's C1 sweep (run 46)
+   * - C2
+     - A core reset alone ends, the register side acknowledges it and the core leaves its hold and adopts toggle 1. A register reset in force from the next register edge still reads ``core_in_reset`` 1 and the acknowledge 0 for two edges, sets the toggle to 0, and the core takes the old set S1 straight into its set, while the register side then loads the reset values into the transfer register with the handshake closed. The core renders S1, and a later core reset alone switches it to the reset values with no COMMIT. With ``core_clk`` stopped at the wrong edge the core can take a mixture of the two sets.
+     - serious
+     - Fixed. The register side judges a joint reset by whether it has released the core since the core's reset began, which a release level kept through a register reset (``core_release``) and the core's synchronized ``release_seen`` tell exactly. The core's reset clears ``core_release`` through ``release_seen``, so its power-up value is cleared in silicon and known in a four-state run.
+     - the register port bench's register resets at every offset after a core reset and its invariant (run 46), test=reset_reg's register resets around a core release (run 47)
+   * - C3
+     - Toggle and acknowledge are 1. A COMMIT at edge n sets the toggle to 0, and the core's first reset edge falls where its take would have been, so the acknowledge returns to 0, equal to the toggle, and the settings request rises on the same edge. The acknowledge's synchronizer resolves at register edge r + 2 and the request's, a cycle later as a real crossing can, at r + 3. At r + 2 the port sees a closed handshake with no request and raises ``reg_ack`` for a set that the core never took.
+     - serious
+     - Fixed. The register side uses the core's acknowledge, settings request, reset indication and pending flag only when two successive register edges have seen the same four values. This adds one register cycle to every COMMIT's ``reg_ack`` (edge n + 4 in place of n + 3), which the interface states.
+     - the register port bench, whose synchronizers add a random cycle to each bit (run 46)
+   * - C4
+     - All resets are asserted together at power-up with every clock running and the reset acknowledge powering up at 1. ``core_rst_n`` is released after four core edges, so the core leaves its hold at about 6.3 ns on the power-up value, before the first ``reg_clk`` edge has sampled it in reset. The register reset never sees the core in reset, keeps the transfer register's power-up contents and sends them, and the core uses them. An RTL four-state run hides this, because an if-branch with an unknown condition is taken as false.
+     - serious
+     - Fixed in the interface. ``core_rst_n`` stays low until at least the fourth ``reg_clk`` edge after ``reg_rst_n`` has gone low, for every release. The four-state power-up run also runs on the ECO netlist.
+     - the four-state power-up run on release 1.3's ECO netlist, with no unknown control output under the rule and an unknown one with the old short core reset (run 48)
+   * - C5
+     - A COMMIT whose set the core took one core cycle before a core reset is acknowledged while ``core_in_reset`` reads 1, before the resend, against the interface's rule that a COMMIT in progress is acknowledged after the core has left reset and taken the set again. No design can meet that rule, because the register side learns of the reset only through synchronizers. Counting the take from the COMMIT's edge n, as the plan first did, classes a COMMIT that waited for an open handshake as taken before a reset that came before its send.
+     - minor
+     - Fixed in the specification. The case is defined by the core's take, counted from the register edge at which the port sends the set, with a window of register edges in which either order can be seen and one outcome.
+     - test=reset_core judged by that window in every release's bench, seen failing on a copy that acknowledges a COMMIT that the core had not taken (run 47)
+   * - C6
+     - The case of C2 with the register reset first in force at r1, the last edge that reads ``core_in_reset`` 1. Release 1.2 copies the acknowledge into the toggle again at r2 to r4, so the core takes S1 as a pending set and ``commit_pending`` reads 1, as the interface's row for a register reset at that edge says, while the fixed design leaves the toggle alone, the core takes S1 once into its set and ``commit_pending`` stays 0.
+     - minor
+     - Fixed. The interface's rows for a joint reset, the one-edge row among them, are rewritten for release 1.3 from the new rule.
+     - the register port bench's register resets at those edges (run 46), test=reset_reg's register resets around a core release (run 47)

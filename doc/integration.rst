@@ -206,7 +206,7 @@ Resets
 
 Each domain has an active-low reset, asserted and released asynchronously and synchronized in the block by two flops of its own clock. A reset must be held low for at least four edges of its clock while that clock runs. The resets may be asserted in any order and together.
 
-At power-up all three resets must be asserted together with their clocks running, and ``reg_rst_n`` must stay low for at least four ``reg_clk`` edges after ``core_rst_n`` has gone low. The register side then sees the core in reset and returns the transfer register, which a register reset alone keeps, to its reset value. A core or video reset flushes the video FIFO through a handshake between the two domains, which completes only while both clocks run.
+At power-up all three resets must be asserted together with their clocks running. ``reg_rst_n`` must stay low for at least four ``reg_clk`` edges after ``core_rst_n`` has gone low, and ``core_rst_n`` must stay low until at least the fourth ``reg_clk`` edge after ``reg_rst_n`` has gone low. Both rules hold for every release. The register side then finds the core not yet released from its reset and returns the transfer register, which a register reset alone keeps, to its reset value. With a shorter core reset at power-up the core can leave its reset on power-up values of its synchronizers and use the transfer register's power-up contents. A core or video reset flushes the video FIFO through a handshake between the two domains, which completes only while both clocks run.
 
 If edge k is the first edge of a reset's clock that samples the reset high again, each port first accepts a transfer as follows. *View renderer interface*, section "Resets at the ports", gives the behaviour of every port during and after each reset.
 
@@ -221,6 +221,14 @@ Reset            Clock          Minimum low time  First accepting edge
 ===============  =============  ================  ================================================================
 
 In release 1.2 the chip's reset sequencing may rely on the following. The core and video resets may be asserted alone, together or overlapping in either order, again during the flush of an earlier one, and with either clock stopped during or after them. No pixel captured before the flush ends on either side reaches the panel. Once both clocks run and neither reset is asserted, each side of the FIFO leaves its flush within 12 edges of its own clock and 9 of the other's (*View renderer specification*, section "Input FIFO flush"). After a core reset the video port accepts pixels again from the ninth ``video_clk`` edge after core edge k + 2.
+
+In release 1.3 the chip's reset sequencing may also rely on the following for the register and core resets. They may be asserted alone, together or overlapping in either order, again in any phase of a COMMIT, and with either clock stopped during or after them. A register reset keeps a COMMIT that the core has not yet taken, and the core takes it when its clock runs. A register reset that is in force before the register side has released the core from a core reset is a joint reset and returns the settings to their reset values. Once both clocks run and no reset is asserted, the core's settings equal the last committed set, or the reset values after a joint reset, within 16 ``reg_clk`` edges and 4 ``core_clk`` edges (*View renderer specification*, section "Settings crossing"). A COMMIT's ``reg_ack`` comes at edge n + 4 with the core running out of reset, one register cycle later than in releases 1.0 to 1.2. A COMMIT that meets a core reset is acknowledged before or after the reset, and the committed set is used after the reset in either order.
+
+**Errata of releases 1.0 to 1.2.** Three faults of the settings crossing are fixed in release 1.3. A chip that keeps one of the earlier releases must avoid them as follows.
+
+* A register reset while ``core_clk`` is stopped and a COMMIT is open withdraws the COMMIT. Do not assert ``reg_rst_n`` while a COMMIT is waiting for its ``reg_ack`` with ``core_clk`` stopped, or write the COMMIT again after the register reset.
+* A register reset in the two register cycles after the core has left a core reset can leave the core with the old set while the transfer register holds the reset values, or with ``core_clk`` stopped at that moment, a mixture of the two. Do not release a core reset alone within about ten ``reg_clk`` cycles before asserting ``reg_rst_n``, or follow such a register reset with a COMMIT of the full set.
+* A core reset that takes hold at the core edge of a COMMIT's take can let ``reg_ack`` come for a set that the core never took. The core still receives the set after the reset, so only the software's view of the acknowledge is early. Software that must know that the core has the set should read ``core_in_reset`` after the ``reg_ack`` and wait for it to read 0.
 
 **Erratum of releases 1.0 and 1.1.** After a joint reset of the core and video domains, a video reset that falls within about eight ``video_clk`` edges of the joint release can end the FIFO's flush on the core's acknowledge of the joint flush, if ``core_clk`` is stopped and restarted around it. Words of earlier rows, with their frame starts, can then reach the panel and set overrun. A chip that uses release 1.0 or 1.1 must keep ``core_clk`` running from a joint reset until at least eight ``video_clk`` edges after ``video_rst_n`` is released, or not assert ``video_rst_n`` again in that time. Release 1.2 fixes the handshake, and its ``video_rst_n`` row above gives the edge that moves.
 
@@ -289,4 +297,4 @@ The kit's SRAMs have typical timing views only. Every timing view, the block's s
 Open items
 ==========
 
-The results table of the README gives the state of every sign-off check and own check of the release. Release 1.2 is not signed off: the benches find two misses of the settings crossing around a register reset with ``core_clk`` stopped and around a core reset that meets a COMMIT, in all three releases (*View renderer interface*, section "Requests that meet", and the core reset's effect on a COMMIT). The manufacturability report in the views gives the state of the product's three rules for the database that the views come from, and it is clean for the layouts of the three releases (runs 24, 28 and 42).
+The results table of the README gives the state of every sign-off check and own check of the release. Releases 1.0 to 1.2 keep the settings-crossing errata above, which their benches show, and release 1.3 fixes them. The manufacturability report in the views gives the state of the product's three rules for the database that the views come from, and it is clean for the layouts of the three releases (runs 24, 28 and 42).

@@ -119,7 +119,7 @@ n + 2   ``reg_req`` sampled low                                          idle
 n + 3   earliest next request                                            a read returns the value written at edge n
 ======  ===============================================================  ==========================================================
 
-A write to COMMIT differs. At edge n the working registers are copied into the transfer register, and ``reg_ack`` follows only after the core has copied the transfer register into its pending set, a few register cycles later while the core runs out of reset. The transfer register does not change while the core has not yet taken it. If it is still on its way to the core at edge n, as when the register side sends it again after a core reset, the copy waits until the core has taken it.
+A write to COMMIT differs. At edge n the working registers are copied into the transfer register, and ``reg_ack`` follows only after the core has copied the transfer register into its pending set. With ``core_clk`` running and the core out of reset, the port raises ``reg_ack`` at edge n + 4 in release 1.3 and at edge n + 3 in releases 1.0 to 1.2, and the requester samples it one edge later. The transfer register does not change while the core has not yet taken it. If it is still on its way to the core at edge n, as when the register side sends it again after a core reset, the copy waits until the core has taken it, and the same count starts from the edge that sends it.
 
 An access to an address outside the map is acknowledged as an ordinary access. It reads 0, and a write is ignored.
 
@@ -173,7 +173,7 @@ The core reports three events, and each sets its sticky bit within four register
 
 From release 1.1 the video input reports a fourth event. ``input_overflow`` is set when a pixel with ``video_valid`` high is sampled outside a flush and is not written because the input FIFO is full, whatever row it belongs to. A STATUS read sampled at the fourth ``reg_clk`` edge after the ``video_clk`` edge that drops the pixel, or later, returns 1. Losses on adjacent video edges, and bursts of any length, set the bit like a single loss. A loss that arrives while the report of an earlier one is still crossing sets the bit again at most twelve register cycles later, so a clear written in between cannot hide it. Pixels dropped after the FIFO (before the first frame start, after row 1079 and after the 1,920th pixel of a line) and pixels lost in a flush do not set the bit. The write side decides at the edge after the pixel is sampled, so a pixel sampled in the last video cycle before a flush opens is lost in the flush and sets nothing. In release 1.0 bit 3 reads 0.
 
-A sticky bit is cleared by writing 1 to it and is not affected by writing 0. ``core_in_reset`` rises within three register cycles after the core enters reset and falls once the core has left reset and the register side has acknowledged its reset indication, so it reads 1 for at least one register cycle after any core reset, however short. A core reset returns the core's event toggles to 0. The register side ignores them from about two register cycles after the core enters reset until the resent settings have arrived, so that return raises no event, and an overrun or frame_done that the core raised within about three register cycles before the reset can be lost. The reset itself sets frame_aborted.
+A sticky bit is cleared by writing 1 to it and is not affected by writing 0. ``core_in_reset`` rises once the register side has seen the core enter reset and falls once the core has been released from reset and the register side has seen it, so it reads 1 for at least one register cycle after any core reset, however short. If r is the first ``reg_clk`` edge after the core's reset has taken hold, a read sampled at edge r + 4 or later returns ``core_in_reset`` and one at r + 5 or later frame_aborted (r + 2 and r + 3 in releases 1.0 to 1.2). After a short core reset ``core_in_reset`` reads 0 again from edge r + 10 in release 1.3 (*View renderer specification*, section "Settings crossing"). A core reset returns the core's event toggles to 0. The register side ignores them from about two register cycles after the core enters reset until the resent settings have arrived, so that return raises no event, and an overrun or frame_done that the core raised within about three register cycles before the reset can be lost. The reset itself sets frame_aborted.
 
 FRAME_COUNT advances with every frame_done event, wraps from 0xFFFF to 0, and returns to 0 at a core reset. The core keeps it in Gray code and the register side reads it through a synchronizer, so a read returns either the count before an advance or the count after it.
 
@@ -183,7 +183,7 @@ Resets at the ports
 
 For a reset input, edge j is the first edge of its clock that samples it low and edge k the first that samples it high again. The reset must be low for at least four edges while the clock runs. The domain's logic is in reset at edges j + 2 to k + 1.
 
-The transfer register has no reset value of its own, because a register reset alone must keep it. At power-up all three resets must therefore be asserted together, with every clock running, and ``reg_rst_n`` must stay low for at least four ``reg_clk`` edges after ``core_rst_n`` has gone low. The register side then sees the core in reset during its own reset and loads the register reset values into the transfer register, so the core starts with them.
+The transfer register has no reset value of its own, because a register reset alone must keep it. At power-up all three resets must therefore be asserted together, with every clock running. ``reg_rst_n`` must stay low for at least four ``reg_clk`` edges after ``core_rst_n`` has gone low, and ``core_rst_n`` must stay low until at least the fourth ``reg_clk`` edge after ``reg_rst_n`` has gone low. This holds for every release. The register side then finds the core not yet released from its reset during its own reset and loads the register reset values into the transfer register, so the core starts with them. A shorter core reset at power-up can let the core leave its reset on a power-up value of its synchronizers, before the transfer register has been loaded.
 
 .. list-table::
    :header-rows: 1
@@ -204,7 +204,7 @@ The transfer register has no reset value of its own, because a register reset al
 
 Each reset also reaches the other ports:
 
-* A core reset flushes the video FIFO. Video pixels are lost from the core's entry into reset until the flush completes. In release 1.2 the ninth ``video_clk`` edge after core edge k + 2 is the first that accepts a pixel again, and in releases 1.0 and 1.1 the flush completes within eight ``video_clk`` edges after the core leaves reset. The core renders from the first frame start that it accepts after the flush. FRAME_COUNT returns to 0, and frame_aborted is set. A COMMIT in progress is acknowledged after the core has left reset and taken the set. In releases 1.0 to 1.2 a COMMIT whose set the core took in the register cycle before the reset can instead be acknowledged while ``core_in_reset`` still reads 1, before the set is sent again, because the register side can see the core's acknowledge together with its settings request from before the reset. The set that the core uses after the reset is the committed one all the same. This is an open miss of all three releases.
+* A core reset flushes the video FIFO. Video pixels are lost from the core's entry into reset until the flush completes. In release 1.2 the ninth ``video_clk`` edge after core edge k + 2 is the first that accepts a pixel again, and in releases 1.0 and 1.1 the flush completes within eight ``video_clk`` edges after the core leaves reset. The core renders from the first frame start that it accepts after the flush. FRAME_COUNT returns to 0, and frame_aborted is set. A COMMIT that meets the reset is acknowledged before or after the reset, as given under "Requests that meet", and the core uses the committed set after the reset in either order.
 * A video reset aborts the frame in progress, and the panel completes the line in progress and then waits for the next frame. A frame is in progress from its frame start until the next one, so the reset aborts it even when all 1,080 of its rows have been received. Its rows not yet rendered are lost, and frame_aborted is set even when the whole frame has already been sent and counted. The register port is not affected.
 * A register reset returns the working registers and sticky bits to their reset values and leaves the video and panel streams and the core's settings unchanged. An event that reaches the register side while it is in reset is not recorded.
 
@@ -245,14 +245,16 @@ Requests that meet
      - It is acknowledged, and the set stays pending until a frame start arrives.
    * - A COMMIT is written while the core is in reset or ``core_clk`` is stopped.
      - ``reg_ack`` follows once the core runs out of reset and has taken the set. The set is applied at the first frame start after the flush.
-   * - The register domain is reset while a COMMIT waits for the core.
-     - The core still takes the transfer register, unchanged, and applies it at the next frame start. That COMMIT gets no ``reg_ack``. A request still high at edge k + 2 is a new access, and a COMMIT then commits the working registers' reset values. If ``core_clk`` is stopped from before the COMMIT until after the register reset, releases 1.0 to 1.2 instead withdraw the COMMIT: the register side sets its commit toggle back to the acknowledge that it last saw, the core never takes the transfer register, and ``commit_pending`` reads 0. This is an open miss of all three releases.
-   * - The core is reset after a COMMIT.
-     - The core receives the transfer register again, and every frame from the first one after the flush is rendered with the last committed settings, including a frame that started before the set arrived.
-   * - The register reset is asserted while the register side sees the core in reset, as at power-up when all resets are asserted together.
-     - The transfer register returns to the register reset values, and the core starts with them.
-   * - A register reset takes hold at the last ``reg_clk`` edge that still sees the core in reset, and at no earlier one.
-     - The transfer register returns to the register reset values only when no commit handshake is open at that edge, as after an even number of COMMITs and resends since the last joint reset. Otherwise it keeps the committed set, the core takes that set as a pending set, and ``commit_pending`` reads 1 until a frame start applies it. A register reset that holds for two or more edges while the register side sees the core in reset always returns the reset values.
+   * - The register domain is reset while a COMMIT waits for the core, with the core released from any earlier reset.
+     - The core still takes the transfer register, unchanged, as a pending set, ``commit_pending`` reads 1 from that take, and the set is applied at the next frame start. That COMMIT gets no ``reg_ack``. A request still high at edge k + 2 is a new access, and a COMMIT then waits in the port until the core has taken the kept set, and commits the working registers' reset values. This holds with ``core_clk`` stopped from before the COMMIT until after the register reset. Releases 1.0 to 1.2 instead withdraw the COMMIT when ``core_clk`` is stopped: the register side sets its commit toggle back to the acknowledge that it last saw, the core never takes the transfer register, and ``commit_pending`` reads 0. This is an erratum of all three releases, fixed in release 1.3.
+   * - The core is reset after a COMMIT, before the port has raised ``reg_ack``.
+     - The order is free and the outcome is one. If the core took the set early enough before its reset, ``reg_ack`` comes before the resend and can be sampled while ``core_in_reset`` reads 1 and ``commit_pending`` reads 0. Otherwise ``reg_ack`` comes after the core has left reset and taken the set again. *View renderer specification*, section "Settings crossing", gives the window in register edges between the take and the reset in which either order can be seen. In either order the core receives the committed set again, and every frame from the first one after the flush is rendered with it, including a frame that started before the set arrived.
+   * - The register reset is in force while the register side has not yet released the core from its reset, as at power-up when all resets are asserted together.
+     - This is a joint reset. The transfer register returns to the register reset values, and the core starts with them. In release 1.3 the register side releases the core only outside its own reset, so every register reset that is in force from the time the register side has seen the core's reset until it has released the core is joint, however short. In releases 1.0 to 1.2 the register side judges a joint reset by ``core_in_reset`` as it sees it.
+   * - A register reset takes hold after the register side has released the core, while ``core_in_reset`` still reads 1.
+     - In release 1.3 it acts as a register reset alone. The transfer register keeps the committed set, and the core receives it by the resend, straight into its set, with ``commit_pending`` at 0. With both clocks running and a short core reset, this is a register reset that starts at edge r + 6 or later, r being the first ``reg_clk`` edge after the core's reset took hold. In releases 1.0 to 1.2 a register reset in the two register edges after the core has left its hold reads ``core_in_reset`` and the acknowledge as they were before the release and judges the reset joint. The core then takes the old set again while the transfer register returns to the register reset values, so the core renders a set that the register side no longer holds, and with ``core_clk`` stopped at that moment it can take a mixture of the two. A register reset that holds for two or more edges while the register side sees the core in reset returns the reset values, and one that holds for a single such edge keeps the set when a commit handshake is open there. This is an erratum of all three releases, fixed in release 1.3.
+   * - A core reset takes hold at the core edge at which the core would take a COMMIT.
+     - In release 1.3 the port waits for the resend and acknowledges after the core has taken the set again. In releases 1.0 to 1.2 the cleared acknowledge can equal the new toggle, and if its synchronizer resolves one register edge before that of the settings request, which the reset raises on the same edge, the port acknowledges a set that the core never took. The core still receives the set by the resend, so the rendering is right, but ``reg_ack`` came too early. This is an erratum of all three releases, fixed in release 1.3.
    * - A video reset falls within eight video edges of the end of a joint reset of the core and the video domain, and ``core_clk`` stops and starts again around it while no pixel arrives.
      - Release 1.2 keeps the flush open until the core has answered the video reset, and no pixel of the earlier rows reaches the panel. Releases 1.0 and 1.1 can instead end the write side's flush on the core's acknowledge of the joint flush. When the core clock then restarts late in a video period, the write pointer is cleared after the read side has left its flush, the read side reads past it, and words of earlier rows, with frame starts, reach the panel and set overrun. This is an erratum of both releases, fixed in release 1.2.
    * - A STATUS write clears a bit in the same register cycle as a new event for that bit.

@@ -304,7 +304,7 @@ Each domain has its own active-low reset input (``core_rst_n``, ``video_rst_n``,
    * - register
      - The working registers and sticky status bits return to their reset values. The transfer register is kept, a commit that the core has not yet taken still reaches it, and the core's settings stay in force. The frame count, the pending-commit bit and the core-in-reset bit keep showing the core's state. The overflow handshake's edge detector is cleared with ``input_overflow``, while its synchronizers run on.
 
-When the register domain is reset while it sees the core in reset, as at power-up when all resets are asserted together, the transfer register also returns to the register reset values. The core then starts with the register reset values, and no unknown setting reaches it. This needs ``reg_rst_n`` low for at least four ``reg_clk`` edges after ``core_rst_n`` has gone low, which *View renderer interface* requires at power-up.
+When the register domain is reset while the core has not been released from its own reset, as at power-up when all resets are asserted together, the transfer register also returns to the register reset values. The core then starts with the register reset values, and no unknown setting reaches it. Section "Settings crossing" gives the rule and the power-up sequence that it needs.
 
 Input FIFO flush
 ----------------
@@ -343,6 +343,72 @@ With both clocks running and neither reset asserted from a time t0 on, a side wa
 **Releases 1.0 and 1.1.** A side that is reset holds its request until it sees the other side's acknowledge, and is in flush while its own request or acknowledge is high or while it sees the other side's. The request falls at the acknowledge, and also when the other side requests a flush itself. Each side clears its pointer at every edge in flush, the reset's first edge included. The acknowledge is a level that answers any request that it sees. After a joint reset of the core and video domains, the core's acknowledge of the joint flush stays high until the core sees the video side's request fall. If ``core_clk`` stops before that and a video reset follows, the new request finds the old acknowledge high and the write side leaves its flush. When the core clock restarts late in a video period, the write pointer is cleared after the read side has left its flush, and the read side reads words of earlier rows, with their frame starts. This is an erratum of both releases, fixed in release 1.2. With the core running, the first accepted video edge after a video reset is k + 5, and after a core reset the flush ends within eight video edges.
 
 Releases 1.0 and 1.1 also clear the write pointer at the edge that raises the request, so they keep the order of the crossings only if the request's path to the core side lags no pointer bit's by as much as one core period. The constraints allow more than that. In release 1.1's routed database the request lags the earliest pointer bit by at most 32.7 ps at the slow corner and 15.4 ps at the fast corner (run 37), which leaves 929 ps of the core period, so the released layouts do not show this case.
+
+
+Settings crossing
+-----------------
+
+The settings reach the core through the transfer register, which the register side loads at a COMMIT and the core copies once it sees the commit toggle change. The crossing is release 1.3's from here on. Releases 1.0 to 1.2 use the scheme given at the end of this section, which fails in the cases listed there.
+
+=====================  ========  =======================================================================================
+Signal                 Domain    Function
+=====================  ========  =======================================================================================
+``transfer``           register  the committed set, loaded at a COMMIT and, in a joint reset, with the register reset values
+``commit_toggle``      register  changes when the register side sends the transfer register, at a COMMIT or a resend
+``core_release``       register  released level, kept through a register reset
+``commit_ack``         core      the toggle value of the last set that the core took
+``settings_wanted``    core      raised by a core reset, cleared when the core takes a set
+``reset_held``         core      raised by a core reset, cleared when the core is released
+``pending_valid``      core      a set waits for the next frame start
+``release_seen``       core      the core has seen ``core_release`` low since its reset began
+=====================  ========  =======================================================================================
+
+Every signal in the table except ``transfer`` crosses through a ``sync_bit`` of two flops, and ``transfer`` crosses as data held steady under the toggle. A change reaches the flop that reacts to it at the third edge of the receiving clock, as in the FIFO's flush.
+
+**The register side's view of the core.** ``commit_ack``, ``settings_wanted``, ``reset_held`` and ``pending_valid`` can change on one core edge, at a take or at a core reset, and their synchronizers can resolve one register edge apart. The register side therefore acts on the four only at an edge where they read the same as at the edge before, and shows ``core_in_reset`` and ``commit_pending`` from the last pair that agreed. This costs one register cycle on every path that the four decide.
+
+**COMMIT.** At edge n, with the handshake closed (toggle equal to the synchronized acknowledge), the port loads the transfer register and changes the toggle. With ``core_clk`` running and the core released, the core takes the set at the third core edge after edge n: its acknowledge follows the toggle, and the set goes into the pending set and raises ``pending_valid``, or straight into the core's set while the core still wants settings after a reset. The first register edge after the take is n + 1, so the port raises ``reg_ack`` at edge n + 4, and the requester samples it at n + 5. In releases 1.0 to 1.2 the port acts on the acknowledge alone and raises ``reg_ack`` at edge n + 3. A COMMIT that finds the handshake open waits, and is sent at the first edge n' at which the handshake reads closed, with the same count from n'. ``commit_pending`` reads 1 from the edge at which ``reg_ack`` rises, because ``pending_valid`` changes on the same core edge as the acknowledge and is shown from the same agreeing pair. The transfer register changes only while the handshake reads closed, and the core takes it only while its acknowledge differs from the toggle, so it never changes while the core can take it.
+
+**Core reset.** A core reset clears the acknowledge, ``pending_valid`` and ``release_seen`` and raises ``settings_wanted`` and ``reset_held``. The core takes nothing while ``reset_held`` is high. After its reset it raises ``release_seen`` once it sees ``core_release`` low, and it leaves its hold once it sees ``core_release`` high with ``release_seen`` set. It then copies the toggle into its acknowledge, since a difference left from before the reset is no COMMIT. The register side follows the synchronized ``release_seen`` with ``core_release``, but raises it only outside its own reset. Once the register side sees the core out of its hold, it sends the transfer register again, and the core puts that set straight into its set. With both clocks running and a core reset shorter than a register cycle, let r be the first register edge after core edge j + 2:
+
+=====================  ========================================================================================
+Edge                   Event
+=====================  ========================================================================================
+r                      the register side first samples the core's reset
+r + 2                  ``core_release`` falls
+r + 3                  ``core_in_reset`` reads 1 for a read sampled at r + 4 or later
+r + 4                  frame_aborted is set, and a read sampled at r + 5 or later returns it
+3rd core edge          ``release_seen`` rises, or at core edge k + 2 if the reset is still in force
+after r + 2
+r + 5                  ``core_release`` rises
+3rd core edge          the core leaves its hold and copies the toggle
+after r + 5
+r + 9                  the register side sees the core out of its hold, ``core_in_reset`` reads 0 from a read
+                       sampled at r + 10, and the transfer register is sent again
+3rd core edge          the core takes the set into its set, and rows may start
+after r + 9
+=====================  ========================================================================================
+
+A longer core reset delays ``release_seen`` to core edge k + 2, and the steps after it follow at the same intervals. In releases 1.0 to 1.2 the register side answers the reset indication with a reset acknowledge level instead, ``core_in_reset`` reads 1 from a read sampled at r + 2, and the core leaves its hold at the third core edge after r + 2.
+
+**Register reset.** A register reset returns the working registers and the sticky bits to their reset values and leaves ``core_release`` as it is, apart from following a falling ``release_seen``. At each edge of the reset (j + 2 to k + 1) the register side judges whether it has released the core since the core's reset began, which is the case exactly when ``core_release`` and the synchronized ``release_seen`` are both high:
+
+* Released. The register reset leaves the toggle and the transfer register alone. A COMMIT that the core has not yet taken stays open, and the core takes the kept set as a pending set when its clock runs, so ``commit_pending`` reads 1 from that take until a frame start applies it. The COMMIT itself gets no ``reg_ack``, and a COMMIT written after the reset waits in the port until the handshake has closed.
+* Not released. This is a joint reset. The core is held and takes nothing, so the transfer register returns to the register reset values and the toggle to 0, and the core adopts the toggle when it is released and then receives the reset values by the resend.
+
+Because ``core_release`` rises only outside a register reset, a register reset that is in force at any edge between the register side's first sight of the core's reset and the core's release is joint, whatever its length. With both clocks running and a short core reset, a register reset in force at any edge from r + 2 to r + 5 of the table above is joint. One in force only at edges up to r + 1 acts before the register side has seen the core's reset, and the transfer register keeps the committed set, which the core receives by the resend. One that starts at r + 6 or later acts as a register reset alone, although ``core_in_reset`` still reads 1 until r + 9.
+
+**Power-up.** ``core_release`` and the transfer register have no reset value of their own. At power-up all three resets are asserted together with every clock running. ``core_rst_n`` must stay low until at least the fourth ``reg_clk`` edge after ``reg_rst_n`` has gone low, and ``reg_rst_n`` must stay low for at least four ``reg_clk`` edges after ``core_rst_n`` has gone low. The core's reset clears ``release_seen``, which clears ``core_release`` at the third register edge after the core's reset has taken hold, whatever its power-up value, and the core's release synchronizer carries that low value before the core leaves reset. The register reset then finds the core not released, and the toggle and the transfer register take known values at its edges. In a four-state run ``core_release`` is known from that third edge, because it is the AND of its own value and the synchronized ``release_seen``. A core reset of four core edges at power-up can end before the register side has sampled it, and the core can then leave its hold on a power-up value of its release synchronizer before the register side has loaded the transfer register. The rule holds for every release, and in releases 1.0 to 1.2 for the same reason with their reset acknowledge.
+
+**Core reset after a COMMIT.** A core reset can reach the core after it has taken a COMMIT's set and before the port has raised ``reg_ack``, and the register side learns of the reset only through its synchronizers. The COMMIT is therefore judged by the core's take. Let c be the core edge of the take, the third core edge after the edge at which the port sent the set, and let m be the number of rising ``reg_clk`` edges after c and before core edge j + 2 of the reset. The port raises ``reg_ack`` before the resend when two successive register edges see the taken state, so with the synchronizers resolving on time this happens exactly when m is 2 or more in release 1.3, and 1 or more in releases 1.0 to 1.2. A synchronizer that resolves one edge late can lose the first of those edges or add the one after the reset, so in release 1.3 m of 3 or more always gives the early acknowledge, m of 0 never does, and m of 1 or 2 can give either. An early ``reg_ack`` can be sampled while ``core_in_reset`` reads 1 and ``commit_pending`` reads 0. Otherwise ``reg_ack`` follows the resend, after ``core_in_reset`` has fallen. In either order the core receives the committed set again after the reset, and every frame from the first one after the flush is rendered with it.
+
+**Invariant.** With both clocks running, no reset asserted and no COMMIT in progress, the core's set (its pending set while ``pending_valid`` is high) equals the transfer register within 16 register edges and 4 core edges after the later of the last reset's end and the last COMMIT's edge n, bounds that allow one late synchronizer cycle on each crossing. The transfer register holds the last committed set, or the register reset values if a register reset judged joint came after that COMMIT. Every ``reg_ack`` of a COMMIT follows a take of its set by the core.
+
+**Releases 1.0 to 1.2.** The register side answers the core's reset indication with a reset acknowledge level, which the register reset clears, and the core leaves its hold when it sees the level high. A register reset closes an open handshake by copying the synchronized acknowledge into the toggle, and loads the reset values into the transfer register when it sees the core in reset with the handshake closed. The port raises ``reg_ack`` on the first edge that sees the acknowledge equal to the toggle without a settings request. These releases fail in three cases, which are errata of all three and fixed in release 1.3:
+
+* A register reset while ``core_clk`` is stopped with a COMMIT open copies the old acknowledge into the toggle, so the core never takes the set, and ``commit_pending`` reads 0.
+* A register reset in the two register edges after the core has left its hold reads ``core_in_reset`` and the acknowledge as they were before the release. It copies the stale acknowledge into the toggle, the core takes the old set, and the register side then loads the reset values into the transfer register with the handshake closed. The core renders the old set while the transfer register holds the reset values, and with ``core_clk`` stopped at the wrong moment it can take a mixture of the two.
+* A core reset at the core edge of a take clears the acknowledge, which can then equal the new toggle, and raises the settings request on the same edge. If the acknowledge's synchronizer resolves one register edge before the request's, the port raises ``reg_ack`` for a set that the core never took.
 
 
 Clock gating
