@@ -259,6 +259,22 @@ module view_renderer_tb;
     video_edges <= video_edges + 1;
   end
 
+  // core edge j + 2 of the latest core reset, numbered as core_edges counts it, and the reg_clk edges before it
+  longint core_hold_edge = 0;
+  int core_hold_reg_edges = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_sync[1] && !core_reset_applied) begin
+      core_hold_edge = core_edges + 1;
+      core_hold_reg_edges = reg_edge_count;
+    end
+  end
+
+  // the first rising edge of a running core_clk after the given time, numbered as core_edges counts it
+  function automatic longint core_edge_after(input real time_ns);
+    return core_edges + longint'($floor((time_ns - core_rise) / core_period)) + 1;
+  endfunction
+
   // rising edges of core_clk since video edge number video_edge
   function automatic longint core_edges_since(input longint video_edge);
     if (video_edge > video_edges || video_edges - video_edge >= VIDEO_EDGE_RECORD) begin
@@ -892,6 +908,7 @@ module view_renderer_tb;
   bit reg_ack_previous = 1'b0;
   int commit_acks = 0;
   real last_ack_time = 0.0;
+  int last_ack_edge = 0;
 
   always @(negedge reg_clk) begin
     if (reg_judged) begin
@@ -903,7 +920,10 @@ module view_renderer_tb;
         if (reg_ack && !reg_req_at_edge) fail("reg_ack without a request");
         if (reg_ack && $isunknown(reg_rdata)) fail("reg_rdata unknown in the acknowledge cycle");
         if (!reg_ack && reg_rdata !== 32'h0) fail($sformatf("reg_rdata %08h outside an acknowledge cycle", reg_rdata));
-        if (reg_ack) last_ack_time = $realtime;
+        if (reg_ack) begin
+          last_ack_time = $realtime;
+          last_ack_edge = reg_edge_count;
+        end
       end
     end
     reg_ack_previous = reg_ack === 1'b1;
@@ -965,6 +985,31 @@ module view_renderer_tb;
   task automatic commit_settings(input bit expect_pending);
     logic [31:0] data;
     reg_access(1'b1, ADDRESS_COMMIT, 32'h0, data, 1'b0, 200);
+    if (expect_pending) reg_expect(ADDRESS_STATUS, 32'h1 << STATUS_PENDING, 32'h1 << STATUS_PENDING, "commit_pending after reg_ack");
+  endtask
+
+  // settings crossing edges
+  // a COMMIT sampled at edge n with the handshake closed is taken at core edge c, the third after edge n. with both
+  // clocks running the port raises reg_ack at edge n + COMMIT_ACK_EDGES, the requester seeing it one falling edge
+  // later. a core reset whose edge j + 2 comes m rising reg_clk edges after c lets the port acknowledge at that same
+  // count of edges after c when m is TAKE_EDGES_REQUIRED or more, and otherwise after the resend, which is sent at
+  // edge r + RESEND_EDGE, r being the first register edge after j + 2. release 1.0 acts on the core's acknowledge
+  // alone, and sends the resend at the third register edge after the core leaves its hold, which is the third core
+  // edge after r + 2.
+  localparam int TAKE_EDGES_REQUIRED = 1;
+  localparam int COMMIT_ACK_EDGES = 3;
+  localparam int RESEND_EDGE = 5;
+
+  // both clocks running, the core released long before and the handshake closed
+  task automatic commit_on_time(input bit expect_pending, input string what);
+    int commit_edge;
+    logic [31:0] data;
+    @(negedge reg_clk);
+    commit_edge = reg_edge_count + 1;
+    reg_access(1'b1, ADDRESS_COMMIT, 32'h0, data, 1'b1, 200);
+    if (last_ack_edge != commit_edge + COMMIT_ACK_EDGES)
+      fail($sformatf("%s: reg_ack of the COMMIT sampled at edge n rose at edge n + %0d, expected n + %0d", what,
+                     last_ack_edge - commit_edge, COMMIT_ACK_EDGES));
     if (expect_pending) reg_expect(ADDRESS_STATUS, 32'h1 << STATUS_PENDING, 32'h1 << STATUS_PENDING, "commit_pending after reg_ack");
   endtask
 
@@ -1376,6 +1421,9 @@ module view_renderer_tb;
         end
       join
       if (last_ack_time < release_time) fail("COMMIT acknowledged before the core left reset");
+      reg_read_word(ADDRESS_STATUS, data);
+      if (data[STATUS_CORE_RESET] !== 1'b0)
+        fail($sformatf("STATUS %08h right after the reg_ack of a COMMIT written in a core reset, core_in_reset should be 0", data));
     end else if (kind == CORE_AFTER_COMMIT) begin
       core_slot = WORKLOAD * CASE_FRAMES;
       write_settings(core_slot);
@@ -1649,8 +1697,9 @@ module view_renderer_tb;
 
   // register resets
   // the COMMIT is first sampled at edge n, and the register logic is in reset from edge n + 1 + delay, which sweeps
-  // the reset across the COMMIT's handshake with the core. the transfer register must reach the core unchanged. with
-  // hold_through the request stays high through the reset, so edge k + 2 takes it as a new COMMIT of the reset values.
+  // the reset across the COMMIT's handshake with the core. the transfer register must reach the core unchanged, and
+  // reg_ack rises at edge n + COMMIT_ACK_EDGES unless the reset has begun by then. with hold_through the request stays
+  // high through the reset, so edge k + 2 takes it as a new COMMIT of the reset values.
   task automatic register_reset_commit(input int delay, input bit hold_through, input int slot, output int applied);
     int fall;
     bit acked;
@@ -1719,6 +1768,9 @@ module view_renderer_tb;
 
     held = hold_through ? ", request held" : "";
     outcome = acked ? "acknowledged before the reset" : "not acknowledged";
+    if (acked != (delay >= COMMIT_ACK_EDGES))
+      fail($sformatf("COMMIT %s with the register logic in reset from edge n + %0d, reg_ack rising at n + %0d", outcome,
+                     delay + 1, COMMIT_ACK_EDGES));
     $display("register reset from %0d cycles after the COMMIT%s: %s, next frame with settings slot %0d", delay + 1, held,
              outcome, applied);
     for (int a = 0; a < SETTING_COUNT; a++)
@@ -1926,7 +1978,7 @@ module view_renderer_tb;
     // COMMIT with the video clock stopped
     video_running = 1'b0;
     write_settings(WORKLOAD * CASE_FRAMES);
-    commit_settings(1'b1);
+    commit_on_time(1'b1, "COMMIT with the video clock stopped");
     repeat (30) @(negedge reg_clk);
     check_status(0, 0, 0, 1, "pending set while the video is stopped");
     video_running = 1'b1;
@@ -1943,9 +1995,9 @@ module view_renderer_tb;
         repeat (5) @(negedge reg_clk);
         check_status(0, 0, 0, 0, "commit_pending after the frame start that applies it");
         write_settings(WORKLOAD * CASE_FRAMES + 1);
-        commit_settings(1'b1);
+        commit_on_time(1'b1, "first of two COMMITs within a frame");
         write_settings(VARIANT_SLOT);
-        commit_settings(1'b1);
+        commit_on_time(1'b1, "second of two COMMITs within a frame");
       end
     join
     video_idle(16);
@@ -2480,7 +2532,7 @@ module view_renderer_tb;
     pulse_video_reset();
     video_idle(16);
     write_settings(sweep_base_slot);
-    commit_settings(1'b1);
+    commit_on_time(1'b1, "COMMIT before the stopped-clock sweep");
     send_closing_pixel();
     pulse_video_reset();
     video_idle(16);
@@ -2498,7 +2550,7 @@ module view_renderer_tb;
     if (commit) begin
       sweep_status(-1, -1, -1, 0, "after the frame start that takes the committed set");
       write_settings(sweep_base_slot);
-      commit_settings(1'b1);
+      commit_on_time(1'b1, {what, ", COMMIT of the base set after the step"});
     end
     send_closing_pixel();
     sweep_frames(first_frame);
@@ -2617,13 +2669,72 @@ module view_renderer_tb;
     $display("register resets with core_clk stopped: %0d steps, %0d failed", sweep_steps, sweep_failures);
   endtask
 
+  // COMMITs against core resets
+  // the bench watches for core edge c of the take, the third after edge n, and m counts the rising edges of reg_clk
+  // after c and before core edge j + 2 of the reset. a reset that takes hold at c or before leaves no take. a reg_ack
+  // raised at edge r + RESEND_EDGE or earlier came before the resend.
+  longint take_core_edge = 0;
+  int take_reg_edges = 0;
+  int commit_ack_edge = 0;
+  bit take_seen [0:1][0:3];
+
+  task automatic watch_take(input int commit_edge);
+    longint base;
+    until_reg_edge(commit_edge);
+    base = core_edges;
+    take_core_edge = base + 3;
+    while (core_edges < take_core_edge) @(core_edges);
+    take_reg_edges = reg_edge_count;
+  endtask
+
+  function automatic string from_r(input int edge_index, input int r);
+    if (edge_index < r) return $sformatf("r - %0d", r - edge_index);
+    return $sformatf("r + %0d", edge_index - r);
+  endfunction
+
+  // the COMMIT's reg_ack against the core reset, with STATUS as read right after it
+  function automatic string judge_commit(input logic [31:0] status, input bit stopped);
+    int r;
+    int m;
+    bit early;
+    bit expect_early;
+    int expected;
+    string text;
+    r = core_hold_reg_edges + 1;
+    early = commit_ack_edge <= r + RESEND_EDGE;
+    if (core_hold_edge <= take_core_edge - 3) sweep_note("no core reset took hold after edge n");
+    if (core_hold_edge <= take_core_edge) begin
+      expect_early = 1'b0;
+      text = "reset at the take, no take";
+      if (core_hold_edge < take_core_edge)
+        text = $sformatf("reset at core edge c - %0d, no take", take_core_edge - core_hold_edge);
+    end else begin
+      m = core_hold_reg_edges - take_reg_edges;
+      expect_early = m >= TAKE_EDGES_REQUIRED;
+      if (m <= 3) take_seen[stopped][m] = 1'b1;
+      text = $sformatf("m = %0d", m);
+    end
+    expected = expect_early ? take_reg_edges + COMMIT_ACK_EDGES : r + RESEND_EDGE + COMMIT_ACK_EDGES;
+    if (early != expect_early)
+      sweep_note($sformatf("reg_ack at edge %s, %s the resend, with %s", from_r(commit_ack_edge, r),
+                           early ? "before" : "after", text));
+    else if (commit_ack_edge != expected)
+      sweep_note($sformatf("reg_ack at edge %s with %s, expected at %s", from_r(commit_ack_edge, r), text,
+                           from_r(expected, r)));
+    if (!early && status[STATUS_CORE_RESET] !== 1'b0)
+      sweep_note($sformatf("STATUS %08h right after a reg_ack that follows the resend, core_in_reset should be 0", status));
+    return $sformatf("%s, reg_ack at edge %s %s the resend, then STATUS %08h", text, from_r(commit_ack_edge, r),
+                     early ? "before" : "after", status);
+  endfunction
+
   // core resets with reg_clk stopped
-  // reg_clk stops after the edge that takes the COMMIT (edge n) or the one after it, or after any edge without one,
-  // and starts again at the first of its rising edges that comes (phase + 1/2) eighths of its period after core_rst_n
+  // reg_clk stops after edge n of the COMMIT or one of the two edges after it, or after any edge without one, and
+  // starts again at the first of its rising edges that comes (phase + 1/2) eighths of its period after core_rst_n
   // falls. the reset lasts four core cycles, so at the first phases the register side runs again before the core
   // logic leaves reset. the events are raised while reg_clk is stopped, so no register cycle passes between them and
-  // the reset: frame_done and overrun may then be lost, and frame_aborted is set by the reset itself. the COMMIT must
-  // be acknowledged only after the core has taken the resent set, which it takes only after core_in_reset has fallen.
+  // the reset: frame_done and overrun may then be lost, and frame_aborted is set by the reset itself. the core takes
+  // the COMMIT before the reset, and m is 0 or 1 when reg_clk stops after edge n, 1 or 2 after n + 1 and 2 or 3 after
+  // n + 2, the larger at phase 0.
   task automatic core_reset_step(input int phase, input int commit_stop, input int event_kind);
     string what;
     int first_frame;
@@ -2660,8 +2771,10 @@ module view_renderer_tb;
       fork
         begin
           reg_access(1'b1, ADDRESS_COMMIT, 32'h0, sweep_commit_data, 1'b1, 200);
+          commit_ack_edge = last_ack_edge;
           sweep_commit_done = 1'b1;
         end
+        watch_take(commit_edge);
       join_none
     end
     until_reg_edge(commit ? commit_edge + commit_stop : commit_edge);
@@ -2699,8 +2812,7 @@ module view_renderer_tb;
     if (commit) begin
       while (!sweep_commit_done) @(sweep_commit_done);
       reg_read_word(ADDRESS_STATUS, data);
-      if (data[STATUS_CORE_RESET] !== 1'b0)
-        sweep_note($sformatf("STATUS %08h right after the COMMIT's reg_ack, before the core can take the set", data));
+      what = {what, ", ", judge_commit(data, 1'b1)};
     end
 
     // the settings resend has no acknowledge of its own
@@ -2710,15 +2822,90 @@ module view_renderer_tb;
     sweep_finish(what, first_frame, int'(commit), commit);
   endtask
 
-  // every event at every phase without a COMMIT, then, for each of the two edges after which reg_clk stops, a COMMIT at
-  // every phase with the events in turn. the COMMIT steps come last, as in the register reset sweep.
+  // core resets after a COMMIT with reg_clk running
+  // edge j + 2 of a four-cycle core reset goes to the core edge before the take or to the take, or to the first or the
+  // last core edge of a window that begins at the take or at edge n + 1, n + 2 or n + 3 and ends at the next register
+  // edge, so that m runs from 0 to 3 at either end of its window
+  localparam int RUNNING_PLACEMENTS = 10;
+
+  function automatic string placement_name(input int placement);
+    if (placement == 0) return "at the core edge before the take";
+    if (placement == 1) return "at the take";
+    if (placement == 2) return "at the first core edge after the take";
+    if (placement % 2 == 1) return $sformatf("at the last core edge before edge n + %0d", placement / 2);
+    return $sformatf("at the first core edge after edge n + %0d", placement / 2 - 1);
+  endfunction
+
+  task automatic core_reset_commit_step(input int placement);
+    string what;
+    int first_frame;
+    int commit_edge;
+    real edge_time;
+    longint take;
+    longint hold;
+    logic [31:0] data;
+
+    what = $sformatf("core reset after a COMMIT, reg_clk running, edge j + 2 %s", placement_name(placement));
+    sweep_faults = "";
+    first_frame = frame_total;
+    write_settings(sweep_alt_slot);
+
+    @(negedge reg_clk);
+    commit_edge = reg_edge_count + 1;
+    edge_time = $realtime + REG_HALF;
+    take = core_edge_after(edge_time) + 2;
+    if (placement < 3) hold = take + placement - 1;
+    else if (placement % 2 == 1) hold = core_edge_after(edge_time + 2.0 * REG_HALF * (placement / 2)) - 1;
+    else hold = core_edge_after(edge_time + 2.0 * REG_HALF * (placement / 2 - 1));
+    sweep_commit_done = 1'b0;
+    fork
+      begin
+        reg_access(1'b1, ADDRESS_COMMIT, 32'h0, sweep_commit_data, 1'b1, 200);
+        commit_ack_edge = last_ack_edge;
+        sweep_commit_done = 1'b1;
+      end
+      watch_take(commit_edge);
+    join_none
+
+    // core_rst_n falls between core edges j - 1 and j
+    while (core_edges < hold - 3) @(core_edges);
+    if (core_edges > hold - 3 || core_clk !== 1'b1) sweep_note("core_rst_n fell too late for the planned edge");
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    cut_outstanding();
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+
+    while (!sweep_commit_done) @(sweep_commit_done);
+    reg_read_word(ADDRESS_STATUS, data);
+    if (take_core_edge != take || core_hold_edge != hold)
+      sweep_note($sformatf("take at core edge %0d and edge j + 2 at %0d, planned at %0d and %0d", take_core_edge,
+                           core_hold_edge, take, hold));
+    what = {what, ", ", judge_commit(data, 1'b0)};
+
+    // the settings resend has no acknowledge of its own
+    repeat (40) @(negedge reg_clk);
+    sweep_status(0, 1, 0, 0, "after the core reset");
+    sweep_frame_count(0, "after the core reset");
+    sweep_finish(what, first_frame, 1, 1'b1);
+  endtask
+
+  // every event at every phase without a COMMIT, then, for each of the three edges after which reg_clk stops, a COMMIT
+  // at every phase with the events in turn, then the COMMITs with reg_clk running. the COMMIT steps come last, as in
+  // the register reset sweep.
   task automatic core_reset_sweep();
     sweep_start();
     for (int phase = 0; phase < 8; phase++)
       for (int kind = EVENT_NONE; kind < SWEEP_EVENTS; kind++) core_reset_step(phase, -1, kind);
-    for (int phase = 0; phase < 8; phase++) core_reset_step(phase, 0, phase % SWEEP_EVENTS);
-    for (int phase = 0; phase < 8; phase++) core_reset_step(phase, 1, (phase + 2) % SWEEP_EVENTS);
-    $display("core resets with reg_clk stopped: %0d steps, %0d failed", sweep_steps, sweep_failures);
+    for (int stop = 0; stop < 3; stop++)
+      for (int phase = 0; phase < 8; phase++) core_reset_step(phase, stop, (phase + 2 * stop) % SWEEP_EVENTS);
+    for (int placement = 0; placement < RUNNING_PLACEMENTS; placement++) core_reset_commit_step(placement);
+    $display("core resets around COMMITs and with reg_clk stopped: %0d steps, %0d failed", sweep_steps, sweep_failures);
+    for (int stopped = 0; stopped < 2; stopped++)
+      for (int m = 0; m < 4; m++)
+        if (!take_seen[stopped][m])
+          fail($sformatf("no core reset came m = %0d reg_clk edges after a take with reg_clk %s", m,
+                         stopped ? "stopped" : "running"));
   endtask
 
   // main
