@@ -22,6 +22,17 @@ FIFO_CORE_PERIODS_NS := 0.962 $(GRADE_CORE_PERIOD_NS)
 FIFO_SEED ?= 1
 FIFO_CASES ?= 3000
 
+# register port bench: release 1.3's copy, which must pass, release 1.2's, which is run for its figures, both
+# core periods, the seeds that CI repeats, the power-ups from random start values and the seed of the fault copies
+REGPORT_RTL_1_3 ?= build/eco13/src/rtl
+REGPORT_RTL_1_2 ?= build/eco12/src/rtl
+REGPORT_CORE_PERIODS_NS := 0.962 $(GRADE_CORE_PERIOD_NS)
+REGPORT_SEEDS ?= 1 2
+REGPORT_CASES ?= 3000
+REGPORT_START_STATES ?= 16
+REGPORT_START_CASES ?= 20
+REGPORT_FAULT_SEED ?= 1
+
 LEAF_CLOCK_LAYERS := M2-M5
 
 OPENROAD_BANNER := ^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components
