@@ -238,7 +238,7 @@ The plan for release 1.2 (an unambiguous flush handshake for the input FIFO, as 
 Release 1.3
 -----------
 
-The plan for release 1.3 (the settings crossing made safe across register and core resets, as a functional ECO on release 1.2's routed database) first fixed only the two misses that the stopped-clock sweeps of release 1.2 had found. A reviewer who had no part in the plan read the requirements, the whole plan, and the released register port, settings crossing, synchronizers and interface rows, and worked register, core and joint resets at each edge of the commit handshake, stale synchronizer views, clock stops and power-up. The crossing that resulted is given in *View renderer specification*, section "Settings crossing". All six cases are faults of releases 1.0 to 1.2 as well.
+The plan for release 1.3 (the settings crossing made safe across register and core resets, as a functional ECO on release 1.2's routed database) first fixed only the two misses that the stopped-clock sweeps of release 1.2 had found. A reviewer who had no part in the plan read the requirements, the whole plan, and the released register port, settings crossing, synchronizers and interface rows, and worked register, core and joint resets at each edge of the commit handshake, stale synchronizer views, clock stops and power-up. The crossing that resulted is given in *View renderer specification*, section "Settings crossing". All six cases are faults of releases 1.0 to 1.2 as well, as is a seventh that the register port bench found.
 
 .. list-table::
    :header-rows: 1
@@ -279,3 +279,8 @@ The plan for release 1.3 (the settings crossing made safe across register and co
      - minor
      - Fixed. The interface's rows for a joint reset, the one-edge row among them, are rewritten for release 1.3 from the new rule.
      - the register port bench's register resets at those edges (run 46), test=reset_reg's register resets around a core release (run 47)
+   * - C7
+     - Found by the register port bench, after the review. After a core reset the acknowledge falls and the settings request rises on one core edge. If the request's synchronizer resolves one register edge after the acknowledge's, releases 1.0 to 1.2 send the transfer register, see the handshake close and the request still high, and send it again. The core takes the second as a pending set, and ``commit_pending`` reads 1 with no COMMIT.
+     - minor
+     - Fixed by the agreement of C3. The resend waits for two register edges that agree.
+     - the register port bench's rule that a pending set needs a COMMIT, which release 1.2's port fails in 171 of the 380 cases of the take sweep (run 46)

@@ -224,11 +224,12 @@ In release 1.2 the chip's reset sequencing may rely on the following. The core a
 
 In release 1.3 the chip's reset sequencing may also rely on the following for the register and core resets. They may be asserted alone, together or overlapping in either order, again in any phase of a COMMIT, and with either clock stopped during or after them. A register reset keeps a COMMIT that the core has not yet taken, and the core takes it when its clock runs. A register reset that is in force before the register side has released the core from a core reset is a joint reset and returns the settings to their reset values. Once both clocks run and no reset is asserted, the core's settings equal the last committed set, or the reset values after a joint reset, within 16 ``reg_clk`` edges and 4 ``core_clk`` edges (*View renderer specification*, section "Settings crossing"). A COMMIT's ``reg_ack`` comes at edge n + 4 with the core running out of reset, one register cycle later than in releases 1.0 to 1.2. A COMMIT that meets a core reset is acknowledged before or after the reset, and the committed set is used after the reset in either order.
 
-**Errata of releases 1.0 to 1.2.** Three faults of the settings crossing are fixed in release 1.3. A chip that keeps one of the earlier releases must avoid them as follows.
+**Errata of releases 1.0 to 1.2.** Four faults of the settings crossing are fixed in release 1.3. A chip that keeps one of the earlier releases must avoid or allow for them as follows.
 
 * A register reset while ``core_clk`` is stopped and a COMMIT is open withdraws the COMMIT. Do not assert ``reg_rst_n`` while a COMMIT is waiting for its ``reg_ack`` with ``core_clk`` stopped, or write the COMMIT again after the register reset.
 * A register reset in the two register cycles after the core has left a core reset can leave the core with the old set while the transfer register holds the reset values, or with ``core_clk`` stopped at that moment, a mixture of the two. Do not release a core reset alone within about ten ``reg_clk`` cycles before asserting ``reg_rst_n``, or follow such a register reset with a COMMIT of the full set.
 * A core reset that takes hold at the core edge of a COMMIT's take can let ``reg_ack`` come for a set that the core never took. The core still receives the set after the reset, so only the software's view of the acknowledge is early. Software that must know that the core has the set should read ``core_in_reset`` after the ``reg_ack`` and wait for it to read 0.
+* After a core reset the register side can send the settings twice, and ``commit_pending`` then reads 1 with no COMMIT until the next frame start. The set is the committed one, so software must not take ``commit_pending`` after a core reset as a sign of a COMMIT of its own.
 
 **Erratum of releases 1.0 and 1.1.** After a joint reset of the core and video domains, a video reset that falls within about eight ``video_clk`` edges of the joint release can end the FIFO's flush on the core's acknowledge of the joint flush, if ``core_clk`` is stopped and restarted around it. Words of earlier rows, with their frame starts, can then reach the panel and set overrun. A chip that uses release 1.0 or 1.1 must keep ``core_clk`` running from a joint reset until at least eight ``video_clk`` edges after ``video_rst_n`` is released, or not assert ``video_rst_n`` again in that time. Release 1.2 fixes the handshake, and its ``video_rst_n`` row above gives the edge that moves.
 

@@ -158,7 +158,7 @@ GAIN0 to LINE_STEP are working registers. A read returns the working value, whic
 Settings
 --------
 
-A COMMIT places the settings in the core's pending set, and the pending set becomes the core's set at the next frame start that reaches the core, including one whose row is dropped as an overrun. The core copies its set one cycle after an accepted frame start and keeps the copy with the frame's row 0. Every unit takes the copy when it starts row 0, so the whole frame is rendered with it, including the last row rendered after the next frame start. ``commit_pending`` reads 1 from the COMMIT's ``reg_ack`` until the frame start that applies the set, and 0 again within three register cycles after it. The core raises its pending flag no later than it acknowledges, so a STATUS read after the ``reg_ack`` shows the bit set unless that frame start has already passed.
+A COMMIT places the settings in the core's pending set, and the pending set becomes the core's set at the next frame start that reaches the core, including one whose row is dropped as an overrun. The core copies its set one cycle after an accepted frame start and keeps the copy with the frame's row 0. Every unit takes the copy when it starts row 0, so the whole frame is rendered with it, including the last row rendered after the next frame start. ``commit_pending`` reads 1 from the COMMIT's ``reg_ack`` until the frame start that applies the set, and 0 again within five register cycles after it in release 1.3 and within three in releases 1.0 to 1.2. The core raises its pending flag no later than it acknowledges, so a STATUS read after the ``reg_ack`` shows the bit set unless that frame start has already passed.
 
 After a core reset the core asks for the settings again, and the register side sends the transfer register once it has seen the core leave reset, a few register cycles later. The set that reaches the core this way goes straight into the core's set, with no pending set, and ``commit_pending`` stays 0. This also holds for a COMMIT written while the core is in reset. Frames can start before the set has arrived, since the flush ends first, but no row is warped or rendered until it is there, and every frame that started since the reset is rendered with it. The first frame after a core reset therefore always shows the last committed settings.
 
@@ -252,7 +252,9 @@ Requests that meet
    * - The register reset is in force while the register side has not yet released the core from its reset, as at power-up when all resets are asserted together.
      - This is a joint reset. The transfer register returns to the register reset values, and the core starts with them. In release 1.3 the register side releases the core only outside its own reset, so every register reset that is in force from the time the register side has seen the core's reset until it has released the core is joint, however short. In releases 1.0 to 1.2 the register side judges a joint reset by ``core_in_reset`` as it sees it.
    * - A register reset takes hold after the register side has released the core, while ``core_in_reset`` still reads 1.
-     - In release 1.3 it acts as a register reset alone. The transfer register keeps the committed set, and the core receives it by the resend, straight into its set, with ``commit_pending`` at 0. With both clocks running and a short core reset, this is a register reset that starts at edge r + 6 or later, r being the first ``reg_clk`` edge after the core's reset took hold. In releases 1.0 to 1.2 a register reset in the two register edges after the core has left its hold reads ``core_in_reset`` and the acknowledge as they were before the release and judges the reset joint. The core then takes the old set again while the transfer register returns to the register reset values, so the core renders a set that the register side no longer holds, and with ``core_clk`` stopped at that moment it can take a mixture of the two. A register reset that holds for two or more edges while the register side sees the core in reset returns the reset values, and one that holds for a single such edge keeps the set when a commit handshake is open there. This is an erratum of all three releases, fixed in release 1.3.
+     - In release 1.3 it acts as a register reset alone. The transfer register keeps the committed set, and the core receives it by the resend, straight into its set, with ``commit_pending`` at 0, unless a COMMIT written after the reset is sent first and carries its own set. With both clocks running and a short core reset, this is a register reset that starts at edge r + 6 or later, r being the first ``reg_clk`` edge after the core's reset took hold. In releases 1.0 to 1.2 a register reset in the two register edges after the core has left its hold reads ``core_in_reset`` and the acknowledge as they were before the release and judges the reset joint. The core then takes the old set again while the transfer register returns to the register reset values, so the core renders a set that the register side no longer holds, and with ``core_clk`` stopped at that moment it can take a mixture of the two. A register reset that holds for two or more edges while the register side sees the core in reset returns the reset values, and one that holds for a single such edge keeps the set when a commit handshake is open there. This is an erratum of all three releases, fixed in release 1.3.
+   * - The settings request and the acknowledge that a core reset changes on one core edge reach the register side one register edge apart.
+     - In release 1.3 the register side acts on them only once two register edges agree, and sends the transfer register once after the reset. In releases 1.0 to 1.2, if the request arrives one edge after the acknowledge, the register side sends the transfer register twice, and the core takes the second as a pending set, so ``commit_pending`` reads 1 with no COMMIT until the next frame start applies the same set. This is an erratum of all three releases, fixed in release 1.3.
    * - A core reset takes hold at the core edge at which the core would take a COMMIT.
      - In release 1.3 the port waits for the resend and acknowledges after the core has taken the set again. In releases 1.0 to 1.2 the cleared acknowledge can equal the new toggle, and if its synchronizer resolves one register edge before that of the settings request, which the reset raises on the same edge, the port acknowledges a set that the core never took. The core still receives the set by the resend, so the rendering is right, but ``reg_ack`` came too early. This is an erratum of all three releases, fixed in release 1.3.
    * - A video reset falls within eight video edges of the end of a joint reset of the core and the video domain, and ``core_clk`` stops and starts again around it while no pixel arrives.

@@ -367,7 +367,7 @@ Every signal in the table except ``transfer`` crosses through a ``sync_bit`` of 
 
 **The register side's view of the core.** ``commit_ack``, ``settings_wanted``, ``reset_held`` and ``pending_valid`` can change on one core edge, at a take or at a core reset, and their synchronizers can resolve one register edge apart. The register side therefore acts on the four only at an edge where they read the same as at the edge before, and shows ``core_in_reset`` and ``commit_pending`` from the last pair that agreed. This costs one register cycle on every path that the four decide.
 
-**COMMIT.** At edge n, with the handshake closed (toggle equal to the synchronized acknowledge), the port loads the transfer register and changes the toggle. With ``core_clk`` running and the core released, the core takes the set at the third core edge after edge n: its acknowledge follows the toggle, and the set goes into the pending set and raises ``pending_valid``, or straight into the core's set while the core still wants settings after a reset. The first register edge after the take is n + 1, so the port raises ``reg_ack`` at edge n + 4, and the requester samples it at n + 5. In releases 1.0 to 1.2 the port acts on the acknowledge alone and raises ``reg_ack`` at edge n + 3. A COMMIT that finds the handshake open waits, and is sent at the first edge n' at which the handshake reads closed, with the same count from n'. ``commit_pending`` reads 1 from the edge at which ``reg_ack`` rises, because ``pending_valid`` changes on the same core edge as the acknowledge and is shown from the same agreeing pair. The transfer register changes only while the handshake reads closed, and the core takes it only while its acknowledge differs from the toggle, so it never changes while the core can take it.
+**COMMIT.** At edge n, with the handshake closed (toggle equal to the synchronized acknowledge), the port loads the transfer register and changes the toggle. With ``core_clk`` running and the core released, the core takes the set at the third core edge after edge n: its acknowledge follows the toggle, and the set goes into the pending set and raises ``pending_valid``, or straight into the core's set while the core still wants settings after a reset. The first register edge after the take is n + 1, so the port raises ``reg_ack`` at edge n + 4, and the requester samples it at n + 5. In releases 1.0 to 1.2 the port acts on the acknowledge alone and raises ``reg_ack`` at edge n + 3. A COMMIT that finds the handshake open waits, and is sent at the first edge n' at which the handshake reads closed, with the same count from n'. ``commit_pending`` reads 1 from the edge at which ``reg_ack`` rises, because ``pending_valid`` changes on the same core edge as the acknowledge and is shown from the same agreeing pair. Outside a joint reset the transfer register changes only while the handshake reads closed, and a joint reset changes it only while the core is held in its own reset. The core takes it only once released and while its acknowledge differs from the toggle, so it never changes while the core can take it. A frame start that applies the set before two register edges have agreed changes ``pending_valid`` again and delays ``reg_ack``, by the edges that the four bits need to agree once more.
 
 **Core reset.** A core reset clears the acknowledge, ``pending_valid`` and ``release_seen`` and raises ``settings_wanted`` and ``reset_held``. The core takes nothing while ``reset_held`` is high. After its reset it raises ``release_seen`` once it sees ``core_release`` low, and it leaves its hold once it sees ``core_release`` high with ``release_seen`` set. It then copies the toggle into its acknowledge, since a difference left from before the reset is no COMMIT. The register side follows the synchronized ``release_seen`` with ``core_release``, but raises it only outside its own reset. Once the register side sees the core out of its hold, it sends the transfer register again, and the core puts that set straight into its set. With both clocks running and a core reset shorter than a register cycle, let r be the first register edge after core edge j + 2:
 
@@ -400,15 +400,16 @@ Because ``core_release`` rises only outside a register reset, a register reset t
 
 **Power-up.** ``core_release`` and the transfer register have no reset value of their own. At power-up all three resets are asserted together with every clock running. ``core_rst_n`` must stay low until at least the fourth ``reg_clk`` edge after ``reg_rst_n`` has gone low, and ``reg_rst_n`` must stay low for at least four ``reg_clk`` edges after ``core_rst_n`` has gone low. The core's reset clears ``release_seen``, which clears ``core_release`` at the third register edge after the core's reset has taken hold, whatever its power-up value, and the core's release synchronizer carries that low value before the core leaves reset. The register reset then finds the core not released, and the toggle and the transfer register take known values at its edges. In a four-state run ``core_release`` is known from that third edge, because it is the AND of its own value and the synchronized ``release_seen``. A core reset of four core edges at power-up can end before the register side has sampled it, and the core can then leave its hold on a power-up value of its release synchronizer before the register side has loaded the transfer register. The rule holds for every release, and in releases 1.0 to 1.2 for the same reason with their reset acknowledge.
 
-**Core reset after a COMMIT.** A core reset can reach the core after it has taken a COMMIT's set and before the port has raised ``reg_ack``, and the register side learns of the reset only through its synchronizers. The COMMIT is therefore judged by the core's take. Let c be the core edge of the take, the third core edge after the edge at which the port sent the set, and let m be the number of rising ``reg_clk`` edges after c and before core edge j + 2 of the reset. The port raises ``reg_ack`` before the resend when two successive register edges see the taken state, so with the synchronizers resolving on time this happens exactly when m is 2 or more in release 1.3, and 1 or more in releases 1.0 to 1.2. A synchronizer that resolves one edge late can lose the first of those edges or add the one after the reset, so in release 1.3 m of 3 or more always gives the early acknowledge, m of 0 never does, and m of 1 or 2 can give either. An early ``reg_ack`` can be sampled while ``core_in_reset`` reads 1 and ``commit_pending`` reads 0. Otherwise ``reg_ack`` follows the resend, after ``core_in_reset`` has fallen. In either order the core receives the committed set again after the reset, and every frame from the first one after the flush is rendered with it.
+**Core reset after a COMMIT.** A core reset can reach the core after it has taken a COMMIT's set and before the port has raised ``reg_ack``, and the register side learns of the reset only through its synchronizers. The COMMIT is therefore judged by the core's take. Let c be the core edge of the take, the third core edge after the edge at which the port sent the set, and let m be the number of rising ``reg_clk`` edges after c and before core edge j + 2 of the reset. The port raises ``reg_ack`` before the resend when two successive register edges see the taken state, and no frame start has applied the set in between, so with the synchronizers resolving on time this happens exactly when m is 2 or more in release 1.3, and 1 or more in releases 1.0 to 1.2. A synchronizer that resolves one edge late can lose the first of those edges or add the one after the reset, so in release 1.3 m of 3 or more always gives the early acknowledge, m of 0 never does, and m of 1 or 2 can give either. An early ``reg_ack`` can be sampled while ``core_in_reset`` reads 1 and ``commit_pending`` reads 0. Otherwise ``reg_ack`` follows the resend, after ``core_in_reset`` has fallen. In either order the core receives the committed set again after the reset, and every frame from the first one after the flush is rendered with it.
 
 **Invariant.** With both clocks running, no reset asserted and no COMMIT in progress, the core's set (its pending set while ``pending_valid`` is high) equals the transfer register within 16 register edges and 4 core edges after the later of the last reset's end and the last COMMIT's edge n, bounds that allow one late synchronizer cycle on each crossing. The transfer register holds the last committed set, or the register reset values if a register reset judged joint came after that COMMIT. Every ``reg_ack`` of a COMMIT follows a take of its set by the core.
 
-**Releases 1.0 to 1.2.** The register side answers the core's reset indication with a reset acknowledge level, which the register reset clears, and the core leaves its hold when it sees the level high. A register reset closes an open handshake by copying the synchronized acknowledge into the toggle, and loads the reset values into the transfer register when it sees the core in reset with the handshake closed. The port raises ``reg_ack`` on the first edge that sees the acknowledge equal to the toggle without a settings request. These releases fail in three cases, which are errata of all three and fixed in release 1.3:
+**Releases 1.0 to 1.2.** The register side answers the core's reset indication with a reset acknowledge level, which the register reset clears, and the core leaves its hold when it sees the level high. A register reset closes an open handshake by copying the synchronized acknowledge into the toggle, and loads the reset values into the transfer register when it sees the core in reset with the handshake closed. The port raises ``reg_ack`` on the first edge that sees the acknowledge equal to the toggle without a settings request. These releases fail in four cases, which are errata of all three and fixed in release 1.3:
 
 * A register reset while ``core_clk`` is stopped with a COMMIT open copies the old acknowledge into the toggle, so the core never takes the set, and ``commit_pending`` reads 0.
 * A register reset in the two register edges after the core has left its hold reads ``core_in_reset`` and the acknowledge as they were before the release. It copies the stale acknowledge into the toggle, the core takes the old set, and the register side then loads the reset values into the transfer register with the handshake closed. The core renders the old set while the transfer register holds the reset values, and with ``core_clk`` stopped at the wrong moment it can take a mixture of the two.
 * A core reset at the core edge of a take clears the acknowledge, which can then equal the new toggle, and raises the settings request on the same edge. If the acknowledge's synchronizer resolves one register edge before the request's, the port raises ``reg_ack`` for a set that the core never took.
+* After a core reset, if the settings request's synchronizer resolves one register edge after the acknowledge's, the register side sends the transfer register twice. The core takes the second as a pending set, so ``commit_pending`` reads 1 with no COMMIT until the next frame start applies the same set again.
 
 
 Clock gating

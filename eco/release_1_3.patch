@@ -32,7 +32,7 @@ index 3f465f3..489d5f4 100644
      .core_rst            (core_rst),
      .frame_start         (frame_start_event),
 diff --git a/rtl/settings_transfer.sv b/rtl/settings_transfer.sv
-index 2f32740..340b95f 100644
+index 2f32740..ff82c3c 100644
 --- a/rtl/settings_transfer.sv
 +++ b/rtl/settings_transfer.sv
 @@ -12,6 +12,7 @@ module settings_transfer #(
@@ -133,10 +133,12 @@ index 2f32740..340b95f 100644
          transfer <= DEFAULTS;
        end
      end else if (commit_send && !handshake_open) begin
-@@ -55,24 +109,13 @@ module settings_transfer #(
+@@ -53,26 +107,17 @@ module settings_transfer #(
+     end
+   end
  
-   assert property (@(posedge reg_clk) disable iff (reg_rst) handshake_open |=> $stable(transfer));
- 
+-  assert property (@(posedge reg_clk) disable iff (reg_rst) handshake_open |=> $stable(transfer));
+-
 -  // The acknowledge stays low through a register reset, so a reset of both domains always finds
 -  // the core in reset and returns the transfer register to its defaults.
 -  logic reset_ack;
@@ -148,7 +150,10 @@ index 2f32740..340b95f 100644
 -      reset_ack <= core_in_reset;
 -    end
 -  end
--
++  // a joint reset loads the reset values while the handshake can still read open, since the core is
++  // held and takes nothing
++  assert property (@(posedge reg_clk) handshake_open && !(reg_rst && !core_released) |=> $stable(transfer));
+ 
    // core side
    logic             commit_sync;
    logic             commit_ack;
@@ -160,7 +165,7 @@ index 2f32740..340b95f 100644
    logic             settings_wanted;
    logic             pending_valid;
    logic [WIDTH-1:0] pending;
-@@ -94,30 +137,36 @@ module settings_transfer #(
+@@ -94,30 +139,36 @@ module settings_transfer #(
    sync_bit u_sync_reset_held (
      .clk (reg_clk),
      .d   (reset_held),
@@ -206,7 +211,7 @@ index 2f32740..340b95f 100644
    // transfer register again once the indication has fallen.
    assign new_commit = (commit_sync ^ commit_ack) & ~reset_held;
  
-@@ -138,12 +187,16 @@ module settings_transfer #(
+@@ -138,12 +189,16 @@ module settings_transfer #(
      if (core_rst) begin
        commit_ack <= 1'b0;
        reset_held <= 1'b1;
