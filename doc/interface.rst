@@ -59,7 +59,7 @@ reg_write           in     1      reg_clk      1 for a write, 0 for a read
 reg_addr            in     8      reg_clk      word address
 reg_wdata           in     32     reg_clk      write data
 reg_ack             out    1      reg_clk      acknowledge, high for one cycle
-reg_rdata           out    32     reg_clk      read data in the acknowledge cycle, 0 in every other cycle
+reg_rdata           out    32     reg_clk      read data in the acknowledge cycle of a read, 0 in every other cycle
 ==================  =====  =====  ===========  =================================================================
 
 Scan

@@ -169,10 +169,10 @@ index 6aba1f4..02bc7d3 100644
        read_gray <= '0;
      end else if (pop) begin
 diff --git a/tb/view_renderer_tb.sv b/tb/view_renderer_tb.sv
-index d8aa62c..4d88703 100644
+index 2c6d32c..8411b4e 100644
 --- a/tb/view_renderer_tb.sv
 +++ b/tb/view_renderer_tb.sv
-@@ -289,8 +289,8 @@ module view_renderer_tb;
+@@ -291,8 +291,8 @@ module view_renderer_tb;
    endfunction
  
    // exact cycle counts
@@ -183,7 +183,7 @@ index d8aa62c..4d88703 100644
    localparam int TIMED_PERIODS = 2;
    localparam int TIMED_PERIOD_FS [TIMED_PERIODS] = '{962000, 841750};
  
-@@ -915,6 +915,15 @@ module view_renderer_tb;
+@@ -917,6 +917,15 @@ module view_renderer_tb;
      while (check_frame < count) @(check_frame);
    endtask
  
@@ -199,7 +199,7 @@ index d8aa62c..4d88703 100644
    task automatic drain(input int cycles);
      repeat (cycles) @(negedge core_clk);
    endtask
-@@ -1019,7 +1028,7 @@ module view_renderer_tb;
+@@ -1022,7 +1031,7 @@ module view_renderer_tb;
    // clocks running the port raises reg_ack at edge n + COMMIT_ACK_EDGES, the requester seeing it one falling edge
    // later. a core reset whose edge j + 2 comes m rising reg_clk edges after c lets the port acknowledge at that same
    // count of edges after c when m is TAKE_EDGES_REQUIRED or more, and otherwise after the resend, which is sent at
@@ -208,7 +208,7 @@ index d8aa62c..4d88703 100644
    // alone, and sends the resend at the third register edge after the core leaves its hold, which is the third core
    // edge after r + 2.
    localparam int TAKE_EDGES_REQUIRED = 1;
-@@ -1760,12 +1769,17 @@ module view_renderer_tb;
+@@ -1763,12 +1772,17 @@ module view_renderer_tb;
    localparam int CORE_AFTER_COMMIT = 11;
    localparam int CORE_FIRST_FRAME = 12;
  
@@ -226,7 +226,7 @@ index d8aa62c..4d88703 100644
  
      if (kind < CORE_PHASES_MAX) begin
        @(posedge video_clk);
-@@ -1835,10 +1849,14 @@ module view_renderer_tb;
+@@ -1838,10 +1852,14 @@ module view_renderer_tb;
        video_stop_at = video_row_pixels + 1;
        pulse_core_reset(4);
        cut_outstanding();
@@ -245,7 +245,7 @@ index d8aa62c..4d88703 100644
      end
    endtask
  
-@@ -1902,13 +1920,17 @@ module view_renderer_tb;
+@@ -1905,13 +1923,17 @@ module view_renderer_tb;
      for (int kind = 0; kind < core_phases(); kind++) core_reset_run(kind);
      for (int kind = CORE_STALL; kind <= CORE_FIRST_FRAME; kind++) core_reset_run(kind);
      send_closing_pixel();
@@ -264,7 +264,7 @@ index d8aa62c..4d88703 100644
    task automatic pulse_video_reset();
      @(negedge video_clk);
      loss_video_reset();
-@@ -2027,14 +2049,14 @@ module view_renderer_tb;
+@@ -2030,14 +2052,14 @@ module view_renderer_tb;
      video_reset_after_loss(17.0, 1);
      video_reset_after_loss(5.0, 0);
  
@@ -284,7 +284,7 @@ index d8aa62c..4d88703 100644
        void'(expect_one_row(row_y, 64, WORKLOAD * CASE_FRAMES, COMPLETE));
        pulse_video_reset();
        if (lead > 0) video_idle(lead - 1);
-@@ -2879,7 +2901,7 @@ module view_renderer_tb;
+@@ -2882,7 +2904,7 @@ module view_renderer_tb;
    endtask
  
    // frame starts soon after a core reset
@@ -293,7 +293,7 @@ index d8aa62c..4d88703 100644
    // arrive. frames that start in between must be rendered with the committed set. row 0 of each has a single pixel,
    // so it is complete long before the set arrives.
    task automatic test_reset_settings();
-@@ -2899,11 +2921,11 @@ module view_renderer_tb;
+@@ -2902,11 +2924,11 @@ module view_renderer_tb;
        model_use_row(1, case_row_start[WORKLOAD][rows[1]], SHORT_ROW_PIXELS);
        void'(expect_model_frame(slot, COMPLETE));
  
@@ -308,7 +308,7 @@ index d8aa62c..4d88703 100644
        send_workload_row(rows[0], 1, 1'b1, 1'b0, 0);
        send_workload_row(rows[1], SHORT_ROW_PIXELS, 1'b0);
        video_idle(16);
-@@ -2980,8 +3002,8 @@ module view_renderer_tb;
+@@ -2983,8 +3005,8 @@ module view_renderer_tb;
    // a full FIFO against the flush of a core reset
    // eight pixels fill the FIFO with the core clock stopped, the core reset is asserted and the clock restarts at the
    // falling video edge n0. the core logic is in reset from its third edge, before the next rising video edge v1, and

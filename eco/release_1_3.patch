@@ -230,10 +230,10 @@ index 2f32740..ff82c3c 100644
          commit_ack <= commit_sync;
        end
 diff --git a/tb/view_renderer_tb.sv b/tb/view_renderer_tb.sv
-index 4d88703..0621351 100644
+index 8411b4e..32d9ff8 100644
 --- a/tb/view_renderer_tb.sv
 +++ b/tb/view_renderer_tb.sv
-@@ -1028,12 +1028,10 @@ module view_renderer_tb;
+@@ -1031,12 +1031,10 @@ module view_renderer_tb;
    // clocks running the port raises reg_ack at edge n + COMMIT_ACK_EDGES, the requester seeing it one falling edge
    // later. a core reset whose edge j + 2 comes m rising reg_clk edges after c lets the port acknowledge at that same
    // count of edges after c when m is TAKE_EDGES_REQUIRED or more, and otherwise after the resend, which is sent at
@@ -250,7 +250,7 @@ index 4d88703..0621351 100644
  
    // both clocks running, the core released long before and the handshake closed
    task automatic commit_on_time(input bit expect_pending, input string what);
-@@ -1808,8 +1806,10 @@ module view_renderer_tb;
+@@ -1811,8 +1809,10 @@ module view_renderer_tb;
        core_rst_n = 1'b0;
        cut_outstanding();
        video_stop_at = video_row_pixels + 100;
@@ -263,7 +263,7 @@ index 4d88703..0621351 100644
        if (data[STATUS_CORE_RESET] !== 1'b1 || data[STATUS_ABORTED] !== 1'b1)
          fail($sformatf("STATUS %08h during a core reset, core_in_reset and frame_aborted should be set", data));
        reg_write_word(ADDRESS_STATUS, 32'h1 << STATUS_ABORTED);
-@@ -2842,16 +2842,16 @@ module view_renderer_tb;
+@@ -2845,16 +2845,16 @@ module view_renderer_tb;
  
    task automatic test_power_cycle();
      for (int phase = 0; phase < 4; phase++) power_cycle(phase);
@@ -288,7 +288,7 @@ index 4d88703..0621351 100644
    task automatic register_reset_at_core_release(input int lag, input int slot);
      logic [31:0] data;
      int tries;
-@@ -2871,23 +2871,22 @@ module view_renderer_tb;
+@@ -2874,23 +2874,22 @@ module view_renderer_tb;
      if (data[STATUS_CORE_RESET] !== 1'b1) fail("core_in_reset never read 1 during a core reset");
      repeat (4) @(negedge reg_clk);
  
@@ -321,7 +321,7 @@ index 4d88703..0621351 100644
      check_status(0, -1, 0, 0, "after a register reset as the core leaves reset");
      reg_write_word(ADDRESS_STATUS, 32'h7);
      row = next_workload_row();
-@@ -2900,6 +2899,59 @@ module view_renderer_tb;
+@@ -2903,6 +2902,59 @@ module view_renderer_tb;
      check_status(0, 0, 1, 0, "end of the register reset as the core leaves reset");
    endtask
  
@@ -381,7 +381,7 @@ index 4d88703..0621351 100644
    // frame starts soon after a core reset
    // the flush ends at the eighth video edge after core edge k + 2, but the resent set needs several register cycles to
    // arrive. frames that start in between must be rendered with the committed set. row 0 of each has a single pixel,
-@@ -2950,6 +3002,41 @@ module view_renderer_tb;
+@@ -2953,6 +3005,41 @@ module view_renderer_tb;
        fail($sformatf("%s: input_overflow should stay %0d through a core reset", what, overflow));
    endtask
  
@@ -423,7 +423,7 @@ index 4d88703..0621351 100644
    // input overflow across core resets
    // a core reset leaves input_overflow as it is, and the pixels that its flush drops do not set it. the rows have no
    // frame start or are not closed before the resets, so they give no pixel.
-@@ -3055,6 +3142,7 @@ module view_renderer_tb;
+@@ -3058,6 +3145,7 @@ module view_renderer_tb;
        reg_write_word(ADDRESS_STATUS, 32'h7);
        check_status(0, 0, 0, 0, "after clearing frame_aborted");
      end

@@ -227,6 +227,7 @@ module view_renderer_tb;
   bit core_judged = 1'b0;
   bit reg_judged = 1'b0;
   bit reg_req_at_edge = 1'b0;
+  bit reg_write_at_edge = 1'b0;
 
   always @(posedge core_clk) begin
     core_reset_applied <= !core_sync[1];
@@ -242,6 +243,7 @@ module view_renderer_tb;
     if (!reg_sync[1]) reg_judged <= 1'b1;
     reg_sync <= {reg_sync[0], reg_rst_n};
     reg_req_at_edge <= reg_req;
+    reg_write_at_edge <= reg_write;
   end
 
   // core cycle counts
@@ -920,6 +922,7 @@ module view_renderer_tb;
         if (reg_ack && !reg_req_at_edge) fail("reg_ack without a request");
         if (reg_ack && $isunknown(reg_rdata)) fail("reg_rdata unknown in the acknowledge cycle");
         if (!reg_ack && reg_rdata !== 32'h0) fail($sformatf("reg_rdata %08h outside an acknowledge cycle", reg_rdata));
+        if (reg_ack && reg_write_at_edge && reg_rdata !== 32'h0) fail($sformatf("reg_rdata %08h in the acknowledge cycle of a write", reg_rdata));
         if (reg_ack) begin
           last_ack_time = $realtime;
           last_ack_edge = reg_edge_count;
