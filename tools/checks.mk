@@ -41,11 +41,11 @@ check-frame-end: $(ECO_DESIGN)
 	  [ $$status -eq 0 ] && grep -qx "BENCH PASS" $(FRAME_END_LOG) && ! grep -q "^ERROR\|^BENCH FAIL" $(FRAME_END_LOG) && \
 	  grep -qx "frame end: 1080 rows, 8294400 panel pixels checked, input_overflow 1" $(FRAME_END_LOG)
 
-# release 1.2's bench runs at the core period of the 1,188 MHz grade, whose exact counts the bench holds beside those
+# the current release's bench runs at the core period of the 1,188 MHz grade, whose exact counts the bench holds beside those
 # of 962 ps. the bench is built once and its runs go side by side, each needing BENCH PASS and no error line.
 GRADE_BENCH_DIR = $(abspath $(CHECKS_DIR))/bench_grade
-GRADE_BENCH_SOURCE ?= $(ECO12_SOURCE)
-GRADE_BENCH_DESIGN ?= $(ECO12_DESIGN)
+GRADE_BENCH_SOURCE ?= $(ECO13_SOURCE)
+GRADE_BENCH_DESIGN ?= $(ECO13_DESIGN)
 
 check-bench-grade: $(GRADE_BENCH_DESIGN)
 	@rm -rf $(GRADE_BENCH_DIR); mkdir -p $(GRADE_BENCH_DIR)
