@@ -15,13 +15,18 @@ include flow/crossing.mk
 include tools/eco.mk
 include flow/eco12.mk
 include tools/eco12.mk
+include flow/eco13.mk
+include tools/eco13.mk
+include tools/regport.mk
+include tools/xprop_netlist.mk
 include tools/checks.mk
 include tools/proofs.mk
 include scripts/checks.mk
 
 .PHONY: all ci test model-test docs-check bench mutants coverage early signoff cases views views-1.0 views-1.1 \
-  eco-model-test eco-bench eco-mutants checks-eco ci-checks ci-eco ci-layout \
-  eco12-model-test eco12-bench eco12-mutants checks-eco12 ci-eco12
+  views-1.2 eco-model-test eco-bench eco-mutants checks-eco ci-checks ci-eco ci-layout \
+  eco12-model-test eco12-bench eco12-mutants checks-eco12 ci-eco12 \
+  eco13-model-test eco13-bench eco13-mutants checks-eco13 ci-eco13
 
 all: place
 
@@ -74,10 +79,22 @@ eco12-bench: $(ECO12_DESIGN)
 eco12-mutants: $(ECO12_DESIGN)
 	$(SIGNOFF) run $(ECO12_CONFIG) --only lock,design,bench,coverage,mutants -j 6
 
-# CI runs four lanes side by side: the short checks with the released bench, each ECO's patched copy,
+# release 1.3: the same for its patched copy and configuration
+ECO13_CONFIG := signoff/view_renderer_1_3.toml
+
+eco13-model-test: $(ECO13_DESIGN)
+	cd $(ECO13_SOURCE) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+eco13-bench: $(ECO13_DESIGN)
+	$(SIGNOFF) run $(ECO13_CONFIG) --only lock,design,bench --out build/signoff/eco13_bench
+
+eco13-mutants: $(ECO13_DESIGN)
+	$(SIGNOFF) run $(ECO13_CONFIG) --only lock,design,bench,coverage,mutants -j 6
+
+# CI runs five lanes side by side: the short checks with the released bench, each ECO's patched copy,
 # and the layout through placement. Each lane's output is printed when it ends.
 ci:
-	$(MAKE) -j 4 --output-sync=target ci-checks ci-eco ci-eco12 ci-layout
+	$(MAKE) -j 5 --output-sync=target ci-checks ci-eco ci-eco12 ci-eco13 ci-layout
 	@echo "CI PASS"
 
 ci-checks:
@@ -96,9 +113,15 @@ ci-eco:
 ci-eco12:
 	$(MAKE) eco12-model-test
 	$(MAKE) check-frame-end CHECKS_DIR=$(ECO12_DIR)/checks FRAME_END_SOURCE=$(ECO12_SOURCE)
-	$(MAKE) check-bench-grade CHECKS_DIR=$(ECO12_DIR)/checks
 	$(MAKE) check-fifo CHECKS_DIR=$(ECO12_DIR)/checks
 	$(MAKE) eco12-mutants
+
+ci-eco13:
+	$(MAKE) eco13-model-test
+	$(MAKE) check-frame-end CHECKS_DIR=$(ECO13_DIR)/checks FRAME_END_SOURCE=$(ECO13_SOURCE)
+	$(MAKE) check-bench-grade CHECKS_DIR=$(ECO13_DIR)/checks
+	$(MAKE) check-regport CHECKS_DIR=$(ECO13_DIR)/checks
+	$(MAKE) eco13-mutants
 
 ci-layout:
 	$(MAKE) place
@@ -109,17 +132,18 @@ ci-layout:
 
 test: ci
 
-# whole sign-off of the released layout and of both ECOs, the hand-off views of the three releases
-# and the project's own checks on each; a release adds SIGNOFF_FLAGS=--release, which allows nothing
+# whole sign-off of the released layout and of the three ECOs, the hand-off views of the four
+# releases and the project's own checks on each; a release adds SIGNOFF_FLAGS=--release, which allows nothing
 # open and holds the main figures to runs/signoff.csv, written by earlier whole runs with --record.
 # The views and own checks run beside the sign-off runs, with their output kept in
 # build/signoff_extras.log and printed at the end. The sign-off runs go one after another, each with
 # the machine's cores and memory to itself. Every step runs, and the target fails if one of them failed.
 SIGNOFF_FLAGS ?=
-signoff: final eco-final eco12-final
+signoff: final eco-final eco12-final eco13-final
 	status=0; \
-	{ $(MAKE) --no-print-directory views-1.0 views-1.1 views checks checks-eco checks-eco12 -k \
+	{ $(MAKE) --no-print-directory views-1.0 views-1.1 views-1.2 views checks checks-eco checks-eco12 checks-eco13 -k \
 	  > build/signoff_extras.log 2>&1; echo $$? > build/signoff_extras.status; } & \
+	$(SIGNOFF) run $(ECO13_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(ECO12_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
@@ -128,18 +152,22 @@ signoff: final eco-final eco12-final
 	[ "$$(cat build/signoff_extras.status)" = 0 ] || { echo "views or own checks failed"; status=1; }; \
 	exit $$status
 
-# hand-off views: release 1.2 from its ECO database into build/views, release 1.1 into build/views_1_1
-# and release 1.0 from the released database into build/views_1_0
+# hand-off views: release 1.3 from its ECO database into build/views, releases 1.2 and 1.1 into
+# build/views_1_2 and build/views_1_1, and release 1.0 from the released database into build/views_1_0
 ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_FUNC_SDC := $(ECO_DIR)/func.sdc
 ECO12_FUNC_SDC := $(ECO12_DIR)/func.sdc
+ECO13_FUNC_SDC := $(ECO13_DIR)/func.sdc
 
-$(ECO_FUNC_SDC) $(ECO12_FUNC_SDC): constraints/view_renderer_func.sdc constraints/view_renderer_eco_func.sdc
+$(ECO_FUNC_SDC) $(ECO12_FUNC_SDC) $(ECO13_FUNC_SDC): constraints/view_renderer_func.sdc constraints/view_renderer_eco_func.sdc
 	mkdir -p $(@D)
 	cat $^ > $@
 
-views: eco12-final $(ECO12_FUNC_SDC)
-	$(MAKE) --no-print-directory handoff-views VIEW_SOURCE=$(ECO12_FINAL_DIR) VIEWS_DIR=build/views SDC_func=$(ECO12_FUNC_SDC)
+views: eco13-final $(ECO13_FUNC_SDC)
+	$(MAKE) --no-print-directory handoff-views VIEW_SOURCE=$(ECO13_FINAL_DIR) VIEWS_DIR=build/views SDC_func=$(ECO13_FUNC_SDC)
+
+views-1.2: eco12-final $(ECO12_FUNC_SDC)
+	$(MAKE) --no-print-directory handoff-views VIEW_SOURCE=$(ECO12_FINAL_DIR) VIEWS_DIR=build/views_1_2 SDC_func=$(ECO12_FUNC_SDC)
 
 views-1.1: eco-final $(ECO_FUNC_SDC)
 	$(MAKE) --no-print-directory handoff-views VIEW_SOURCE=$(ECO_FINAL_DIR) VIEWS_DIR=build/views_1_1 SDC_func=$(ECO_FUNC_SDC)
@@ -154,11 +182,21 @@ checks-eco: eco-final $(ECO_FUNC_SDC)
 	  LATENCY_RTL=$(ECO_SOURCE)/rtl XPROP_RTL_LIST=$(ECO_RTL_LIST)
 	$(MAKE) --no-print-directory check-frame-end CHECKS_DIR=$(ECO_DIR)/checks
 
-# the same on release 1.2's database, with its patched RTL; the grade's bench runs on release 1.2
+# the same on release 1.2's database, with its patched RTL
 checks-eco12: eco12-final $(ECO12_FUNC_SDC)
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO12_FINAL_DIR)/6_final.def \
 	  CHECK_NETLIST=$(ECO12_FINAL_DIR)/6_final.v CHECK_CHAINS=$(ECO12_CHAINS) CHECK_SDC=$(ECO12_FUNC_SDC) \
 	  CHECKS_DIR=$(ECO12_DIR)/checks LATENCY_RTL=$(ECO12_SOURCE)/rtl XPROP_RTL_LIST=$(ECO12_RTL_LIST)
 	$(MAKE) --no-print-directory check-frame-end CHECKS_DIR=$(ECO12_DIR)/checks FRAME_END_SOURCE=$(ECO12_SOURCE)
-	$(MAKE) --no-print-directory check-bench-grade CHECKS_DIR=$(ECO12_DIR)/checks
 	$(MAKE) --no-print-directory check-fifo CHECKS_DIR=$(ECO12_DIR)/checks
+
+# the same on release 1.3's database, with its patched RTL, the grade's bench run, the register port bench and
+# the four-state power-up runs on the ECO netlist
+checks-eco13: eco13-final $(ECO13_FUNC_SDC)
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO13_FINAL_DIR)/6_final.def \
+	  CHECK_NETLIST=$(ECO13_FINAL_DIR)/6_final.v CHECK_CHAINS=$(ECO13_CHAINS) CHECK_SDC=$(ECO13_FUNC_SDC) \
+	  CHECKS_DIR=$(ECO13_DIR)/checks LATENCY_RTL=$(ECO13_SOURCE)/rtl XPROP_RTL_LIST=$(ECO13_RTL_LIST)
+	$(MAKE) --no-print-directory check-frame-end CHECKS_DIR=$(ECO13_DIR)/checks FRAME_END_SOURCE=$(ECO13_SOURCE)
+	$(MAKE) --no-print-directory check-bench-grade CHECKS_DIR=$(ECO13_DIR)/checks
+	$(MAKE) --no-print-directory check-regport CHECKS_DIR=$(ECO13_DIR)/checks
+	$(MAKE) --no-print-directory check-xprop-netlist XPROP_NETLIST=$(ECO13_FINAL_DIR)/6_final.v
