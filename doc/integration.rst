@@ -8,7 +8,7 @@ The view renderer is integrated as a hard block, ``view_renderer``, laid out fla
 Views
 =====
 
-Release 1.2 is the release 1.1 layout with the ECO that replaces the input FIFO's flush handshake, and release 1.1 is the release 1.0 layout with the ECO that adds the STATUS bit ``input_overflow``. ``make eco12-final`` writes release 1.2's routed database, ``build/eco12/final/6_final.odb``, together with its DEF, netlist and GDS, from release 1.1's database, which ``make eco-final`` writes into ``build/eco/final`` from the release 1.0 database of ``make final``. ``make views`` takes every view of release 1.2 from its database and writes the hand-off set to ``build/views/``, and ``make views-1.1`` and ``make views-1.0`` write the same sets of releases 1.1 and 1.0 to ``build/views_1_1/`` and ``build/views_1_0/``. None of them rebuilds a layout, and a new database makes them write every view again. The pins, the outline, the clock trees and every released cell's place are the same in the three releases, so a chip can take release 1.2 in the place of release 1.0 or 1.1.
+Release 1.3 is the release 1.2 layout with the ECO that makes the settings crossing safe across register and core resets. Release 1.2 is the release 1.1 layout with the ECO that replaces the input FIFO's flush handshake, and release 1.1 is the release 1.0 layout with the ECO that adds the STATUS bit ``input_overflow``. ``make eco13-final`` writes release 1.3's routed database, ``build/eco13/final/6_final.odb``, together with its DEF, netlist and GDS, from release 1.2's database, which ``make eco12-final`` writes into ``build/eco12/final`` from release 1.1's, which ``make eco-final`` writes into ``build/eco/final`` from the release 1.0 database of ``make final``. ``make views`` takes every view of release 1.3 from its database and writes the hand-off set to ``build/views/``, and ``make views-1.2``, ``make views-1.1`` and ``make views-1.0`` write the same sets of the earlier releases to ``build/views_1_2/``, ``build/views_1_1/`` and ``build/views_1_0/``. None of them rebuilds a layout, and a new database makes them write every view again. The pins, the outline, the clock trees and every released cell's place are the same in the four releases, so a chip can take release 1.3 in the place of any earlier one.
 
 ===================  ========================================  ============================================================
 View                 File                                      Content
@@ -216,11 +216,11 @@ Reset            Clock          Minimum low time  First accepting edge
 ``reg_rst_n``    ``reg_clk``    4 edges, 80 ns    k + 2, a request sampled high there is performed
 ``core_rst_n``   ``core_clk``   4 edges, 3.85 ns  k + 2, where ``panel_ready`` is first used, and the first pixel
                                                   is pixel 0 of line 0 of a frame after the flush and a frame start
-``video_rst_n``  ``video_clk``  4 edges, 26.9 ns  k + 9 in release 1.2 and k + 5 in releases 1.0 and 1.1, while
+``video_rst_n``  ``video_clk``  4 edges, 26.9 ns  k + 9 from release 1.2 and k + 5 in releases 1.0 and 1.1, while
                                                   ``core_clk`` runs and the core is out of reset
 ===============  =============  ================  ================================================================
 
-In release 1.2 the chip's reset sequencing may rely on the following. The core and video resets may be asserted alone, together or overlapping in either order, again during the flush of an earlier one, and with either clock stopped during or after them. No pixel captured before the flush ends on either side reaches the panel. Once both clocks run and neither reset is asserted, each side of the FIFO leaves its flush within 12 edges of its own clock and 9 of the other's (*View renderer specification*, section "Input FIFO flush"). After a core reset the video port accepts pixels again from the ninth ``video_clk`` edge after core edge k + 2.
+From release 1.2 the chip's reset sequencing may rely on the following. The core and video resets may be asserted alone, together or overlapping in either order, again during the flush of an earlier one, and with either clock stopped during or after them. No pixel captured before the flush ends on either side reaches the panel. Once both clocks run and neither reset is asserted, each side of the FIFO leaves its flush within 12 edges of its own clock and 9 of the other's (*View renderer specification*, section "Input FIFO flush"). After a core reset the video port accepts pixels again from the ninth ``video_clk`` edge after core edge k + 2.
 
 In release 1.3 the chip's reset sequencing may also rely on the following for the register and core resets. They may be asserted alone, together or overlapping in either order, again in any phase of a COMMIT, and with either clock stopped during or after them. A register reset keeps a COMMIT that the core has not yet taken, and the core takes it when its clock runs. A register reset that is in force before the register side has released the core from a core reset is a joint reset and returns the settings to their reset values. Once both clocks run and no reset is asserted, the core's settings equal the last committed set, or the reset values after a joint reset, within 16 ``reg_clk`` edges and 4 ``core_clk`` edges (*View renderer specification*, section "Settings crossing"). A COMMIT's ``reg_ack`` comes at edge n + 4 with the core running out of reset, one register cycle later than in releases 1.0 to 1.2. A COMMIT that meets a core reset is acknowledged before or after the reset, and the committed set is used after the reset in either order.
 
@@ -277,7 +277,7 @@ The block's own static IR drop, from its supply pins to its cells, is limited to
 Scan
 ====
 
-The block is full scan with 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and lies within one clock domain, which shifts it. In the layout of release 1.2 chains 0 to 13 are on ``core_clk`` with 878 or 879 flops each, but chain 7 with 884, chain 14 is on ``video_clk`` with 397 flops and chain 15 on ``reg_clk`` with 347. Release 1.1 had 879 flops in chains 6 and 7 and 393 in chain 14, and release 1.0 had 389 in chain 14 and 343 in chain 15. Each ECO added its flops in mid-chain, and release 1.2's took the two flops that it replaces out of chains 6 and 14. Each link runs from a flop's QN output to the next flop's SI input, so a bit is inverted at every flop, and the test patterns must follow the chain list. No chain ends on the first stage of a synchronizer. The SRAMs are not scanned.
+The block is full scan with 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and lies within one clock domain, which shifts it. In the layout of release 1.3 chains 0 to 13 are on ``core_clk`` with 878 or 879 flops each, but chain 7 with 884, chain 14 is on ``video_clk`` with 397 flops and chain 15 on ``reg_clk`` with 355. Release 1.2 had 878 flops in chain 0 and 347 in chain 15, release 1.1 had 879 flops in chains 6 and 7 and 393 in chain 14, and release 1.0 had 389 in chain 14 and 343 in chain 15. Each ECO added its flops in mid-chain, release 1.2's took the two flops that it replaces out of chains 6 and 14, and release 1.3's took its replaced flop out of chain 15. Each link runs from a flop's QN output to the next flop's SI input, so a bit is inverted at every flop, and the test patterns must follow the chain list. No chain ends on the first stage of a synchronizer. The SRAMs are not scanned.
 
 ==========  ===========  =============  ====================  ========================================
 Mode        ``scan_en``  ``scan_mode``  ``scan_in``           Clocks
@@ -298,4 +298,4 @@ The kit's SRAMs have typical timing views only. Every timing view, the block's s
 Open items
 ==========
 
-The results table of the README gives the state of every sign-off check and own check of the release. Releases 1.0 to 1.2 keep the settings-crossing errata above, which their benches show, and release 1.3 fixes them. The manufacturability report in the views gives the state of the product's three rules for the database that the views come from, and it is clean for the layouts of the three releases (runs 24, 28 and 42).
+The results table of the README gives the state of every sign-off check and own check of the release. Releases 1.0 to 1.2 keep the settings-crossing errata above, which their benches show, and release 1.3 fixes them. The manufacturability report in the views gives the state of the product's three rules for the database that the views come from, and it is clean for the layouts of the four releases (runs 24, 28, 42 and 49).

@@ -200,11 +200,11 @@ The transfer register has no reset value of its own, because a register reset al
      - ``panel_ready`` is used from edge k + 2. The first pixel after the reset is pixel 0 of line 0 of a frame, with ``panel_frame_start``, after the flush and a frame start.
    * - video
      - Pixels from edge j + 2 on are ignored, and earlier ones are lost in the flush.
-     - Edge k + 9 in release 1.2 while ``core_clk`` runs and the core is out of reset. The write side raises its flush request at edge k + 2, sees the core's acknowledge high at edge k + 4 and low again at edge k + 7, and ends its flush at edge k + 8. With the core in reset or its clock stopped, the first edge after the write side has seen the core's acknowledge rise and fall again and no longer sees the core's flushing level. In releases 1.0 and 1.1 the edge is k + 5, because the core acknowledges the request during the reset. Rendering starts with the first pixel that carries a frame start.
+     - Edge k + 9 from release 1.2 while ``core_clk`` runs and the core is out of reset. The write side raises its flush request at edge k + 2, sees the core's acknowledge high at edge k + 4 and low again at edge k + 7, and ends its flush at edge k + 8. With the core in reset or its clock stopped, the first edge after the write side has seen the core's acknowledge rise and fall again and no longer sees the core's flushing level. In releases 1.0 and 1.1 the edge is k + 5, because the core acknowledges the request during the reset. Rendering starts with the first pixel that carries a frame start.
 
 Each reset also reaches the other ports:
 
-* A core reset flushes the video FIFO. Video pixels are lost from the core's entry into reset until the flush completes. In release 1.2 the ninth ``video_clk`` edge after core edge k + 2 is the first that accepts a pixel again, and in releases 1.0 and 1.1 the flush completes within eight ``video_clk`` edges after the core leaves reset. The core renders from the first frame start that it accepts after the flush. FRAME_COUNT returns to 0, and frame_aborted is set. A COMMIT that meets the reset is acknowledged before or after the reset, as given under "Requests that meet", and the core uses the committed set after the reset in either order.
+* A core reset flushes the video FIFO. Video pixels are lost from the core's entry into reset until the flush completes. From release 1.2 the ninth ``video_clk`` edge after core edge k + 2 is the first that accepts a pixel again, and in releases 1.0 and 1.1 the flush completes within eight ``video_clk`` edges after the core leaves reset. The core renders from the first frame start that it accepts after the flush. FRAME_COUNT returns to 0, and frame_aborted is set. A COMMIT that meets the reset is acknowledged before or after the reset, as given under "Requests that meet", and the core uses the committed set after the reset in either order.
 * A video reset aborts the frame in progress, and the panel completes the line in progress and then waits for the next frame. A frame is in progress from its frame start until the next one, so the reset aborts it even when all 1,080 of its rows have been received. Its rows not yet rendered are lost, and frame_aborted is set even when the whole frame has already been sent and counted. The register port is not affected.
 * A register reset returns the working registers and sticky bits to their reset values and leaves the video and panel streams and the core's settings unchanged. An event that reaches the register side while it is in reset is not recorded.
 
@@ -258,7 +258,7 @@ Requests that meet
    * - A core reset takes hold at the core edge at which the core would take a COMMIT.
      - In release 1.3 the port waits for the resend and acknowledges after the core has taken the set again. In releases 1.0 to 1.2 the cleared acknowledge can equal the new toggle, and if its synchronizer resolves one register edge before that of the settings request, which the reset raises on the same edge, the port acknowledges a set that the core never took. The core still receives the set by the resend, so the rendering is right, but ``reg_ack`` came too early. This is an erratum of all three releases, fixed in release 1.3.
    * - A video reset falls within eight video edges of the end of a joint reset of the core and the video domain, and ``core_clk`` stops and starts again around it while no pixel arrives.
-     - Release 1.2 keeps the flush open until the core has answered the video reset, and no pixel of the earlier rows reaches the panel. Releases 1.0 and 1.1 can instead end the write side's flush on the core's acknowledge of the joint flush. When the core clock then restarts late in a video period, the write pointer is cleared after the read side has left its flush, the read side reads past it, and words of earlier rows, with frame starts, reach the panel and set overrun. This is an erratum of both releases, fixed in release 1.2.
+     - Releases 1.2 and 1.3 keep the flush open until the core has answered the video reset, and no pixel of the earlier rows reaches the panel. Releases 1.0 and 1.1 can instead end the write side's flush on the core's acknowledge of the joint flush. When the core clock then restarts late in a video period, the write pointer is cleared after the read side has left its flush, the read side reads past it, and words of earlier rows, with frame starts, reach the panel and set overrun. This is an erratum of both releases, fixed in release 1.2.
    * - A STATUS write clears a bit in the same register cycle as a new event for that bit.
      - The bit stays set.
    * - A STATUS write clears frame_aborted while ``core_in_reset`` reads 1.
