@@ -29,6 +29,21 @@ view_renderer_1_2,setup_slack_ns,0.023928
 view_renderer_1_2,synth_cells,50126
 view_renderer_1_2,timed_endpoints,56377
 view_renderer_1_2,wire_length_um,508127
+view_renderer_1_3,bench_line_cycles,7704
+view_renderer_1_3,cell_area_um2,9364.75
+view_renderer_1_3,core_area_um2,61139.9
+view_renderer_1_3,die_area_um2,63872.1
+view_renderer_1_3,die_aspect_ratio,1.6
+view_renderer_1_3,excepted_endpoints,1540
+view_renderer_1_3,exceptions,38
+view_renderer_1_3,hold_slack_ns,0.005819
+view_renderer_1_3,max_delays_ns,37.696
+view_renderer_1_3,period_ns,0.962
+view_renderer_1_3,power_mw,70.9506
+view_renderer_1_3,setup_slack_ns,0.023917
+view_renderer_1_3,synth_cells,50156
+view_renderer_1_3,timed_endpoints,56413
+view_renderer_1_3,wire_length_um,508799
 view_renderer_eco,bench_line_cycles,7704
 view_renderer_eco,cell_area_um2,9354.54
 view_renderer_eco,core_area_um2,61139.9
