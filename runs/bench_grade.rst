@@ -41,3 +41,8 @@ Release 1.2
 -----------
 
 From release 1.2 the grade is built from release 1.2's RTL, so ``make check-bench-grade`` runs release 1.2's bench at 841.75 ps and is part of ``make checks-eco12`` and of CI's release 1.2 lane. The exact counts were measured again on release 1.2's RTL at both periods and equal release 1.1's (2,200, 2,200 and 2,196 at 962 ps, 2,200, 2,200 and 2,197 at 841.75 ps, and 2,197 and 2,198 for the row end), so the bench keeps them. Its first accepted edges after a reset are taken from the specification, not measured. test=reset_video passes at 841.75 ps, and test=reset_reg and test=reset_core, whose stopped-clock sweeps find the settings-crossing misses of runs/eco_1_2.rst, are reported as open from their rows in tb/pending while the other ten must pass (run 42).
+
+Release 1.3
+-----------
+
+From release 1.3 ``make check-bench-grade`` runs release 1.3's bench at 841.75 ps, as part of ``make checks-eco13`` and of CI's release 1.3 lane. Release 1.3 changes only the settings crossing, whose edges its bench takes from the specification, and its first-pixel counts are those of release 1.2, which its bench passes at both periods. All twelve runs passed at 841.75 ps (run 49), test=reset_reg and test=reset_core among them, so the target lists nothing as open.

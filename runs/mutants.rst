@@ -68,3 +68,5 @@ The first case also showed a weakness of the released RTL. When the register res
 The bench was also made faster for the gate-level and mutation checks, which repeat it. Its waits now wake on the variables they test, which halves the simulator's wall time at the same simulated time, and frames whose case needs no full row send rows of 640 or 256 pixels. Simulated time fell from 2,271 to 2,001 us and the twelve runs' total from 37.3 s to 22.6 s (``make bench`` on commit f3d4578).
 
 In run 32, CI of commit 3caaa9c, the mutation check of release 1.0's configuration caught 30 of 30 mutants over all modules and 19 of 20 in control logic, one more in each group proved equivalent, against 30 of 30 and 17 of 20 before. Run 34 gave the same counts on commits e6c0698 and 64d396e. From commit fcf54d6 bench run test=reset_video fails on the released RTL (runs/eco.rst), so the mutation and coverage checks stop before any mutant is judged and stay open in tb/pending.
+
+Release 1.3's draw (settings crossing, register port and the top) caught 28 of 30 mutants over the draw and 18 of 20 in control logic in run 50, after survivor 13 of its first run, a write that returned read data, was answered by a check of ``reg_rdata`` in every bench. The four survivors add reads of a memory in cycles whose read data no output uses (runs/eco_1_3.rst).
