@@ -1,6 +1,11 @@
 include = "signoff/view_renderer.limits.toml"
 design = "design.json"
 
+# The gate-level run of test=reset_core on the routed netlist takes about 16 minutes of its 20 alone,
+# and it ran out of time in a run that shared the machine with a layout build, so every tool's time-out
+# is doubled.
+patience = 2
+
 [files]
 synth = "build/synth/view_renderer.v"
 def = "build/pnr/final/6_final.def"

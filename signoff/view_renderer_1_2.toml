@@ -2,6 +2,11 @@ include = "signoff/view_renderer.limits.toml"
 name = "view_renderer_1_2"
 design = "build/eco12/design.json"
 
+# The gate-level run of test=reset_core on the routed netlist takes about 16 minutes of its 20 alone,
+# and it ran out of time in a run that shared the machine with a layout build, so every tool's time-out
+# is doubled.
+patience = 2
+
 # release 1.2: the flush handshake ECO on release 1.1's routed database
 # The equivalence reference is release 1.1's reference netlist with the same edit, so that unchanged
 # logic is compared with itself.
