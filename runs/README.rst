@@ -466,6 +466,86 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - n/a
      - n/a
      - release.rst
+   * - 46
+     - register port bench: releases 1.2 and 1.3 at both core periods, seeds 1 and 2, and twelve fault copies of release 1.3
+     - 21b47bd
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco_1_3.rst
+   * - 47
+     - the benches of releases 1.0 to 1.3 at both core periods with the take-based window of a core reset after a COMMIT
+     - cc94b34
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco_1_3.rst
+   * - 48
+     - four-state power-up runs on the routed netlists of releases 1.0 to 1.3
+     - 0370a70
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco_1_3.rst
+   * - 49
+     - release 1.3: the ECO on release 1.2's database, and the own checks on it
+     - 4c3159a
+     - +17.6
+     - 0
+     - +6.8
+     - n/a
+     - 0
+     - 9,364.7
+     - eco_1_3.rst
+   * - 50
+     - release 1.3: whole sign-off run with --record, SIGNOFF PASS
+     - 4c3159a
+     - +23.9 (sign-off)
+     - n/a
+     - +5.8 (sign-off)
+     - n/a
+     - 0
+     - 9,364.7
+     - eco_1_3.rst
+   * - 51
+     - release 1.3: whole sign-off run with --release, failed on the gate-level runs' time-out
+     - d76d03e
+     - +23.9 (sign-off)
+     - n/a
+     - +5.8 (sign-off)
+     - n/a
+     - 0
+     - 9,364.7
+     - release.rst
+   * - 52
+     - releases 1.0 to 1.3: make signoff on a clean clone, release 1.3 failed on the gate-level runs' time-out
+     - d76d03e, 08d756e
+     - +23.9 (sign-off)
+     - n/a
+     - +5.8 (sign-off)
+     - n/a
+     - 0
+     - 9,364.7
+     - release.rst
+   * - 53
+     - release 1.3: whole sign-off run with --release, SIGNOFF PASS
+     - 08d756e
+     - +23.9 (sign-off)
+     - n/a
+     - +5.8 (sign-off)
+     - n/a
+     - 0
+     - 9,364.7
+     - release.rst
 
 Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept. Runs 12 to 15 rebuilt the layout from synthesis on the fixed outline, after the core-reset fix of the second review; run 15 judged the layout of run 14. Runs 16 to 22 moved to the widened die and closed the clock-trunk rule (trunk_closure.rst); their setup slack counts the scan ports too, which the flow's constraints leave free.
 
@@ -476,3 +556,5 @@ Runs 25 and 26 are the release 1.1 ECO on the routed database of release 1.0 (ru
 Runs 31 to 33 settle the surviving mutants, the frame-end case of finding E5 and the bench time. Run 31 is a series of equivalence runs, listed with their commands in mutants.rst and eco.rst. Run 33 rebuilt both layouts, whose DEFs equal those of run 29, and judged them with the new benches. Runs 34 to 36 judged the benches that count core cycles in clock edges, with exact counts for the 1,188 MHz grade's core period, and that sweep video resets over the end of a joint flush. That sweep found the flush-handshake miss of both releases, which tb/pending lists, so run 36 left both configurations open.
 
 Runs 37 to 43 are release 1.2 (runs/eco_1_2.rst). Run 37 measured the order of the flush crossings in release 1.1's routed database, run 38 judged the FIFO alone, and run 39 the benches of the three releases with the new sweeps, which found the settings-crossing misses. Runs 40 to 43 built the ECO on release 1.1's database and judged it. Runs 38 to 42 ran on the files of commit 236a260 before it was made, and run 43 on commit d939835, which changed only the mutant draw. Run 44 rebuilt and judged the three releases from a clean clone, and its figures are those of release 1.2.
+
+Runs 46 to 53 are release 1.3 (runs/eco_1_3.rst). Run 46 judged the register port alone, run 47 the benches of all four releases with the take-based window, and run 48 the four-state power-up on the routed netlists, release 1.3's from run 49. Runs 47 and 48 ran before commit 39e40a3, which added the benches' check of ``reg_rdata`` in a write's acknowledge cycle, and the own checks of run 49 repeated the register port bench, the grade's bench run and the four-state runs on release 1.3's netlist with the same results. Run 49 built the ECO on release 1.2's database and ran the own checks on it, and run 50 judged it and wrote the record that runs 51 and 53 were held to. Run 51, the first release run, and the release 1.3 configuration of run 52 ran out of time in the gate-level runs of test=reset_reg and test=reset_core while they shared the machine, and run 53 passed with every tool's time-out doubled.

@@ -239,3 +239,39 @@ mutants caught                   not judged             not judged             n
 ===============================  =====================  =====================  =====================
 
 The gate-level check failed on every start exactly the runs that fail on the RTL, and passed the others on both netlists of each release. With those runs failing on the unmutated RTL, the coverage and mutation checks judged nothing. The run took 100 minutes and at most 14 GB.
+
+Release 1.3
+-----------
+
+Run 51 is the first release run of release 1.3's configuration, ``signoff run signoff/view_renderer_1_3.toml --release`` in the build folder of runs 49 and 50 on commit d76d03e, from 12:02 to 12:51 UTC, beside the clean build of run 52. It passed 29 checks, the record among them, and failed the gate-level check: the runs of test=reset_core on the routed netlist gave no verdict within their 20 minutes, and two runs behind them were not started. In run 50 the same runs had taken about 940 s each, with the machine to themselves. The four configurations of commit 08d756e double every tool's time-out (``patience = 2``).
+
+Run 53 is the release run of commit 08d756e, the same command from 13:05 to 14:08 UTC, beside run 52. It gave SIGNOFF PASS with 30 checks passed and nothing open, the record among them, and the gate-level runs of test=reset_core ended after 32 to 36 minutes::
+
+    PASS  bench        17 of 17 items passed, 342 s
+    PASS  coverage     3 of 3 items passed, 452 s
+    PASS  gatesim      24 of 24 items passed, 3270 s
+    PASS  mutants      18 of 18 items passed, 3285 s
+    PASS  goals        9 of 9 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS view_renderer_1_3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run 52 is ``make signoff`` without the release flag, on a clean clone of commit d76d03e with an empty build folder, started at 12:02 UTC. It rebuilt the four layouts, and their DEFs equal those of runs 44 and 49:
+
+==========  ====================================================================
+release     SHA-256 of the final DEF
+==========  ====================================================================
+1.0         ``15f2a5aaa97a1bb19cc8e656848e07c5416dcb55835aff06161d2920346d648e``
+1.1         ``595b4eea9fee2b83f55dab53ba56ee8ef9eaee03a2d1e76160398c0d002273f2``
+1.2         ``a65015dd6cbf40fddd1e01c2f170aaa967e509deaa908a220ea5cbee9195a2f9``
+1.3         ``18b3f12fa36da5e2fef3e097c370d72cacae1b7e530dbb63f5c99220c47d104b``
+==========  ====================================================================
+
+Its release 1.3 configuration ran from 12:35 to 13:26 with the views and own checks beside it and run 53 from 13:05, and gave SIGNOFF FAIL on the gate-level check alone: the runs of test=reset_core and test=reset_reg on the routed netlist gave no verdict within 20 minutes, and the runs of test=sign_change and test=flat_ends behind them were not started. Its other 29 checks passed, the record among them::
+
+    FAIL  gatesim      18 of 24 items passed, 2709 s
+            fail final/test=reset_core: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+            fail final/test=reset_reg: fails from seed1, seed2, seed3, ones: no verdict after 20 minutes
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL view_renderer_1_3 (not signed off): 29 passed; failed: gatesim; not applicable: antenna, rebuilt, levels, faults
+
+The clone was moved to commit 08d756e at 13:05, before the release 1.2 configuration's run began, so that the runs of releases 1.0 to 1.2 had the doubled time-outs. The two commits differ only in the configurations' time-outs and in run records, so no built file changed. The release 1.2, 1.1 and 1.0 configurations were still running when these records were written.
