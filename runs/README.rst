@@ -546,6 +546,16 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - 0
      - 9,364.7
      - release.rst
+   * - 54
+     - CI on a clean clone, five lanes, with the listed misses of releases 1.0 to 1.2 open
+     - d5ada41
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release.rst
 
 Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept. Runs 12 to 15 rebuilt the layout from synthesis on the fixed outline, after the core-reset fix of the second review; run 15 judged the layout of run 14. Runs 16 to 22 moved to the widened die and closed the clock-trunk rule (trunk_closure.rst); their setup slack counts the scan ports too, which the flow's constraints leave free.
 
@@ -557,4 +567,4 @@ Runs 31 to 33 settle the surviving mutants, the frame-end case of finding E5 and
 
 Runs 37 to 43 are release 1.2 (runs/eco_1_2.rst). Run 37 measured the order of the flush crossings in release 1.1's routed database, run 38 judged the FIFO alone, and run 39 the benches of the three releases with the new sweeps, which found the settings-crossing misses. Runs 40 to 43 built the ECO on release 1.1's database and judged it. Runs 38 to 42 ran on the files of commit 236a260 before it was made, and run 43 on commit d939835, which changed only the mutant draw. Run 44 rebuilt and judged the three releases from a clean clone, and its figures are those of release 1.2.
 
-Runs 46 to 53 are release 1.3 (runs/eco_1_3.rst). Run 46 judged the register port alone, run 47 the benches of all four releases with the take-based window, and run 48 the four-state power-up on the routed netlists, release 1.3's from run 49. Runs 47 and 48 ran before commit 39e40a3, which added the benches' check of ``reg_rdata`` in a write's acknowledge cycle, and the own checks of run 49 repeated the register port bench, the grade's bench run and the four-state runs on release 1.3's netlist with the same results. Run 49 built the ECO on release 1.2's database and ran the own checks on it, and run 50 judged it and wrote the record that runs 51 and 53 were held to. Run 51, the first release run, and the release 1.3 configuration of run 52 ran out of time in the gate-level runs of test=reset_reg and test=reset_core while they shared the machine, and run 53 passed with every tool's time-out doubled.
+Runs 46 to 54 are release 1.3 (runs/eco_1_3.rst). Run 46 judged the register port alone, run 47 the benches of all four releases with the take-based window, and run 48 the four-state power-up on the routed netlists, release 1.3's from run 49. Runs 47 and 48 ran before commit 39e40a3, which added the benches' check of ``reg_rdata`` in a write's acknowledge cycle, and the own checks of run 49 repeated the register port bench, the grade's bench run and the four-state runs on release 1.3's netlist with the same results. Run 49 built the ECO on release 1.2's database and ran the own checks on it, and run 50 judged it and wrote the record that runs 51 and 53 were held to. Run 51, the first release run, and the release 1.3 configuration of run 52 ran out of time in the gate-level runs of test=reset_reg and test=reset_core while they shared the machine, and run 53 passed with every tool's time-out doubled.

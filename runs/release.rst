@@ -275,3 +275,7 @@ Its release 1.3 configuration ran from 12:35 to 13:26 with the views and own che
     SIGNOFF FAIL view_renderer_1_3 (not signed off): 29 passed; failed: gatesim; not applicable: antenna, rebuilt, levels, faults
 
 The clone was moved to commit 08d756e at 13:05, before the release 1.2 configuration's run began, so that the runs of releases 1.0 to 1.2 had the doubled time-outs. The two commits differ only in the configurations' time-outs and in run records, so no built file changed. The release 1.2, 1.1 and 1.0 configurations were still running when these records were written.
+
+Beside it, the views of the four releases passed their check with 13 files each, every own check passed on the four layouts, the whole-frame test of finding E5 passed on releases 1.1 to 1.3, release 1.3's bench at 841.75 ps passed 12 of 12 runs, the FIFO bench passed on release 1.2's FIFO with release 1.1's runs open, the register port bench passed on release 1.3's port, and the four-state power-up runs on release 1.3's ECO netlist passed.
+
+Run 54 is CI of commit d5ada41 on a clean clone with an empty HOME, ``.ci/run`` with its five lanes side by side: CI PASS in 491 s, with the listed misses of releases 1.0 to 1.2 open and release 1.3's bench, coverage and mutation checks passed.
