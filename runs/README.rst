@@ -527,7 +527,7 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - 9,364.7
      - release.rst
    * - 52
-     - releases 1.0 to 1.3: make signoff on a clean clone, release 1.3 failed on the gate-level runs' time-out
+     - releases 1.0 to 1.3: make signoff on a clean clone, release 1.3 failed on the gate-level runs' time-out, releases 1.1 and 1.2 open for their listed misses, release 1.0 not finished
      - d76d03e, 08d756e
      - +23.9 (sign-off)
      - n/a

@@ -274,7 +274,7 @@ Its release 1.3 configuration ran from 12:35 to 13:26 with the views and own che
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF FAIL view_renderer_1_3 (not signed off): 29 passed; failed: gatesim; not applicable: antenna, rebuilt, levels, faults
 
-The clone was moved to commit 08d756e at 13:05, before the release 1.2 configuration's run began, so that the runs of releases 1.0 to 1.2 had the doubled time-outs. The two commits differ only in the configurations' time-outs and in run records, so no built file changed. The release 1.2, 1.1 and 1.0 configurations were still running when these records were written.
+The clone was moved to commit 08d756e at 13:05, before the release 1.2 configuration's run began, so that the runs of releases 1.0 to 1.2 had the doubled time-outs. The two commits differ only in the configurations' time-outs and in run records, so no built file changed. The release 1.2 configuration gave SIGNOFF OPEN from 13:26 to 14:30, with 26 checks passed, the record among them, and only the bench, gate-level, coverage and mutation checks open, for the listed miss of test=reset_reg; test=reset_core passed on the RTL and on both netlists. The release 1.1 configuration gave the same from 14:30 to 15:05, SIGNOFF OPEN with 26 checks passed, the record among them, and only the checks of its listed misses of test=reset_reg and test=reset_video open. The release 1.0 configuration's run, which began at 15:05, was still running when these records were written and ended with the session, so it has no verdict in this run. Its layout is the released one, and its last verdict is run 44's.
 
 Beside it, the views of the four releases passed their check with 13 files each, every own check passed on the four layouts, the whole-frame test of finding E5 passed on releases 1.1 to 1.3, release 1.3's bench at 841.75 ps passed 12 of 12 runs, the FIFO bench passed on release 1.2's FIFO with release 1.1's runs open, the register port bench passed on release 1.3's port, and the four-state power-up runs on release 1.3's ECO netlist passed.
 
