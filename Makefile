@@ -17,6 +17,7 @@ include flow/eco12.mk
 include tools/eco12.mk
 include flow/eco13.mk
 include tools/eco13.mk
+include flow/grade.mk
 include tools/regport.mk
 include tools/xprop_netlist.mk
 include tools/checks.mk

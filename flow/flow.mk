@@ -142,16 +142,18 @@ SETUP_MARGIN := 10
 # hold repair aims this far past zero, for the step from estimated to extracted wires
 HOLD_MARGIN := 5
 CTS_VARS := CTS_MAX_SKEW=$(CTS_MAX_SKEW) CTS_MAX_SLEW=$(CTS_MAX_SLEW) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN)
+# the clock tree stage's script; the speed grade gives its own, which builds the designed core trunk
+CTS_SCRIPT ?= flow/cts.tcl
 
 cts: $(PNR_DIR)/cts/5_cts.odb
 
 $(PNR_DIR)/cts/inputs.sha256: FORCE | $(PNR_DIR)/4_place.odb
 	$(call pnr_stamp,cat $(PNR_DIR)/place/inputs.sha256; echo $(BACKEND_ENV) $(CTS_VARS); \
-	  sha256sum flow/cts.tcl $(BACKEND_COMMON) $(HOOK_FILES) $(FLOW_SDC) $(SIGNOFF_SDC_HELPER))
+	  sha256sum $(CTS_SCRIPT) $(BACKEND_COMMON) $(HOOK_FILES) $(FLOW_SDC) $(SIGNOFF_SDC_HELPER))
 
 $(PNR_DIR)/cts/5_cts.odb: $(PNR_DIR)/cts/inputs.sha256
 	rm -f $@
-	$(call backend_run,flow/cts.tcl,$(@D),PLACE_DB=$(PNR_DIR)/4_place.odb SDC_FILE=$(FLOW_SDC) $(CTS_VARS))
+	$(call backend_run,$(CTS_SCRIPT),$(@D),PLACE_DB=$(PNR_DIR)/4_place.odb SDC_FILE=$(FLOW_SDC) $(CTS_VARS))
 
 $(PNR_DIR)/cts/5_cts.def: $(PNR_DIR)/cts/5_cts.odb ;
 

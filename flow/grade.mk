@@ -1,0 +1,49 @@
+# speed grade 1,188 MHz: release 1.3's function implemented anew at 841.75 ps, in the same outline
+# and pins, with its own build folder. Every stage is the released flow's, run with the grade's
+# source, constraints and folders; the clock tree stage is the grade's own, which builds the
+# designed core trunk. `make grade-TARGET` runs TARGET of the released flow for the grade, for
+# example grade-synth, grade-place, grade-check-floorplan, grade-equiv-placed or grade-final.
+GRADE_DIR := build/grade
+GRADE_DESIGN := $(GRADE_DIR)/design.json
+GRADE_RTL_LIST := $(GRADE_DIR)/files.f
+GRADE_FLOW_SDC := constraints/view_renderer_1188_flow.sdc
+GRADE_FUNC_SDC := constraints/view_renderer_1188_func.sdc
+GRADE_CONFIG := signoff/view_renderer_1188.toml
+GRADE_SYNTH_DIR := $(GRADE_DIR)/synth
+GRADE_PNR_DIR := $(GRADE_DIR)/pnr
+GRADE_FINAL_DIR := $(GRADE_PNR_DIR)/final
+GRADE_CHAINS := $(GRADE_PNR_DIR)/scan_chains.txt
+
+# The grade's clock tree: a wider skew bound than release 1.0's 50 ps is not taken, since the
+# designed trunk balances the taps and the tree builder only the leaves under each.
+GRADE_VARS := SYNTH_DIR=$(GRADE_SYNTH_DIR) PNR_DIR=$(GRADE_PNR_DIR) RTL_LIST=$(GRADE_RTL_LIST) \
+  FLOW_SDC=$(GRADE_FLOW_SDC) PLATFORM_COPY=$(GRADE_DIR)/platform NETLIST=$(GRADE_SYNTH_DIR)/$(DESIGN).v \
+  PLACED_NETLIST=$(GRADE_PNR_DIR)/placed.v CTS_SCRIPT=flow/grade_cts.tcl
+
+.PHONY: grade-source grade-constraints-check grade-bench grade-early
+
+# description and file list: release 1.3's patched copy at the grade's period
+grade-source: $(GRADE_DESIGN)
+
+$(GRADE_DIR)/source.sha256: FORCE | $(ECO13_DESIGN)
+	$(call pnr_stamp,sha256sum scripts/grade_source.py $(GRADE_FUNC_SDC) $(ECO13_DESIGN) $(ECO13_RTL_LIST))
+
+$(GRADE_DESIGN): $(GRADE_DIR)/source.sha256
+	$(PYTHON) scripts/grade_source.py --release $(ECO13_DIR) --sdc $(GRADE_FUNC_SDC) --out $(GRADE_DIR)
+
+$(GRADE_RTL_LIST): $(GRADE_DESIGN) ;
+
+# the committed grade constraints equal what their generator writes from the released ones
+grade-constraints-check:
+	$(PYTHON) scripts/grade_constraints.py --check constraints
+
+# the released flow's targets for the grade
+grade-%: $(GRADE_DESIGN) FORCE
+	$(MAKE) --no-print-directory $(GRADE_VARS) $*
+
+# the bench through the sign-off command, and the early check on the placed design
+grade-bench: $(GRADE_DESIGN)
+	$(SIGNOFF) run $(GRADE_CONFIG) --only lock,design,bench --out $(GRADE_DIR)/signoff_bench
+
+grade-early: grade-place
+	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_PNR_DIR)/4_place.def -j 6 --out $(GRADE_DIR)/signoff_early
