@@ -27,7 +27,7 @@ include scripts/checks.mk
 .PHONY: all ci test model-test docs-check bench mutants coverage early signoff cases views views-1.0 views-1.1 \
   views-1.2 eco-model-test eco-bench eco-mutants checks-eco ci-checks ci-eco ci-layout \
   eco12-model-test eco12-bench eco12-mutants checks-eco12 ci-eco12 \
-  eco13-model-test eco13-bench eco13-mutants checks-eco13 ci-eco13
+  eco13-model-test eco13-bench eco13-mutants checks-eco13 ci-eco13 ci-grade
 
 all: place
 
@@ -92,10 +92,12 @@ eco13-bench: $(ECO13_DESIGN)
 eco13-mutants: $(ECO13_DESIGN)
 	$(SIGNOFF) run $(ECO13_CONFIG) --only lock,design,bench,coverage,mutants -j 6
 
-# CI runs five lanes side by side: the short checks with the released bench, each ECO's patched copy,
-# and the layout through placement. Each lane's output is printed when it ends.
+# CI runs six lanes side by side: the short checks with the released bench, each ECO's patched copy,
+# the released layout through placement, and the speed grade's bench, synthesis and placement. Each
+# lane's output is printed when it ends.
 ci:
-	$(MAKE) -j 5 --output-sync=target ci-checks ci-eco ci-eco12 ci-eco13 ci-layout
+	$(MAKE) --no-print-directory eco-source eco12-source eco13-source grade-source
+	$(MAKE) -j 6 --output-sync=target ci-checks ci-eco ci-eco12 ci-eco13 ci-layout ci-grade
 	@echo "CI PASS"
 
 ci-checks:
@@ -124,6 +126,14 @@ ci-eco13:
 	$(MAKE) check-regport CHECKS_DIR=$(ECO13_DIR)/checks
 	$(MAKE) eco13-mutants
 
+ci-grade:
+	$(MAKE) grade-constraints-check
+	$(MAKE) grade-bench
+	$(MAKE) grade-place
+	$(MAKE) grade-check-floorplan
+	$(MAKE) grade-equiv-placed
+	$(MAKE) grade-early
+
 ci-layout:
 	$(MAKE) place
 	$(MAKE) check-floorplan
@@ -133,24 +143,34 @@ ci-layout:
 
 test: ci
 
-# whole sign-off of the released layout and of the three ECOs, the hand-off views of the four
-# releases and the project's own checks on each; a release adds SIGNOFF_FLAGS=--release, which allows nothing
-# open and holds the main figures to runs/signoff.csv, written by earlier whole runs with --record.
-# The views and own checks run beside the sign-off runs, with their output kept in
-# build/signoff_extras.log and printed at the end. The sign-off runs go one after another, each with
-# the machine's cores and memory to itself. Every step runs, and the target fails if one of them failed.
+# Whole sign-off of the released layout, the three ECOs and the speed grade, the hand-off views and the
+# project's own checks. The grade's layout, sign-off, views and checks run in the background beside the
+# release chain, with their output in build/grade_signoff.log; the releases' views and checks run beside
+# their sign-off runs, with their output in build/signoff_extras.log. The release chain's sign-off runs go
+# one after another. SIGNOFF_FLAGS (--release for a release) applies to release 1.3 and the grade, which
+# are signed off; releases 1.0 to 1.2 keep their listed errata open and run without it. Every step runs,
+# and the target fails if one of them failed. The patched sources are made first, so that the makes that
+# run side by side find them built.
 SIGNOFF_FLAGS ?=
-signoff: final eco-final eco12-final eco13-final
+signoff:
+	$(MAKE) --no-print-directory eco-source eco12-source eco13-source grade-source
+	mkdir -p build
 	status=0; \
-	{ $(MAKE) --no-print-directory views-1.0 views-1.1 views-1.2 views checks checks-eco checks-eco12 checks-eco13 -k \
-	  > build/signoff_extras.log 2>&1; echo $$? > build/signoff_extras.status; } & \
+	{ $(MAKE) --no-print-directory grade-signoff \
+	  GRADE_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > build/grade_signoff.log 2>&1; echo $$? > build/grade_signoff.status; } & \
+	$(MAKE) --no-print-directory final eco-final eco12-final eco13-final || status=1; \
+	{ $(MAKE) --no-print-directory views-1.0 views-1.1 views-1.2 views \
+	  checks checks-eco checks-eco12 checks-eco13 -k > build/signoff_extras.log 2>&1; \
+	  echo $$? > build/signoff_extras.status; } & \
 	$(SIGNOFF) run $(ECO13_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(ECO12_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(ECO12_CONFIG) || status=1; \
+	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
+	$(SIGNOFF) run $(CONFIG) || status=1; \
 	wait; \
 	cat build/signoff_extras.log; \
+	echo "speed grade 1,188 MHz:"; cat build/grade_signoff.log; \
 	[ "$$(cat build/signoff_extras.status)" = 0 ] || { echo "views or own checks failed"; status=1; }; \
+	[ "$$(cat build/grade_signoff.status)" = 0 ] || { echo "the speed grade failed"; status=1; }; \
 	exit $$status
 
 # hand-off views: release 1.3 from its ECO database into build/views, releases 1.2 and 1.1 into

@@ -35,10 +35,11 @@ FORCE:
 # A stamp holds a hash of everything a stage reads and is rewritten only when that changes, so a
 # stage reruns on new content and never on dates alone. Each stage also hashes the stamp of the
 # stage before it.
+# The new hash is written under the shell's process number, so that two makes that check the same stamp
+# side by side never share a file.
 define pnr_stamp
 	@mkdir -p $(@D)
-	@{ $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ $(1); } > $@.$$$$.new; if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 define pnr_run

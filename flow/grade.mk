@@ -47,3 +47,34 @@ grade-bench: $(GRADE_DESIGN)
 
 grade-early: grade-place
 	$(SIGNOFF) run $(GRADE_CONFIG) --early $(GRADE_PNR_DIR)/4_place.def -j 6 --out $(GRADE_DIR)/signoff_early
+
+# functional constraints of the hand-off and own checks: the grade's, with release 1.1's addition
+GRADE_SDC := $(GRADE_DIR)/func.sdc
+
+$(GRADE_SDC): $(GRADE_FUNC_SDC) constraints/view_renderer_eco_func.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
+.PHONY: grade-views grade-checks grade-signoff
+
+# hand-off views of the grade's routed database
+grade-views: $(GRADE_DESIGN) $(GRADE_SDC)
+	$(MAKE) --no-print-directory $(GRADE_VARS) handoff-views VIEWS_DIR=$(GRADE_DIR)/views SDC_func=$(GRADE_SDC)
+
+# the project's own checks on the grade's layout and source, the register port bench and the four-state
+# power-up runs on the grade's routed netlist among them
+grade-checks: $(GRADE_DESIGN) $(GRADE_SDC)
+	$(MAKE) --no-print-directory $(GRADE_VARS) checks CHECK_SDC=$(GRADE_SDC) CHECKS_DIR=$(GRADE_DIR)/checks \
+	  LATENCY_RTL=$(ECO13_SOURCE)/rtl XPROP_RTL_LIST=$(GRADE_RTL_LIST)
+	$(MAKE) --no-print-directory check-regport CHECKS_DIR=$(GRADE_DIR)/checks
+	$(MAKE) --no-print-directory check-xprop-netlist XPROP_NETLIST=$(GRADE_FINAL_DIR)/6_final.v
+
+# layout, sign-off, views and own checks of the grade; make signoff runs it beside the releases
+GRADE_SIGNOFF_FLAGS ?=
+grade-signoff: $(GRADE_DESIGN) $(GRADE_SDC)
+	$(MAKE) --no-print-directory $(GRADE_VARS) final
+	status=0; \
+	$(SIGNOFF) run $(GRADE_CONFIG) $(GRADE_SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory grade-views || status=1; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	exit $$status
