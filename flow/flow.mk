@@ -35,11 +35,11 @@ FORCE:
 # A stamp holds a hash of everything a stage reads and is rewritten only when that changes, so a
 # stage reruns on new content and never on dates alone. Each stage also hashes the stamp of the
 # stage before it.
-# The new hash is written under the shell's process number, so that two makes that check the same stamp
-# side by side never share a file.
+# The new hash is written in a subshell, under the shell's process number, so that two makes that
+# check the same stamp side by side never share a file.
 define pnr_stamp
 	@mkdir -p $(@D)
-	@{ $(1); } > $@.$$$$.new; if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
+	@( $(1) ) > $@.$$$$.new; if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 define pnr_run
@@ -179,7 +179,9 @@ $(PNR_DIR)/route/5_route.odb: $(PNR_DIR)/route/inputs.sha256
 $(PNR_DIR)/route/5_route.def: $(PNR_DIR)/route/5_route.odb ;
 
 # repair of the last violations on the routed database, and fill again
-ECO_VARS := HOLD_MARGIN=$(HOLD_MARGIN)
+# the ECO reads extracted wires, so its hold target may be closer to zero than the earlier stages'
+ECO_HOLD_MARGIN ?= $(HOLD_MARGIN)
+ECO_VARS := HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 
 eco: $(PNR_DIR)/eco/5_eco.odb
 
@@ -198,20 +200,22 @@ $(PNR_DIR)/eco/5_eco.def: $(PNR_DIR)/eco/5_eco.odb ;
 # trunk clearance: the manufacturability report on the ECO's database lists every trunk shape too
 # close to another, and the nets that can move are routed again around keep-outs
 CLEAR_DIR := $(PNR_DIR)/clearance
+# the database that the stage mends, without its suffix; a second pass may read the first one's
+CLEAR_INPUT := $(PNR_DIR)/eco/5_eco
 MANUFACTURABILITY = $(OPENROAD) -python -no_init -exit scripts/manufacturability.py
 
 clearance: $(CLEAR_DIR)/5_clear.odb
 
-$(CLEAR_DIR)/inputs.sha256: FORCE | $(PNR_DIR)/eco/5_eco.odb
-	$(call pnr_stamp,cat $(PNR_DIR)/eco/inputs.sha256; \
+$(CLEAR_DIR)/inputs.sha256: FORCE | $(CLEAR_INPUT).odb
+	$(call pnr_stamp,cat $(dir $(CLEAR_INPUT))inputs.sha256; \
 	  sha256sum flow/clearance.tcl flow/check_rules.py scripts/manufacturability.py scripts/layout_views.py design.json)
 
 $(CLEAR_DIR)/5_clear.odb: $(CLEAR_DIR)/inputs.sha256
 	rm -f $@ $(@D)/offenders.txt
-	$(MANUFACTURABILITY) $(PNR_DIR)/eco/5_eco.def --platform $(PLATFORM_COPY) --design design.json \
+	$(MANUFACTURABILITY) $(CLEAR_INPUT).def --platform $(PLATFORM_COPY) --design design.json \
 	  --report $(@D)/before.rpt --offenders $(@D)/offenders.txt > $(@D)/before.log 2>&1; \
 	  [ $$? -le 1 ] && [ -f $(@D)/offenders.txt ] || { tail -n 20 $(@D)/before.log; exit 1; }
-	$(call backend_run,flow/clearance.tcl,$(@D),INPUT_DB=$(PNR_DIR)/eco/5_eco.odb OFFENDERS=$(@D)/offenders.txt \
+	$(call backend_run,flow/clearance.tcl,$(@D),INPUT_DB=$(CLEAR_INPUT).odb OFFENDERS=$(@D)/offenders.txt \
 	  SDC_FILE=$(FLOW_SDC))
 	$(RULE_CHECK) --def $(@D)/5_clear.def --clock-nets $(@D)/clock_nets.txt --out $(@D)/rules.rpt \
 	  >> $(@D)/summary.txt

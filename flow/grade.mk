@@ -14,13 +14,14 @@ GRADE_PNR_DIR := $(GRADE_DIR)/pnr
 GRADE_FINAL_DIR := $(GRADE_PNR_DIR)/final
 GRADE_CHAINS := $(GRADE_PNR_DIR)/scan_chains.txt
 
-# The grade's clock tree: a wider skew bound than release 1.0's 50 ps is not taken, since the
-# designed trunk balances the taps and the tree builder only the leaves under each.
+# The ECO's hold repair pads every end under its target. At the released 5 ps it added 1,330 hold
+# buffers for 35 ends that missed, which took the grade over its area cap, so it aims at 1 ps on the
+# extracted wires.
 GRADE_VARS := SYNTH_DIR=$(GRADE_SYNTH_DIR) PNR_DIR=$(GRADE_PNR_DIR) RTL_LIST=$(GRADE_RTL_LIST) \
   FLOW_SDC=$(GRADE_FLOW_SDC) PLATFORM_COPY=$(GRADE_DIR)/platform NETLIST=$(GRADE_SYNTH_DIR)/$(DESIGN).v \
-  PLACED_NETLIST=$(GRADE_PNR_DIR)/placed.v CTS_SCRIPT=flow/grade_cts.tcl
+  PLACED_NETLIST=$(GRADE_PNR_DIR)/placed.v CTS_SCRIPT=flow/grade_cts.tcl ECO_HOLD_MARGIN=1
 
-.PHONY: grade-source grade-constraints-check grade-bench grade-early
+.PHONY: grade-source grade-constraints-check grade-bench grade-early grade-final
 
 # description and file list: release 1.3's patched copy at the grade's period
 grade-source: $(GRADE_DESIGN)
@@ -40,6 +41,15 @@ grade-constraints-check:
 # the released flow's targets for the grade
 grade-%: $(GRADE_DESIGN) FORCE
 	$(MAKE) --no-print-directory $(GRADE_VARS) $*
+
+# The clearance stage runs twice. After the first pass two trunk nets of the designed tree were left
+# with pieces on M5 and below at cells beside the spine, where the spine's own M6 wires take the
+# tracks above the pins, and the second pass mends what the first one's moves left.
+GRADE_CLEAR_AGAIN := CLEAR_DIR=$(GRADE_PNR_DIR)/clearance2 CLEAR_INPUT=$(GRADE_PNR_DIR)/clearance/5_clear
+
+grade-final: $(GRADE_DESIGN)
+	$(MAKE) --no-print-directory $(GRADE_VARS) clearance
+	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_CLEAR_AGAIN) final
 
 # the bench through the sign-off command, and the early check on the placed design
 grade-bench: $(GRADE_DESIGN)
@@ -72,7 +82,7 @@ grade-checks: $(GRADE_DESIGN) $(GRADE_SDC)
 # layout, sign-off, views and own checks of the grade; make signoff runs it beside the releases
 GRADE_SIGNOFF_FLAGS ?=
 grade-signoff: $(GRADE_DESIGN) $(GRADE_SDC)
-	$(MAKE) --no-print-directory $(GRADE_VARS) final
+	$(MAKE) --no-print-directory grade-final
 	status=0; \
 	$(SIGNOFF) run $(GRADE_CONFIG) $(GRADE_SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory grade-views || status=1; \
