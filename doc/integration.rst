@@ -289,6 +289,40 @@ Mode        ``scan_en``  ``scan_mode``  ``scan_in``           Clocks
 ``scan_en`` is the shift enable of every scan flop and the test enable of all 34 clock gates, so it opens every gate while it is high. ``scan_mode`` holds the enable of every SRAM low, so shifting leaves the memories untouched. Both are held constant in each mode, so neither mode times a change of them.
 
 
+Speed grade 1,188 MHz
+=====================
+
+The speed grade is a second implementation of release 1.3, with its function, ports, protocols, die, core and pin positions, laid out anew for ``core_clk`` at 1,188 MHz (841.75 ps), eight times the video reference. It drops into the same place on the chip as release 1.3. ``make grade-final`` writes its routed database to ``build/grade/pnr/final/6_final.odb`` with the DEF, netlist and GDS, and ``make grade-views`` writes its hand-off set, with the same file names and the same check as release 1.3's, to ``build/grade/views/``. Its scan chain list is ``build/grade/pnr/scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Release 1.3
+     - Speed grade
+   * - ``core_clk``
+     - 1,039.5 MHz (962 ps), seven times the video reference
+     - 1,188 MHz (841.75 ps), eight times the video reference
+   * - bounds on paths between ``core_clk`` and the other clocks, and on ``core_rst_n``
+     - 962 ps
+     - 841.75 ps
+   * - core clock tree
+     - the tree builder's
+     - a trunk designed from the floorplan, with the tree builder's leaf trees under its taps (*View renderer specification*, section "Core clock trunk")
+   * - ``core_clk`` insertion delay to the mean of its registers
+     - 284 ps at SS (release 1.0, run 24)
+     - 329 ps at SS and 205 ps at FF, with extracted wires (run 62)
+   * - scan chains
+     - chains 0 to 13 on ``core_clk`` with 878 to 884 flops
+     - chains 0 to 13 on ``core_clk`` with 879 flops, but chains 6 and 13 with 880; chain 14 (397) and chain 15 (355) as in release 1.3
+   * - assumed SRAM power
+     - 27 mW
+     - 30.9 mW (3.43, 2.29 and 1.15 mW a macro)
+
+The port budgets are the same in picoseconds: 3.0 ns on the video inputs, 10 ns each way on the register port, 480 ps on the panel outputs and 385 ps on ``panel_ready``, each counted from the mean clock arrival at the block's registers, so the chip's launch and capture must allow for the grade's own insertion delay. ``video_clk`` and ``reg_clk`` keep their periods and their trees. The reset rules of release 1.3 hold unchanged, counted in edges of each clock, and the row budget of 15,400 core cycles for each 2,200-clock source line leaves more room at eight core cycles a video clock. The grade's figures and open items are given in the README's results table for the grade.
+
+
 Estimates
 =========
 

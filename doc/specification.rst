@@ -533,3 +533,93 @@ The sign-off limits are kept in ``signoff/view_renderer.limits.toml``. Utilizati
      - signals on M1 to M7, M7 on the trunk pattern alone, power on M8 and M9
 
 The cell count and cell area of the trial synthesis are given under Lane count. Utilization, skew and the timing figures are measured on the routed design, and the results table of the README gives their state. Scripts in the project measure what sign-off does not: utilization, core skew, the SLVT share, the gather latency, the manufacturability report, a scan shift through every chain and a four-state simulation in which no control output is unknown after reset.
+
+
+Speed grade 1,188 MHz
+=====================
+
+The speed grade runs the core at eight times the video reference, 1,188 MHz (841.75 ps), with the function, ports, outline and pins of release 1.3. It is implemented anew from release 1.3's source, from synthesis to GDS, in its own build folder (``make grade-TARGET``), and is signed off by the configuration ``view_renderer_1188`` with the limits in ``signoff/view_renderer_1188.limits.toml``. Releases 1.0 to 1.3 are not changed by it.
+
+Targets
+-------
+
+Everything above holds for the grade, with these differences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Target
+   * - core clock
+     - 841.75 ps at SS; ``video_clk`` and ``reg_clk`` keep 6.734 ns and 20 ns
+   * - bounds of one core period
+     - 841.75 ps on ``core_rst_n`` and on every path between ``core_clk`` and the other two clocks, both ways
+   * - panel stream
+     - output delay 480 ps and input delay 385 ps on ``panel_ready``, as released, because the chip's wires and the panel formatter's registers set them; both count from the mean clock arrival, which leaves 841.75 - 480 - 30 = 331.75 ps for an output register's lateness against the mean, its clock-to-output time and the path to the pin
+   * - cells and taps
+     - at most 9,856 um2, which is 50.5% of the core area (61,140 um2) less the macros (21,019 um2), the top of the released utilization check
+   * - assumed SRAM power
+     - 3.43, 2.29 and 1.15 mW for the 256x256, 256x128 and 256x64 macros, the released figures scaled by 8/7 and rounded up
+   * - flow's scan port budget
+     - 168 ps, 20% of the period (the released flow's 40% counts from the mean arrival of a deeper tree and left the ``scan_en`` tree no room); sign-off holds the scan ports to 4 ns in ``shift`` as released
+
+The constraints of the grade, ``constraints/view_renderer_1188_func.sdc`` and ``constraints/view_renderer_1188_flow.sdc``, are written by ``scripts/grade_constraints.py`` from the released files, and CI checks that the committed files equal its output.
+
+Core clock trunk
+----------------
+
+The grade's core clock has a trunk designed from the floorplan, and the tree builder builds only the leaf levels under its taps. The register and video trees are the tree builder's, as released. The script (``flow/grade_cts.tcl``) derives every position from the database, so the figures below are those of the floorplan as frozen.
+
+The band between the two macro rows runs from y = 86.16 to 113.64 um, and the spine lies on its centre line, y = 99.90 um. Columns run between the macros' east and west edges. A stretch wider than 40 um is split into columns about 40 um wide, and slivers under 10 um beside a macro join their neighbours. This gives 13 columns, at x = 20.4, 54.2, 79.5, 96.4, 114.8, 133.1, 150.1, 168.4, 186.8, 212.0, 238.6, 265.2 and 299.0 um. Each ungated register and clock gate of ``core_clk`` belongs to the column nearest to it in x.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 26 40
+
+   * - Level
+     - Cell
+     - Place (um)
+     - Loads
+   * - root
+     - BUFx16f
+     - 313.6, 116.4, beside the pin
+     - the centre driver
+   * - centre
+     - BUFx16f
+     - 159.3, 99.6, on the spine
+     - the two half drivers
+   * - halves
+     - BUFx16f
+     - 84.5 and 233.0, on the spine
+     - the feeds of their half, and the clock gates of 500 registers or more
+   * - feeds
+     - BUFx16f
+     - each column's x, on the spine
+     - the column's tap and its other clock gates, over M7 north and south
+   * - taps
+     - BUFx12f
+     - the middle of the column's ungated registers
+     - the tree builder's leaf tree of those registers
+   * - clock gates
+     - ICGx1
+     - the middle of their registers
+     - the tree builder's leaf tree of the gated registers
+
+The gates of the eight lanes, of the gather window and of the gather words hang on the half drivers, one level ahead of the others, because their branches of 836 to 1,920 registers need the deepest leaf trees. Every branch, a tap's or a clock gate's, is then balanced at SS: a branch whose registers arrive on average earlier than the latest branch gets BUFx2 delay cells in front of its root, beside it and clear of the supply straps, until it is within 8 ps. In the final layout of run 62 this took 121 delay cells. The SRAM clock pins hang on a buffer of their own, fed from the net of the nearest leaf buffer of a column tap, so each SRAM is clocked with the registers around it. The port registers of the panel stream are leaves of the east column's tap like any other register, so they sit at the balanced level.
+
+The arrivals at the trunk's levels and at the registers, with extracted wires in the final layout of run 62, are:
+
+=======================================  ======================  ======================
+Point                                    SS (ps)                 FF (ps)
+=======================================  ======================  ======================
+root output                              27                      16
+centre output                            88                      59
+half driver outputs                      128 to 132              84 to 86
+feed outputs                             158 to 180              103 to 118
+tap inputs, after delay cells            215 to 297              138 to 184
+branch means, 39 branches                314 to 343              194 to 213
+all 12,321 registers                     310 to 348, mean 329    191 to 219, mean 205
+=======================================  ======================  ======================
+
+The root and the centre driver, 88 ps at SS, are shared by every pair of registers, the half driver by every pair in one half (up to 132 ps), and a feed by every pair in one column (158 to 180 ps). A path inside one branch shares the tree down to the leaf level. The 5% derates cost 10% of the clock path that launch and capture do not share. On the 1,000 worst core paths at the clock tree stage, the tree gave 30.1 ps of reconvergence credit on average against 27.2 ps for the released tree, and the clock cost those paths 25.1 ps on average, late launch and early capture less the credit, against 23.2 ps for the released tree (run 60). The designed trunk therefore did not reduce the cost of on-chip variation. Its mean insertion is about 45 ps longer than the released tree's at that stage, which takes the extra shared part back, because the shallow branches are delayed to the depth of the lanes' gated trees. The register skew of 38 ps at SS and 28 ps at FF lies within the 80 ps limit.

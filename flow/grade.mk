@@ -19,7 +19,8 @@ GRADE_CHAINS := $(GRADE_PNR_DIR)/scan_chains.txt
 # extracted wires.
 GRADE_VARS := SYNTH_DIR=$(GRADE_SYNTH_DIR) PNR_DIR=$(GRADE_PNR_DIR) RTL_LIST=$(GRADE_RTL_LIST) \
   FLOW_SDC=$(GRADE_FLOW_SDC) PLATFORM_COPY=$(GRADE_DIR)/platform NETLIST=$(GRADE_SYNTH_DIR)/$(DESIGN).v \
-  PLACED_NETLIST=$(GRADE_PNR_DIR)/placed.v CTS_SCRIPT=flow/grade_cts.tcl ECO_HOLD_MARGIN=1
+  PLACED_NETLIST=$(GRADE_PNR_DIR)/placed.v CTS_SCRIPT=flow/grade_cts.tcl ECO_HOLD_MARGIN=1 \
+  CLEAR_DIR=$(GRADE_PNR_DIR)/clearance2 CLEAR_INPUT=$(GRADE_PNR_DIR)/clearance/5_clear
 
 .PHONY: grade-source grade-constraints-check grade-bench grade-early grade-final
 
@@ -42,14 +43,15 @@ grade-constraints-check:
 grade-%: $(GRADE_DESIGN) FORCE
 	$(MAKE) --no-print-directory $(GRADE_VARS) $*
 
-# The clearance stage runs twice. After the first pass two trunk nets of the designed tree were left
-# with pieces on M5 and below at cells beside the spine, where the spine's own M6 wires take the
-# tracks above the pins, and the second pass mends what the first one's moves left.
-GRADE_CLEAR_AGAIN := CLEAR_DIR=$(GRADE_PNR_DIR)/clearance2 CLEAR_INPUT=$(GRADE_PNR_DIR)/clearance/5_clear
+# The clearance stage runs twice, and every make of the grade but the first pass's reads the second
+# pass. After the first pass two trunk nets of the designed tree were left with pieces on M5 and
+# below at cells beside the spine, where the spine's own M6 wires take the tracks above the pins,
+# and the second pass mends what the first one's moves left.
+GRADE_CLEAR_FIRST := CLEAR_DIR=$(GRADE_PNR_DIR)/clearance CLEAR_INPUT=$(GRADE_PNR_DIR)/eco/5_eco
 
 grade-final: $(GRADE_DESIGN)
-	$(MAKE) --no-print-directory $(GRADE_VARS) clearance
-	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_CLEAR_AGAIN) final
+	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_CLEAR_FIRST) clearance
+	$(MAKE) --no-print-directory $(GRADE_VARS) final
 
 # the bench through the sign-off command, and the early check on the placed design
 grade-bench: $(GRADE_DESIGN)
@@ -88,3 +90,14 @@ grade-signoff: $(GRADE_DESIGN) $(GRADE_SDC)
 	$(MAKE) --no-print-directory grade-views || status=1; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
 	exit $$status
+
+# pictures of the grade's routed layout and core clock trunk, committed in runs/grade_1188/
+GRADE_PICTURES := runs/grade_1188
+
+.PHONY: grade-pictures
+grade-pictures: $(GRADE_FINAL_DIR)/6_final.def
+	mkdir -p $(GRADE_PICTURES)
+	$(MAKE) --no-print-directory $(GRADE_VARS) pictures PICTURE_DIR=$(GRADE_PICTURES)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(GRADE_DIR)/platform DEF_FILE=$(GRADE_FINAL_DIR)/6_final.def \
+	  IMAGE_FILE=$(GRADE_PICTURES)/route.png IMAGE_WIDTH=640 $(OPENROAD) -no_init -exit flow/draw_route.tcl \
+	  > $(GRADE_FINAL_DIR)/picture.log 2>&1 || { tail -n 20 $(GRADE_FINAL_DIR)/picture.log; exit 1; }
