@@ -144,33 +144,37 @@ ci-layout:
 test: ci
 
 # Whole sign-off of the released layout, the three ECOs and the speed grade, the hand-off views and the
-# project's own checks. The grade's layout, sign-off, views and checks run in the background beside the
-# release chain, with their output in build/grade_signoff.log; the releases' views and checks run beside
-# their sign-off runs, with their output in build/signoff_extras.log. The release chain's sign-off runs go
-# one after another. SIGNOFF_FLAGS (--release for a release) applies to release 1.3 and the grade, which
-# are signed off; releases 1.0 to 1.2 keep their listed errata open and run without it. Every step runs,
-# and the target fails if one of them failed. The patched sources are made first, so that the makes that
-# run side by side find them built.
+# project's own checks. Three streams run side by side once the patched sources are built: the grade's
+# layout, sign-off, views and checks (output in build/grade_signoff.log), and the release chain's four
+# configurations in two streams of SIGNOFF_JOBS cores each, release 1.3 then 1.1, and release 1.2 then
+# 1.0 (output in build/signoff_a.log and build/signoff_b.log); the releases' views and own checks run
+# beside them (build/signoff_extras.log). SIGNOFF_FLAGS (--release for a release) applies to release 1.3
+# and the grade, which are signed off; releases 1.0 to 1.2 keep their listed errata open and run without
+# it. Every step runs, the logs are printed at the end, and the target fails if one step failed.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) --no-print-directory eco-source eco12-source eco13-source grade-source
 	mkdir -p build
-	status=0; \
-	{ $(MAKE) --no-print-directory grade-signoff \
+	status=0; date -u +"make signoff: started %H:%M:%S UTC"; \
+	{ $(MAKE) --no-print-directory grade-signoff GRADE_SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
 	  GRADE_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > build/grade_signoff.log 2>&1; echo $$? > build/grade_signoff.status; } & \
 	$(MAKE) --no-print-directory final eco-final eco12-final eco13-final || status=1; \
 	{ $(MAKE) --no-print-directory views-1.0 views-1.1 views-1.2 views \
 	  checks checks-eco checks-eco12 checks-eco13 -k > build/signoff_extras.log 2>&1; \
 	  echo $$? > build/signoff_extras.status; } & \
-	$(SIGNOFF) run $(ECO13_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run $(ECO12_CONFIG) || status=1; \
-	$(SIGNOFF) run $(ECO_CONFIG) || status=1; \
-	$(SIGNOFF) run $(CONFIG) || status=1; \
+	{ s=0; $(SIGNOFF) run $(ECO13_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || s=1; \
+	  $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || s=1; echo $$s > build/signoff_a.status; } \
+	  > build/signoff_a.log 2>&1 & \
+	{ s=0; $(SIGNOFF) run $(ECO12_CONFIG) -j $(SIGNOFF_JOBS) || s=1; \
+	  $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || s=1; echo $$s > build/signoff_b.status; } \
+	  > build/signoff_b.log 2>&1 & \
 	wait; \
-	cat build/signoff_extras.log; \
-	echo "speed grade 1,188 MHz:"; cat build/grade_signoff.log; \
-	[ "$$(cat build/signoff_extras.status)" = 0 ] || { echo "views or own checks failed"; status=1; }; \
-	[ "$$(cat build/grade_signoff.status)" = 0 ] || { echo "the speed grade failed"; status=1; }; \
+	for log in signoff_a signoff_b signoff_extras; do echo "== $$log"; cat build/$$log.log; done; \
+	echo "== speed grade 1,188 MHz"; cat build/grade_signoff.log; \
+	for s in signoff_a signoff_b signoff_extras grade_signoff; do \
+	  [ "$$(cat build/$$s.status 2>/dev/null)" = 0 ] || { echo "make signoff: $$s failed"; status=1; }; done; \
+	date -u +"make signoff: ended %H:%M:%S UTC"; \
 	exit $$status
 
 # hand-off views: release 1.3 from its ECO database into build/views, releases 1.2 and 1.1 into

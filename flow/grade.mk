@@ -81,14 +81,19 @@ grade-checks: $(GRADE_DESIGN) $(GRADE_SDC)
 	$(MAKE) --no-print-directory check-regport CHECKS_DIR=$(GRADE_DIR)/checks
 	$(MAKE) --no-print-directory check-xprop-netlist XPROP_NETLIST=$(GRADE_FINAL_DIR)/6_final.v
 
-# layout, sign-off, views and own checks of the grade; make signoff runs it beside the releases
+# layout, sign-off, views and own checks of the grade; make signoff runs it beside the releases. The
+# views and own checks run beside the sign-off run, which reads the same database.
 GRADE_SIGNOFF_FLAGS ?=
+GRADE_SIGNOFF_JOBS ?= 6
 grade-signoff: $(GRADE_DESIGN) $(GRADE_SDC)
 	$(MAKE) --no-print-directory grade-final
 	status=0; \
-	$(SIGNOFF) run $(GRADE_CONFIG) $(GRADE_SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory grade-views || status=1; \
-	$(MAKE) --no-print-directory grade-checks || status=1; \
+	{ s=0; $(MAKE) --no-print-directory grade-views || s=1; \
+	  $(MAKE) --no-print-directory grade-checks || s=1; echo $$s > $(GRADE_DIR)/extras.status; } \
+	  > $(GRADE_DIR)/extras.log 2>&1 & \
+	$(SIGNOFF) run $(GRADE_CONFIG) $(GRADE_SIGNOFF_FLAGS) -j $(GRADE_SIGNOFF_JOBS) || status=1; \
+	wait; cat $(GRADE_DIR)/extras.log; \
+	[ "$$(cat $(GRADE_DIR)/extras.status 2>/dev/null)" = 0 ] || { echo "grade views or own checks failed"; status=1; }; \
 	exit $$status
 
 # pictures of the grade's routed layout and core clock trunk, committed in runs/grade_1188/

@@ -1,10 +1,10 @@
 include = "signoff/view_renderer.limits.toml"
 design = "design.json"
 
-# The gate-level run of test=reset_core on the routed netlist takes about 16 minutes of its 20 alone,
-# and it ran out of time in a run that shared the machine with a layout build, so every tool's time-out
-# is doubled.
-patience = 2
+# The gate-level run of test=reset_core on a routed netlist takes about 16 minutes alone, and took 32 to
+# 36 of its 40 beside a clean-clone build; make signoff now runs the configurations side by side, so
+# every tool's time-out is tripled.
+patience = 3
 
 [files]
 synth = "build/synth/view_renderer.v"

@@ -2,9 +2,10 @@ include = "signoff/view_renderer_1188.limits.toml"
 name = "view_renderer_1188"
 design = "build/grade/design.json"
 
-# The gate-level run of test=reset_core on a routed netlist takes about 16 minutes alone, and ran out of
-# its 20 in a run that shared the machine, so every tool's time-out is doubled, as in the releases.
-patience = 2
+# The gate-level run of test=reset_core on a routed netlist takes about 16 minutes alone, and took 32 to
+# 36 of its 40 beside a clean-clone build; make signoff now runs the configurations side by side, so
+# every tool's time-out is tripled.
+patience = 3
 
 # speed grade 1,188 MHz: release 1.3's function implemented anew at 841.75 ps, in the released outline
 # and pins. The design description is release 1.3's patched copy with the grade's core period.
