@@ -579,6 +579,9 @@ elapsed "branch report"
 # Nets of high fanout (scan_en, scan_mode, the resets) get buffer trees first. scan_en reaches every
 # flop and is timed against every clock, and setup repair alone strings long chains on it.
 set_max_fanout 32 [current_design]
+# Every input keeps the buffer that placement gave it, or a hold delay cell alone: without this setting
+# setup repair here hung logic straight on three ports of reg_wdata, which sign-off's electrical check
+# fails (run 63).
 set_opt_config -keep_port_buffers 1
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
@@ -588,44 +591,6 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer
 repair_design
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin 0 -max_buffer_percent 40
 elapsed "hold repair"
-
-# every input port drives one buffer alone
-# Setup repair at this stage once hung logic straight on three ports of reg_wdata, which sign-off's
-# electrical check fails. -keep_port_buffers above keeps the buffers that placement gave; any input whose
-# net still reaches anything but one buffer gets a buffer of its own beside its pin.
-set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
-set added 0
-foreach port [$block getBTerms] {
-  set net [$port getNet]
-  if {[$port getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
-    continue
-  }
-  set name [string map {[ _ ] _} [$port getName]]
-  set buffer [odb::dbInst_create $block $port_buffer port_buffer_$name]
-  set buffered [odb::dbNet_create $block port_buffer_${name}_net]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $buffered
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
-  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
-  $buffer setLocation [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}] \
-    [expr {[$box yMin] / [dbu 0.27] * [dbu 0.27]}]
-  $buffer setPlacementStatus PLACED
-  puts "port [$port getName]: buffer port_buffer_$name in front of [llength $loads] loads"
-  incr added
-}
-puts "port buffers added after repair: $added"
 detailed_placement
 check_placement -verbose
 global_connect
