@@ -190,16 +190,25 @@ proc spot_is_free {x0 x1 y} {
 }
 
 # place a trunk cell on the nearest legal spot to a planned point, and hold it there
+# Only the cells planned on the spine (the centre, half drivers and feeds) take the rows under it.
+# Another tree cell there finds the M6 tracks above its pins taken by the spine's wide wires, and
+# the router then reaches it on M5 and below: in the layout of commit 5114643, column 8's tap sat
+# at the spine with its delay cells, and two clearance passes left three trunk nets off M6 and M7.
+set spine_keep 0.6
 proc place_trunk_cell {inst x y} {
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   set target_x [expr {[dbu $x] - $width / 2}]
   set target_y [expr {[dbu $y] - $height / 2}]
+  set on_spine [expr {$y == $::spine_y}]
   set best {}
   set best_distance inf
   dict for {row_y orient} $::row_orient {
     set dy [expr {abs($row_y - $target_y)}]
     if {$dy > $best_distance || ![clear_of_straps $row_y [expr {$row_y + $height}]]} {
+      continue
+    }
+    if {!$on_spine && abs([um [expr {$row_y + $height / 2}]] - $::spine_y) < $::spine_keep} {
       continue
     }
     for {set step 0} {$step < 400} {incr step} {
