@@ -106,3 +106,12 @@ grade-pictures: $(GRADE_FINAL_DIR)/6_final.def
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(GRADE_DIR)/platform DEF_FILE=$(GRADE_FINAL_DIR)/6_final.def \
 	  IMAGE_FILE=$(GRADE_PICTURES)/route.png IMAGE_WIDTH=640 $(OPENROAD) -no_init -exit flow/draw_route.tcl \
 	  > $(GRADE_FINAL_DIR)/picture.log 2>&1 || { tail -n 20 $(GRADE_FINAL_DIR)/picture.log; exit 1; }
+
+# arrivals of core_clk at each level of the designed trunk and at the registers, at SS and FF, with
+# the final layout's extracted wires; the figures of the specification's section on the trunk
+.PHONY: grade-trunk-report
+grade-trunk-report: $(GRADE_DESIGN) $(GRADE_SDC)
+	@[ -f $(GRADE_FINAL_DIR)/6_final.odb ] || { echo "grade-trunk-report: run make grade-final first"; exit 1; }
+	$(call pnr_run,flow/trunk_arrivals.tcl,$(GRADE_DIR)/trunk_report,PLATFORM_DIR=$(GRADE_DIR)/platform \
+	  FINAL_DB=$(GRADE_FINAL_DIR)/6_final.odb SPEF_FILE=$(GRADE_FINAL_DIR)/6_final.spef SDC_FILE=$(GRADE_SDC))
+	cat $(GRADE_DIR)/trunk_report/trunk_arrivals.rpt
