@@ -14,6 +14,21 @@ view_renderer,setup_slack_ns,0.023971
 view_renderer,synth_cells,50054
 view_renderer,timed_endpoints,56313
 view_renderer,wire_length_um,506775
+view_renderer_1188,bench_line_cycles,7705
+view_renderer_1188,cell_area_um2,9574.51
+view_renderer_1188,core_area_um2,61139.9
+view_renderer_1188,die_area_um2,63872.1
+view_renderer_1188,die_aspect_ratio,1.6
+view_renderer_1188,excepted_endpoints,1540
+view_renderer_1188,exceptions,38
+view_renderer_1188,hold_slack_ns,0.008098
+view_renderer_1188,max_delays_ns,37.5757
+view_renderer_1188,period_ns,0.84175
+view_renderer_1188,power_mw,81.6118
+view_renderer_1188,setup_slack_ns,0.040511
+view_renderer_1188,synth_cells,50312
+view_renderer_1188,timed_endpoints,56413
+view_renderer_1188,wire_length_um,515675
 view_renderer_1_2,bench_line_cycles,7704
 view_renderer_1_2,cell_area_um2,9359.31
 view_renderer_1_2,core_area_um2,61139.9
