@@ -303,22 +303,22 @@ The plan for the speed grade (release 1.3's function at 1,188 MHz, implemented a
      - The plan counted the panel output budget from the clock pin and asked for an early tap that would clock the panel registers at about 225 ps. Port budgets count from the mean clock arrival, so a register at the mean needs only about 1.05 x 65 + 30 = 98 ps of the 331.75 ps. An early tap near the root against a tree whose latest flop is near 300 ps gives about 200 ps of skew, breaks sign-off's rule that port registers sit within 5% of the period or 30 ps of the mean, and takes 59 ps or more from ``panel_ready``'s input path.
      - serious
      - Fixed. The budget is stated against the mean arrival, the port registers are leaves of the east column's tap at the balanced level, and the designed trunk is motivated by on-chip variation. The grade's trunk did not lower that cost (*View renderer specification*, section "Core clock trunk").
-     - sign-off's clocks and slack checks of ``view_renderer_1188`` (run 63), and the project's skew check, 35.7 ps at SS and 27.6 ps at FF (run 64)
+     - sign-off's clocks and slack checks of ``view_renderer_1188`` (run 69), and the project's skew check, 37.2 ps at SS and 26.2 ps at FF (run 70)
    * - S2
      - The plan had the video and register clocks take the new period. ``video_clk`` at 841.75 ps fails its 3.0 ns input delay by 2,188 ps and ``reg_clk`` its 10 ns budgets by 9,188 ps, and the ``core_rst_n`` bound of 962 ps would stay longer than the new period.
      - serious
      - Fixed. The video and register clocks keep 6.734 ns and 20 ns, and every bound of one core period, both ways between ``core_clk`` and the other clocks and on ``core_rst_n``, takes 841.75 ps. The grade's constraints are written from the released ones by a script that replaces exactly these.
-     - sign-off's sdc and constrained checks of the grade (run 63), and the check that the committed constraints equal the script's output, seen failing on an edited copy
+     - sign-off's sdc and constrained checks of the grade (run 69), and the check that the committed constraints equal the script's output, seen failing on an edited copy
    * - S3
      - The fixed outline leaves little room, and the plan set no area budget. The core is 61,140 um2 and the macros take 21,019 um2, so at 50.5% utilization cells and taps can take at most 9,856 um2, about 3% above release 1.1.
      - serious
-     - Fixed. A cap of 9,856 um2 for cells and taps, checked after synthesis and at placement, with SLVT allowed from synthesis on. The routed grade first came to 9,879 um2 (run 61), because the ECO's hold repair padded every end under its 5 ps target. With a target of 1 ps on extracted wires it ends at 9,850.8 um2 (run 62).
-     - the project's utilization check on the grade's layout, 50.49% (run 64)
+     - Fixed. A cap of 9,856 um2 for cells and taps, checked after synthesis and at placement, with SLVT allowed from synthesis on. The routed grade first came to 9,879 um2 (run 61), because the ECO's hold repair padded every end under its 5 ps target. With a target of 1 ps on extracted wires it ended at 9,850.8 um2 (run 62), and the grade as signed off at 9,804.1 um2 (run 68).
+     - the project's utilization check on the grade's layout, 50.41% (run 70)
    * - S4
      - The plan had the grade judged by the release 1.1 bench unchanged, whose first-pixel counts were measured at 7:1 and whose counts were formed by dividing time by the period, which the bench's 1 ps resolution makes 842 ps.
      - serious
      - Fixed before the grade's work. The bench learns the grade's ratio, with counts measured at 841.75 ps and picked by the core period, and counts core edges. The grade is judged by release 1.3's bench, which holds these.
-     - release 1.3's bench at 841.75 ps through the grade's configuration, 17 of 17 items (run 56), and within its sign-off (run 63)
+     - release 1.3's bench at 841.75 ps through the grade's configuration, 17 of 17 items (run 56), and within its sign-off (run 69)
    * - S5
      - The scaled 256x64 power was written as 1.15 mW, where 1 x 8/7 is 1.143 mW.
      - minor

@@ -4,6 +4,31 @@ View renderer release notes
 
 Release 1.0 is the layout built from the frozen RTL. Every later release is a functional ECO on the routed database of the one before, so the pins, pin order, outline, clock trees and the place of every released cell are the same in all four, and a chip can take release 1.3 in the place of any earlier one. The RTL change of each ECO is a patch (eco/release_1_1.patch, eco/release_1_2.patch and eco/release_1_3.patch), which make applies in turn to a copy, so the frozen RTL, flow and sign-off configuration still build release 1.0. Run numbers refer to the run table, *Runs*.
 
+Speed grade 1,188 MHz
+=====================
+
+The speed grade is release 1.3's function at 1,188 MHz (841.75 ps, eight times the video reference), laid out anew from synthesis to GDS in release 1.3's outline and pins. It is not an ECO, so its cells, clock trees and routes differ from release 1.3's, and its database, views and configuration (``view_renderer_1188``) are its own. Releases 1.0 to 1.3 keep their layouts, flows and configurations; only their time-outs were raised.
+
+Changes against release 1.3
+---------------------------
+
+* ``core_clk`` at 841.75 ps, and every bound of one core period at 841.75 ps; ``video_clk``, ``reg_clk`` and the port budgets stay as released (*View renderer specification*, section "Speed grade 1,188 MHz").
+* A core clock trunk designed from the floorplan: root, centre, half drivers and feeds on the spine between the macro rows, a tap in each of 13 columns, clock gates at the middle of their registers, and branches balanced by 121 delay cells; the tree builder builds only the leaf levels (section "Core clock trunk").
+* Synthesis at the new period with SLVT allowed, the flow's scan port budget at 20% of the period, the ECO's hold target at 1 ps, and a second clearance pass.
+* The RTL is release 1.3's; no port cycle count moves.
+
+Results
+-------
+
+``signoff run signoff/view_renderer_1188.toml --record`` gave SIGNOFF PASS with 28 checks passed (run 69), and the README's results table for the grade gives the main figures. Setup slack at SS is +40.5 ps and hold slack at FF +8.1 ps; cells and taps take 9,804.1 um2 of the cap of 9,856 um2 (run 68). Release runs are recorded in runs/release.rst.
+
+Limits of the grade's checks
+----------------------------
+
+* The designed trunk gave 30.1 ps of reconvergence credit on the 1,000 worst core paths at the clock tree stage against 27.2 ps for the released tree, but its clock cost those paths 25.1 ps against 23.2 ps (run 60), because its mean insertion is about 45 ps longer.
+* One control mutant of the grade's draw survives (run 69). By reading of the RTL it loads a lane's shift setting one cycle later with the same value; this was not proved, and the locked bench has no test for it.
+* The four-state power-up runs on the grade's routed netlist have no delays and model the LVT and SLVT cells by their RVT twins, as for release 1.3.
+
 Release 1.3
 ===========
 

@@ -606,20 +606,20 @@ The band between the two macro rows runs from y = 86.16 to 113.64 um, and the sp
      - the middle of their registers
      - the tree builder's leaf tree of the gated registers
 
-The gates of the eight lanes, of the gather window and of the gather words hang on the half drivers, one level ahead of the others, because their branches of 836 to 1,920 registers need the deepest leaf trees. Every branch, a tap's or a clock gate's, is then balanced at SS: a branch whose registers arrive on average earlier than the latest branch gets BUFx2 delay cells in front of its root, beside it and clear of the supply straps, until it is within 8 ps. In the final layout of run 62 this took 121 delay cells. The SRAM clock pins hang on a buffer of their own, fed from the net of the nearest leaf buffer of a column tap, so each SRAM is clocked with the registers around it. The port registers of the panel stream are leaves of the east column's tap like any other register, so they sit at the balanced level.
+The gates of the eight lanes, of the gather window and of the gather words hang on the half drivers, one level ahead of the others, because their branches of 836 to 1,920 registers need the deepest leaf trees. Every branch, a tap's or a clock gate's, is then balanced at SS: a branch whose registers arrive on average earlier than the latest branch gets BUFx2 delay cells in front of its root, beside it and clear of the supply straps, until it is within 8 ps. In the final layout of run 68 this took 121 delay cells. Only the spine's own cells, the centre, the half drivers and the feeds, take the rows within 0.6 um of the spine; a tap, clock gate or delay cell whose planned place falls there goes to the nearest row outside, because the spine's wide M6 wires cover the tracks above the pins below them, and the router would reach such a pin on M5 and below (run 67). The SRAM clock pins hang on a buffer of their own, fed from the net of the nearest leaf buffer of a column tap, so each SRAM is clocked with the registers around it. The port registers of the panel stream are leaves of the east column's tap like any other register, so they sit at the balanced level.
 
-The arrivals at the trunk's levels and at the registers, with extracted wires in the final layout of run 62, are:
+The arrivals at the trunk's levels and at the registers, with extracted wires in the final layout of run 68, as ``make grade-trunk-report`` gives them (the mean of early and late arrival), are:
 
 =======================================  ======================  ======================
 Point                                    SS (ps)                 FF (ps)
 =======================================  ======================  ======================
-root output                              27                      16
-centre output                            88                      59
-half driver outputs                      128 to 132              84 to 86
-feed outputs                             158 to 180              103 to 118
-tap inputs, after delay cells            215 to 297              138 to 184
-branch means, 39 branches                314 to 343              194 to 213
-all 12,321 registers                     310 to 348, mean 329    191 to 219, mean 205
+root output                              27                      15
+centre output                            87                      59
+half driver outputs                      128 to 132              84 to 85
+feed outputs                             158 to 180              102 to 118
+tap inputs, after delay cells            214 to 295              137 to 182
+branch means, 39 branches                314 to 342              193 to 210
+12,308 registers under the branches      309 to 348, mean 328    190 to 217, mean 204
 =======================================  ======================  ======================
 
-The root and the centre driver, 88 ps at SS, are shared by every pair of registers, the half driver by every pair in one half (up to 132 ps), and a feed by every pair in one column (158 to 180 ps). A path inside one branch shares the tree down to the leaf level. The 5% derates cost 10% of the clock path that launch and capture do not share. On the 1,000 worst core paths at the clock tree stage, the tree gave 30.1 ps of reconvergence credit on average against 27.2 ps for the released tree, and the clock cost those paths 25.1 ps on average, late launch and early capture less the credit, against 23.2 ps for the released tree (run 60). The designed trunk therefore did not reduce the cost of on-chip variation. Its mean insertion is about 45 ps longer than the released tree's at that stage, which takes the extra shared part back, because the shallow branches are delayed to the depth of the lanes' gated trees. The register skew of 38 ps at SS and 28 ps at FF lies within the 80 ps limit.
+The root and the centre driver, 87 ps at SS, are shared by every pair of registers, the half driver by every pair in one half (up to 132 ps), and a feed by every pair in one column (158 to 180 ps). A path inside one branch shares the tree down to the leaf level. The 5% derates cost 10% of the clock path that launch and capture do not share. On the 1,000 worst core paths at the clock tree stage, the tree gave 30.1 ps of reconvergence credit on average against 27.2 ps for the released tree, and the clock cost those paths 25.1 ps on average, late launch and early capture less the credit, against 23.2 ps for the released tree (run 60). The designed trunk therefore did not reduce the cost of on-chip variation. Its mean insertion is about 45 ps longer than the released tree's at that stage, which takes the extra shared part back, because the shallow branches are delayed to the depth of the lanes' gated trees. The register skew of 37.2 ps at SS and 26.2 ps at FF (the project's skew check, run 70) lies within the 80 ps limit.

@@ -556,6 +556,166 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - n/a
      - n/a
      - release.rst
+   * - 55
+     - releases 1.0 to 1.3 rebuilt on a new machine; the four DEFs equal the released ones
+     - 4ba56e6
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - grade_1188.rst
+   * - 56
+     - speed grade: synthesis, placement and the bench at 841.75 ps, flow scan budget 40%
+     - not committed
+     - +3.3 (functional, ideal clocks)
+     - n/a
+     - not run
+     - 0 (trial)
+     - n/a
+     - 8,872.8
+     - grade_1188.rst
+   * - 57
+     - speed grade: clock tree, taps and gates as separate roots
+     - not committed
+     - not judged
+     - n/a
+     - not judged
+     - n/a
+     - n/a
+     - n/a
+     - grade_1188.rst
+   * - 58
+     - speed grade: clock tree, gates under the column taps
+     - not committed
+     - not judged
+     - n/a
+     - not judged
+     - n/a
+     - n/a
+     - n/a
+     - grade_1188.rst
+   * - 59
+     - speed grade: clock tree, feeds, taps, gates on the feeds, delay cells
+     - not committed
+     - -119.7
+     - n/a
+     - +6.1
+     - n/a
+     - n/a
+     - n/a
+     - grade_1188.rst
+   * - 60
+     - speed grade: scan budget 20%, large gates on the half drivers; synthesis to clock tree
+     - dc9625f
+     - +2.3
+     - 0
+     - +6.3
+     - n/a
+     - n/a
+     - 9,382.5
+     - grade_1188.rst
+   * - 61
+     - speed grade: route, ECO at the released hold target, one clearance pass
+     - dc9625f
+     - +58.9
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 9,649.4
+     - grade_1188.rst
+   * - 62
+     - speed grade: ECO hold target 1 ps, second clearance pass, final
+     - 45d5280
+     - +59.1
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 9,620.9
+     - grade_1188.rst
+   * - 63
+     - speed grade: whole sign-off with --record on run 62's layout; SIGNOFF FAIL, electrical (three reg_wdata ports without a buffer)
+     - 45d5280
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_1188.rst
+   * - 64
+     - speed grade: own checks on run 62's layout, all passed
+     - 45d5280
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_1188.rst
+   * - 65
+     - speed grade: hand-off views of run 62's layout, 13 files, passed
+     - 45d5280
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_1188.rst
+   * - 66
+     - CI with make signoff in three streams; CI PASS in 677 s
+     - e119de2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_1188.rst
+   * - 67
+     - speed grade: port buffers kept at the clock tree stage; three trunk nets off M6 and M7 after two clearance passes
+     - 5114643
+     - +67.8
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 9,556.5
+     - grade_1188.rst
+   * - 68
+     - speed grade: tree cells off the spine; final, manufacturability clean
+     - 867fdf3
+     - +48.2
+     - 0
+     - +8.3
+     - 0
+     - 0
+     - 9,574.5
+     - grade_1188.rst
+   * - 69
+     - speed grade: whole sign-off with --record on run 68's layout; SIGNOFF PASS, 28 checks
+     - e3633e8 (record)
+     - +40.5
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 9,574.5
+     - grade_1188.rst
+   * - 70
+     - speed grade: own checks, views, pictures and trunk arrivals on run 68's layout, all passed
+     - 867fdf3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_1188.rst
 
 Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept. Runs 12 to 15 rebuilt the layout from synthesis on the fixed outline, after the core-reset fix of the second review; run 15 judged the layout of run 14. Runs 16 to 22 moved to the widened die and closed the clock-trunk rule (trunk_closure.rst); their setup slack counts the scan ports too, which the flow's constraints leave free.
 
@@ -568,3 +728,5 @@ Runs 31 to 33 settle the surviving mutants, the frame-end case of finding E5 and
 Runs 37 to 43 are release 1.2 (runs/eco_1_2.rst). Run 37 measured the order of the flush crossings in release 1.1's routed database, run 38 judged the FIFO alone, and run 39 the benches of the three releases with the new sweeps, which found the settings-crossing misses. Runs 40 to 43 built the ECO on release 1.1's database and judged it. Runs 38 to 42 ran on the files of commit 236a260 before it was made, and run 43 on commit d939835, which changed only the mutant draw. Run 44 rebuilt and judged the three releases from a clean clone, and its figures are those of release 1.2.
 
 Runs 46 to 54 are release 1.3 (runs/eco_1_3.rst). Run 46 judged the register port alone, run 47 the benches of all four releases with the take-based window, and run 48 the four-state power-up on the routed netlists, release 1.3's from run 49. Runs 47 and 48 ran before commit 39e40a3, which added the benches' check of ``reg_rdata`` in a write's acknowledge cycle, and the own checks of run 49 repeated the register port bench, the grade's bench run and the four-state runs on release 1.3's netlist with the same results. Run 49 built the ECO on release 1.2's database and ran the own checks on it, and run 50 judged it and wrote the record that runs 51 and 53 were held to. Run 51, the first release run, and the release 1.3 configuration of run 52 ran out of time in the gate-level runs of test=reset_reg and test=reset_core while they shared the machine, and run 53 passed with every tool's time-out doubled.
+
+Runs 55 to 72 are the 1,188 MHz speed grade and its release (runs/grade_1188.rst and runs/release.rst). Run 55 rebuilt the four releases from synthesis on a new machine, and their DEFs equal those of run 52 line for line. Runs 56 to 59 ran on earlier versions of the grade's constraints and clock tree script, which were not committed and are described in the record, and runs 60 and 61 on the files of commit dc9625f. Run 62 was the grade's first complete layout, which failed sign-off's electrical check in run 63. Runs 67 and 68 ran on another new machine, on which the grade was built again from synthesis; run 68 is the grade's layout, and run 69 its sign-off record. Run 69 is listed with the commit that holds its record, e3633e8, which differs from the layout's commit 867fdf3 only in the trunk arrival report, the tool table and the record.
