@@ -571,7 +571,7 @@ Core clock trunk
 
 The grade's core clock has a trunk designed from the floorplan, and the tree builder builds only the leaf levels under its taps. The register and video trees are the tree builder's, as released. The script (``flow/grade_cts.tcl``) derives every position from the database, so the figures below are those of the floorplan as frozen.
 
-The band between the two macro rows runs from y = 86.16 to 113.64 um, and the spine lies on its centre line, y = 99.90 um. Columns run between the macros' east and west edges. A stretch wider than 40 um is split into columns about 40 um wide, and slivers under 10 um beside a macro join their neighbours. This gives 13 columns, at x = 20.4, 54.2, 79.5, 96.4, 114.8, 133.1, 150.1, 168.4, 186.8, 212.0, 238.6, 265.2 and 299.0 um. Each ungated register and clock gate of ``core_clk`` belongs to the column nearest to it in x.
+The band between the two macro rows runs from y = 86.16 to 113.64 um, and the spine lies on its centre line, y = 99.90 um. Columns run between the macros' east and west edges. A stretch wider than 40 um is split into columns about 40 um wide, and slivers under 10 um beside a macro join their neighbours. This gives 13 columns, at x = 20.3, 54.1, 79.4, 96.3, 114.7, 133.0, 150.0, 168.3, 186.7, 211.9, 238.5, 265.1 and 299.0 um (the clock tree stage's trunk report). Each ungated register and clock gate of ``core_clk`` belongs to the column nearest to it in x.
 
 .. list-table::
    :header-rows: 1
@@ -605,6 +605,111 @@ The band between the two macro rows runs from y = 86.16 to 113.64 um, and the sp
      - ICGx1
      - the middle of their registers
      - the tree builder's leaf tree of the gated registers
+
+The taps, with the column's x, the tap's place at the clock tree stage, the ungated registers under it, the other clock gates on its feed, and the mean arrival at its registers with extracted wires in the final layout of run 68 (``make grade-trunk-report``; clearance later moved the feeds of columns 5 and 7 by up to 1.4 um, and no tap):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 18 14 12 18 18
+
+   * - Column
+     - x (um)
+     - Tap (um)
+     - Registers
+     - Gates
+     - SS mean (ps)
+     - FF mean (ps)
+   * - 0
+     - 20.34
+     - 15.66, 82.89
+     - 171
+     - 9
+     - 319.1
+     - 202.5
+   * - 1
+     - 54.12
+     - 49.30, 93.42
+     - 42
+     - 1
+     - 325.5
+     - 201.7
+   * - 2
+     - 79.37
+     - 81.32, 95.58
+     - 20
+     - 1
+     - 329.4
+     - 200.6
+   * - 3
+     - 96.31
+     - 95.58, 96.66
+     - 65
+     - 0
+     - 334.7
+     - 203.9
+   * - 4
+     - 114.67
+     - 114.21, 106.38
+     - 84
+     - 0
+     - 313.8
+     - 197.7
+   * - 5
+     - 133.03
+     - 130.41, 94.23
+     - 47
+     - 0
+     - 321.9
+     - 200.6
+   * - 6
+     - 149.96
+     - 148.93, 92.88
+     - 15
+     - 0
+     - 318.5
+     - 199.2
+   * - 7
+     - 168.32
+     - 166.86, 70.20
+     - 47
+     - 0
+     - 325.7
+     - 204.7
+   * - 8
+     - 186.68
+     - 191.54, 100.98
+     - 3
+     - 0
+     - 336.6
+     - 206.5
+   * - 9
+     - 211.88
+     - 213.84, 91.80
+     - 16
+     - 1
+     - 341.9
+     - 208.2
+   * - 10
+     - 238.51
+     - 246.40, 61.83
+     - 27
+     - 1
+     - 328.6
+     - 201.4
+   * - 11
+     - 265.13
+     - 261.25, 85.59
+     - 132
+     - 0
+     - 325.0
+     - 201.8
+   * - 12
+     - 298.99
+     - 306.83, 106.38
+     - 363
+     - 3
+     - 317.4
+     - 198.6
 
 The gates of the eight lanes, of the gather window and of the gather words hang on the half drivers, one level ahead of the others, because their branches of 836 to 1,920 registers need the deepest leaf trees. Every branch, a tap's or a clock gate's, is then balanced at SS: a branch whose registers arrive on average earlier than the latest branch gets BUFx2 delay cells in front of its root, beside it and clear of the supply straps, until it is within 8 ps. In the final layout of run 68 this took 121 delay cells. Only the spine's own cells, the centre, the half drivers and the feeds, take the rows within 0.6 um of the spine; a tap, clock gate or delay cell whose planned place falls there goes to the nearest row outside, because the spine's wide M6 wires cover the tracks above the pins below them, and the router would reach such a pin on M5 and below (run 67). The SRAM clock pins hang on a buffer of their own, fed from the net of the nearest leaf buffer of a column tap, so each SRAM is clocked with the registers around it. The port registers of the panel stream are leaves of the east column's tap like any other register, so they sit at the balanced level.
 
