@@ -144,31 +144,36 @@ ci-layout:
 test: ci
 
 # Whole sign-off of the released layout, the three ECOs and the speed grade, the hand-off views and the
-# project's own checks. Three streams run side by side once the patched sources are built: the grade's
-# layout, sign-off, views and checks (output in build/grade_signoff.log), and the release chain's four
-# configurations in two streams of SIGNOFF_JOBS cores each, release 1.3 then 1.1, and release 1.2 then
-# 1.0 (output in build/signoff_a.log and build/signoff_b.log); the releases' views and own checks run
-# beside them (build/signoff_extras.log). SIGNOFF_FLAGS (--release for a release) applies to release 1.3
-# and the grade, which are signed off; releases 1.0 to 1.2 keep their listed errata open and run without
-# it. Every step runs, the logs are printed at the end, and the target fails if one step failed.
+# project's own checks, in two streams, so that no more than two sign-off runs share the machine: each
+# takes up to 12 GB, and three side by side ran it out of memory (run 71). Once the patched sources are
+# built, the first stream builds the grade's layout and runs its sign-off, views and own checks (output in
+# build/grade_signoff.log), then release 1.2's sign-off. The second builds the four releases' layouts and
+# runs the sign-off of releases 1.3, 1.1 and 1.0, with the releases' views and own checks beside it
+# (build/signoff_extras.log). Each sign-off run takes SIGNOFF_JOBS cores. SIGNOFF_FLAGS (--release for
+# a release) applies to release 1.3 and the grade, which are signed off; releases 1.0 to 1.2 keep their
+# listed errata open and run without it. Every step runs, the logs are printed at the end, and the target
+# fails if one step failed.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 6
 signoff:
 	$(MAKE) --no-print-directory eco-source eco12-source eco13-source grade-source
 	mkdir -p build
-	status=0; date -u +"make signoff: started %H:%M:%S UTC"; \
-	{ $(MAKE) --no-print-directory grade-signoff GRADE_SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
-	  GRADE_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > build/grade_signoff.log 2>&1; echo $$? > build/grade_signoff.status; } & \
+	status=0; rm -f build/layouts.status; date -u +"make signoff: started %H:%M:%S UTC"; \
+	{ s=0; $(MAKE) --no-print-directory grade-signoff GRADE_SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
+	    GRADE_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > build/grade_signoff.log 2>&1 || s=1; \
+	  echo $$s > build/grade_signoff.status; \
+	  while [ ! -f build/layouts.status ]; do sleep 30; done; \
+	  s=0; $(SIGNOFF) run $(ECO12_CONFIG) -j $(SIGNOFF_JOBS) > build/signoff_b.log 2>&1 || s=1; \
+	  echo $$s > build/signoff_b.status; } & \
 	$(MAKE) --no-print-directory final eco-final eco12-final eco13-final || status=1; \
+	echo $$status > build/layouts.status; \
 	{ $(MAKE) --no-print-directory views-1.0 views-1.1 views-1.2 views \
 	  checks checks-eco checks-eco12 checks-eco13 -k > build/signoff_extras.log 2>&1; \
 	  echo $$? > build/signoff_extras.status; } & \
 	{ s=0; $(SIGNOFF) run $(ECO13_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || s=1; \
-	  $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || s=1; echo $$s > build/signoff_a.status; } \
-	  > build/signoff_a.log 2>&1 & \
-	{ s=0; $(SIGNOFF) run $(ECO12_CONFIG) -j $(SIGNOFF_JOBS) || s=1; \
-	  $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || s=1; echo $$s > build/signoff_b.status; } \
-	  > build/signoff_b.log 2>&1 & \
+	  $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || s=1; \
+	  $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || s=1; echo $$s > build/signoff_a.status; } \
+	  > build/signoff_a.log 2>&1; \
 	wait; \
 	for log in signoff_a signoff_b signoff_extras; do echo "== $$log"; cat build/$$log.log; done; \
 	echo "== speed grade 1,188 MHz"; cat build/grade_signoff.log; \
