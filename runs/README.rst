@@ -716,6 +716,16 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - n/a
      - n/a
      - grade_1188.rst
+   * - 71
+     - make signoff --release on a clean clone, three sign-off runs side by side; five DEFs equal; out of memory, no verdict
+     - e3633e8
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release.rst
 
 Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept. Runs 12 to 15 rebuilt the layout from synthesis on the fixed outline, after the core-reset fix of the second review; run 15 judged the layout of run 14. Runs 16 to 22 moved to the widened die and closed the clock-trunk rule (trunk_closure.rst); their setup slack counts the scan ports too, which the flow's constraints leave free.
 

@@ -279,3 +279,22 @@ The clone was moved to commit 08d756e at 13:05, before the release 1.2 configura
 Beside it, the views of the four releases passed their check with 13 files each, every own check passed on the four layouts, the whole-frame test of finding E5 passed on releases 1.1 to 1.3, release 1.3's bench at 841.75 ps passed 12 of 12 runs, the FIFO bench passed on release 1.2's FIFO with release 1.1's runs open, the register port bench passed on release 1.3's port, and the four-state power-up runs on release 1.3's ECO netlist passed.
 
 Run 54 is CI of commit d5ada41 on a clean clone with an empty HOME, ``.ci/run`` with its five lanes side by side: CI PASS in 491 s, with the listed misses of releases 1.0 to 1.2 open and release 1.3's bench, coverage and mutation checks passed.
+
+Speed grade 1,188 MHz beside the releases
+-----------------------------------------
+
+Run 55 rebuilt the four releases from synthesis on a new machine, and their DEFs equal those of run 52 line for line. Run 66 is CI of commit e119de2, which first ran ``make signoff`` in three streams: CI PASS in 677 s. The grade's own runs are in runs/grade_1188.rst.
+
+Run 71 is ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit e3633e8 with an empty build folder, started at 18:24 UTC, with the grade's layout and sign-off in one stream and the release chain in two, so that three sign-off runs went side by side. It rebuilt the five layouts, and their DEFs equal the released ones and run 68's line for line:
+
+==========  ====================================================================
+layout      SHA-256 of the final DEF
+==========  ====================================================================
+1.0         ``15f2a5aaa97a1bb19cc8e656848e07c5416dcb55835aff06161d2920346d648e``
+1.1         ``595b4eea9fee2b83f55dab53ba56ee8ef9eaee03a2d1e76160398c0d002273f2``
+1.2         ``a65015dd6cbf40fddd1e01c2f170aaa967e509deaa908a220ea5cbee9195a2f9``
+1.3         ``18b3f12fa36da5e2fef3e097c370d72cacae1b7e530dbb63f5c99220c47d104b``
+grade       ``8abb7008703487ae99f47e619713cacd18fb0add43fea3e01988dd022fa3f43e``
+==========  ====================================================================
+
+Each sign-off run's own process held up to 12.4 GB, and with three of them, the views and the own checks the machine's 48 GB ran out: the kernel stopped release 1.3's run at 18:53 and release 1.1's, which followed it in its stream, at 19:01, with memory in use at 47.7 GB at its peak. The run was stopped at 19:12 with no verdict for any configuration. Commit 6239787 keeps two sign-off runs at most side by side: the grade and then release 1.2 in one stream, releases 1.3, 1.1 and 1.0 in the other.
