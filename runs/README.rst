@@ -726,6 +726,26 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - n/a
      - n/a
      - release.rst
+   * - 72
+     - make signoff --release on a clean clone, two sign-off runs at most side by side; grade and release 1.3 SIGNOFF PASS, releases 1.0 to 1.2 as listed
+     - 6239787
+     - +40.5 (grade), +23.9 (1.3)
+     - 0
+     - +8.1 (grade), +5.8 (1.3)
+     - 0
+     - 0
+     - n/a
+     - release.rst
+   * - 73
+     - CI, six lanes; CI PASS in 537 s
+     - f665d15
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release.rst
 
 Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept. Runs 12 to 15 rebuilt the layout from synthesis on the fixed outline, after the core-reset fix of the second review; run 15 judged the layout of run 14. Runs 16 to 22 moved to the widened die and closed the clock-trunk rule (trunk_closure.rst); their setup slack counts the scan ports too, which the flow's constraints leave free.
 
@@ -739,4 +759,4 @@ Runs 37 to 43 are release 1.2 (runs/eco_1_2.rst). Run 37 measured the order of t
 
 Runs 46 to 54 are release 1.3 (runs/eco_1_3.rst). Run 46 judged the register port alone, run 47 the benches of all four releases with the take-based window, and run 48 the four-state power-up on the routed netlists, release 1.3's from run 49. Runs 47 and 48 ran before commit 39e40a3, which added the benches' check of ``reg_rdata`` in a write's acknowledge cycle, and the own checks of run 49 repeated the register port bench, the grade's bench run and the four-state runs on release 1.3's netlist with the same results. Run 49 built the ECO on release 1.2's database and ran the own checks on it, and run 50 judged it and wrote the record that runs 51 and 53 were held to. Run 51, the first release run, and the release 1.3 configuration of run 52 ran out of time in the gate-level runs of test=reset_reg and test=reset_core while they shared the machine, and run 53 passed with every tool's time-out doubled.
 
-Runs 55 to 72 are the 1,188 MHz speed grade and its release (runs/grade_1188.rst and runs/release.rst). Run 55 rebuilt the four releases from synthesis on a new machine, and their DEFs equal those of run 52 line for line. Runs 56 to 59 ran on earlier versions of the grade's constraints and clock tree script, which were not committed and are described in the record, and runs 60 and 61 on the files of commit dc9625f. Run 62 was the grade's first complete layout, which failed sign-off's electrical check in run 63. Runs 67 and 68 ran on another new machine, on which the grade was built again from synthesis; run 68 is the grade's layout, and run 69 its sign-off record. Run 69 is listed with the commit that holds its record, e3633e8, which differs from the layout's commit 867fdf3 only in the trunk arrival report, the tool table and the record.
+Runs 55 to 73 are the 1,188 MHz speed grade and its release (runs/grade_1188.rst and runs/release.rst). Run 55 rebuilt the four releases from synthesis on a new machine, and their DEFs equal those of run 52 line for line. Runs 56 to 59 ran on earlier versions of the grade's constraints and clock tree script, which were not committed and are described in the record, and runs 60 and 61 on the files of commit dc9625f. Run 62 was the grade's first complete layout, which failed sign-off's electrical check in run 63. Runs 67 and 68 ran on another new machine, on which the grade was built again from synthesis; run 68 is the grade's layout, and run 69 its sign-off record. Run 69 is listed with the commit that holds its record, e3633e8, which differs from the layout's commit 867fdf3 only in the trunk arrival report, the tool table and the record.

@@ -298,3 +298,23 @@ grade       ``8abb7008703487ae99f47e619713cacd18fb0add43fea3e01988dd022fa3f43e``
 ==========  ====================================================================
 
 Each sign-off run's own process held up to 12.4 GB, and with three of them, the views and the own checks the machine's 48 GB ran out: the kernel stopped release 1.3's run at 18:53 and release 1.1's, which followed it in its stream, at 19:01, with memory in use at 47.7 GB at its peak. The run was stopped at 19:12 with no verdict for any configuration. Commit 6239787 keeps two sign-off runs at most side by side: the grade and then release 1.2 in one stream, releases 1.3, 1.1 and 1.0 in the other.
+
+Run 72 is the release run of commit 6239787: ``make signoff SIGNOFF_FLAGS=--release`` on a clean clone with an empty build folder, started at 19:12:46 UTC, with at most two sign-off runs side by side (six cores each). It rebuilt the five layouts, and their DEFs equal those of run 71 line for line, so ``make final`` and the three ECOs still build the released DEFs and the grade's flow builds run 68's. The configurations ended:
+
+==================  ==========================================================================  =============
+configuration       verdict                                                                     ended (UTC)
+==================  ==========================================================================  =============
+view_renderer_1188  SIGNOFF PASS, 29 checks passed with the release bars, the record among      20:42
+                    them (17 of 17 figures within 2% of run 69's)
+view_renderer_1_3   SIGNOFF PASS, 30 checks passed with the release bars, the record among      20:52
+                    them
+view_renderer_1_2   SIGNOFF OPEN, 26 passed; open: bench, coverage, mutants and gate-level,     21:39
+                    for the listed miss of test=reset_reg
+view_renderer_eco   SIGNOFF OPEN, 26 passed; open: bench, coverage, mutants and gate-level,     21:48
+                    for the listed misses of test=reset_reg and test=reset_video
+view_renderer       still running at 22:20                                                        
+==================  ==========================================================================  =============
+
+Beside them, the views of the four releases and of the grade passed their check with 13 files each, and every own check passed on the five layouts: utilization, skew, SLVT share, gather latency, the manufacturability report and its probes, the scan chains and the four-state runs, with the whole-frame test of finding E5 on releases 1.1 to 1.3, release 1.3's bench at 841.75 ps (12 of 12 runs), the FIFO bench on release 1.2's FIFO (2 of 4 runs, with release 1.1's two runs open as listed), the register port bench on release 1.3's port and on the grade's source (20 of 20 runs each), and the four-state power-up runs on release 1.3's and the grade's routed netlists. The grade's sign-off gave the figures of run 69 again: setup +40.5 ps, hold +8.1 ps, 50,312 synthesized cells and 81.6 mW; release 1.3's gave those of run 50: setup +23.9 ps, hold +5.8 ps and 70.95 mW.
+
+Release 1.0's run, the last of the release chain's stream, began at 21:48 and was still running when these records were written; the grade's stream, with its layout, sign-off, views and own checks, ended at 20:42 and release 1.2's run after it at 21:39. Memory in use peaked at 38.9 GB of 48 up to 22:20. CI of commit f665d15 (run 73) ran beside release 1.0's run: CI PASS in 537 s.
