@@ -727,7 +727,7 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - n/a
      - release.rst
    * - 72
-     - make signoff --release on a clean clone, two sign-off runs at most side by side; grade and release 1.3 SIGNOFF PASS, releases 1.0 to 1.2 as listed
+     - make signoff --release on a clean clone, two sign-off runs at most side by side, exit 0 in 3 h 34 min; grade and release 1.3 SIGNOFF PASS, releases 1.0 to 1.2 SIGNOFF OPEN for their listed misses; five DEFs equal
      - 6239787
      - +40.5 (grade), +23.9 (1.3)
      - 0

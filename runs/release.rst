@@ -312,9 +312,12 @@ view_renderer_1_2   SIGNOFF OPEN, 26 passed; open: bench, coverage, mutants and 
                     for the listed miss of test=reset_reg
 view_renderer_eco   SIGNOFF OPEN, 26 passed; open: bench, coverage, mutants and gate-level,     21:48
                     for the listed misses of test=reset_reg and test=reset_video
-view_renderer       still running at 22:20                                                        
+view_renderer       SIGNOFF OPEN, 25 passed; open: bench, coverage, mutants and gate-level,     22:46
+                    for the listed misses of test=reset_reg and test=reset_video
 ==================  ==========================================================================  =============
 
 Beside them, the views of the four releases and of the grade passed their check with 13 files each, and every own check passed on the five layouts: utilization, skew, SLVT share, gather latency, the manufacturability report and its probes, the scan chains and the four-state runs, with the whole-frame test of finding E5 on releases 1.1 to 1.3, release 1.3's bench at 841.75 ps (12 of 12 runs), the FIFO bench on release 1.2's FIFO (2 of 4 runs, with release 1.1's two runs open as listed), the register port bench on release 1.3's port and on the grade's source (20 of 20 runs each), and the four-state power-up runs on release 1.3's and the grade's routed netlists. The grade's sign-off gave the figures of run 69 again: setup +40.5 ps, hold +8.1 ps, 50,312 synthesized cells and 81.6 mW; release 1.3's gave those of run 50: setup +23.9 ps, hold +5.8 ps and 70.95 mW.
 
-Release 1.0's run, the last of the release chain's stream, began at 21:48 and was still running when these records were written; the grade's stream, with its layout, sign-off, views and own checks, ended at 20:42 and release 1.2's run after it at 21:39. Memory in use peaked at 38.9 GB of 48 up to 22:20. CI of commit f665d15 (run 73) ran beside release 1.0's run: CI PASS in 537 s.
+The whole run took 3 hours 34 minutes, from 19:12:46 to 22:46:41 UTC, and ``make signoff`` ended with exit status 0. Its longest stream was the release chain's: the four layouts, then the runs of releases 1.3, 1.1 and 1.0, the last from 21:48 to 22:46. The grade's stream, with its layout, sign-off, views and own checks, ended at 20:42, and release 1.2's run after it at 21:39, so the grade added no wall time to the release chain. Memory in use peaked at 38.9 GB of 48, and the largest single process held 13.7 GB. CI of commit f665d15 (run 73) ran beside release 1.0's run: CI PASS in 537 s. runs/release_run72.txt holds each configuration's verdict and record lines and the summaries of the views and own checks.
+
+Compared with the README: the grade's and release 1.3's verdicts and figures are those of its results tables, release 1.3's sign-off again gave setup +23.9 ps, hold +5.8 ps and 70.95 mW as in run 50, and releases 1.0 to 1.2 keep exactly the misses that the README lists as open.
