@@ -11,7 +11,8 @@ LATENCY_SOURCES = $(addprefix $(LATENCY_RTL)/,clock_gate.sv disparity_select.sv 
 # four-state run from all unknown, on the RTL of a file list
 XPROP_RTL_LIST ?= $(RTL_LIST)
 
-.PHONY: check-latency check-xprop check-scan check-frame-end check-bench-grade check-fifo
+.PHONY: check-latency check-xprop check-scan check-frame-end check-bench-grade check-fifo check-frame-count \
+  check-frame-count-probe
 
 check-latency:
 	@mkdir -p $(CHECKS_DIR)/latency
@@ -26,6 +27,38 @@ check-xprop:
 	  > $(CHECKS_DIR)/xprop/sim.log 2>&1; status=$$?; \
 	  grep -h "^judged\|^FIGURE\|^ERROR\|error:\|^XPROP" $(CHECKS_DIR)/xprop/sim.log | head -n 40; \
 	  [ $$status -eq 0 ] && grep -qx "XPROP PASS" $(CHECKS_DIR)/xprop/sim.log
+
+# FRAME_COUNT's crossing alone, with the core periods side by side, each leaving its log and exit status. the probe
+# runs the old crossing and passes only where the bench ran to its end and failed on a mixed value, so a compile
+# error, a crash or a time-out fails it as well.
+FRAME_COUNT_DIR = $(CHECKS_DIR)/frame_count
+FRAME_COUNT_SUMMARY = ^core period\|steps failed\|^FIGURE\|error:\|^FATAL\|^FRAME COUNT
+frame_count_runs = rm -rf $(2); mkdir -p $(2); \
+  for period in $(FRAME_COUNT_CORE_PERIODS_NS); do \
+    { timeout 600 $(SIMULATE) --timescale 1ns/1ps --threads 1 --seed $(FRAME_COUNT_SEED) \
+      $(addprefix $(1)/,sync_bit.sv gray_count_sync.sv) tests/frame_count_tb.sv --top frame_count_tb \
+      +core_period_ns=$$period +step_ps=$(FRAME_COUNT_STEP_PS) +aperture_ps=$(FRAME_COUNT_APERTURE_PS) \
+      +late_percent=$(FRAME_COUNT_LATE_PERCENT) +max_edges=$(FRAME_COUNT_MAX_EDGES) \
+      > $(2)/$$period.log 2>&1; echo $$? > $(2)/$$period.status; } & \
+  done; wait; \
+  for period in $(FRAME_COUNT_CORE_PERIODS_NS); do \
+    grep -h "^ERROR" $(2)/$$period.log | head -n 5; grep -h "$(FRAME_COUNT_SUMMARY)" $(2)/$$period.log; \
+  done
+
+check-frame-count: $(ECO14_DESIGN)
+	$(call frame_count_runs,$(FRAME_COUNT_RTL),$(FRAME_COUNT_DIR)/pass); status=0; \
+	  for period in $(FRAME_COUNT_CORE_PERIODS_NS); do \
+	    [ "$$(cat $(FRAME_COUNT_DIR)/pass/$$period.status)" = 0 ] && \
+	      grep -qx "FRAME COUNT PASS" $(FRAME_COUNT_DIR)/pass/$$period.log || status=1; \
+	  done; exit $$status
+
+check-frame-count-probe: $(ECO13_DESIGN)
+	$(call frame_count_runs,$(FRAME_COUNT_PROBE_RTL),$(FRAME_COUNT_DIR)/probe); status=0; \
+	  for period in $(FRAME_COUNT_CORE_PERIODS_NS); do \
+	    log=$(FRAME_COUNT_DIR)/probe/$$period.log; \
+	    [ "$$(cat $(FRAME_COUNT_DIR)/probe/$$period.status)" = 1 ] && grep -qx "FRAME COUNT FAIL" $$log && \
+	      grep -q "steps failed$$" $$log && grep -q "^ERROR mixed value" $$log || status=1; \
+	  done; exit $$status
 
 # finding E5 at rows 1078 to 1080 of a whole frame, on the patched copy
 # the frame is far beyond the bench's time bar, so its test runs here alone, in about 15 s. a pass needs the line that
@@ -44,8 +77,8 @@ check-frame-end: $(ECO_DESIGN)
 # the current release's bench runs at the core period of the 1,188 MHz grade, whose exact counts the bench holds beside those
 # of 962 ps. the bench is built once and its runs go side by side, each needing BENCH PASS and no error line.
 GRADE_BENCH_DIR = $(abspath $(CHECKS_DIR))/bench_grade
-GRADE_BENCH_SOURCE ?= $(ECO13_SOURCE)
-GRADE_BENCH_DESIGN ?= $(ECO13_DESIGN)
+GRADE_BENCH_SOURCE ?= $(ECO14_SOURCE)
+GRADE_BENCH_DESIGN ?= $(ECO14_DESIGN)
 
 check-bench-grade: $(GRADE_BENCH_DESIGN)
 	@rm -rf $(GRADE_BENCH_DIR); mkdir -p $(GRADE_BENCH_DIR)
