@@ -22,8 +22,10 @@ FIFO_CORE_PERIODS_NS := 0.962 $(GRADE_CORE_PERIOD_NS)
 FIFO_SEED ?= 1
 FIFO_CASES ?= 3000
 
-# register port bench: release 1.3's copy, which must pass, release 1.2's, which is run for its figures, both
-# core periods, the seeds that CI repeats, the power-ups from random start values and the seed of the fault copies
+# register port bench: the copies of releases 1.4 and 1.3, which must pass, release 1.2's, which is run for its
+# figures, both core periods, the seeds that CI repeats, the power-ups from random start values and the seed of the
+# fault copies
+REGPORT_RTL_1_4 ?= build/eco14/src/rtl
 REGPORT_RTL_1_3 ?= build/eco13/src/rtl
 REGPORT_RTL_1_2 ?= build/eco12/src/rtl
 REGPORT_CORE_PERIODS_NS := 0.962 $(GRADE_CORE_PERIOD_NS)
@@ -32,6 +34,20 @@ REGPORT_CASES ?= 3000
 REGPORT_START_STATES ?= 16
 REGPORT_START_CASES ?= 20
 REGPORT_FAULT_SEED ?= 1
+
+# FRAME_COUNT bench: the crossing that must pass, the one that must fail (release 1.3's, whose reads can decode a
+# mixture of old and new Gray bits after a core reset), both core periods, the seed that CI repeats, the phase step of
+# the changing core edge against reg_clk, and the aperture and chance of a late first synchronizer stage. The limit is
+# counted in reg_clk edges from that core edge to the first read of the new count. Five edges are the worst case of the
+# agreeing crossing: an edge that the change misses, two synchronizer stages, the agreement and the read.
+FRAME_COUNT_RTL ?= build/eco14/src/rtl
+FRAME_COUNT_PROBE_RTL ?= build/eco13/src/rtl
+FRAME_COUNT_CORE_PERIODS_NS := 0.962 $(GRADE_CORE_PERIOD_NS)
+FRAME_COUNT_SEED ?= 1
+FRAME_COUNT_STEP_PS ?= 50
+FRAME_COUNT_APERTURE_PS ?= 30
+FRAME_COUNT_LATE_PERCENT ?= 50
+FRAME_COUNT_MAX_EDGES := 5
 
 LEAF_CLOCK_LAYERS := M2-M5
 
