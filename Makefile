@@ -17,6 +17,8 @@ include flow/eco12.mk
 include tools/eco12.mk
 include flow/eco13.mk
 include tools/eco13.mk
+include flow/eco14.mk
+include tools/eco14.mk
 include flow/grade.mk
 include tools/regport.mk
 include tools/xprop_netlist.mk
@@ -27,7 +29,8 @@ include scripts/checks.mk
 .PHONY: all ci test model-test docs-check bench mutants coverage early signoff cases views views-1.0 views-1.1 \
   views-1.2 eco-model-test eco-bench eco-mutants checks-eco ci-checks ci-eco ci-layout \
   eco12-model-test eco12-bench eco12-mutants checks-eco12 ci-eco12 \
-  eco13-model-test eco13-bench eco13-mutants checks-eco13 ci-eco13 ci-grade
+  eco13-model-test eco13-bench eco13-mutants checks-eco13 ci-eco13 views-1.3 \
+  eco14-model-test eco14-bench eco14-mutants checks-eco14 ci-eco14 ci-grade
 
 all: place
 
@@ -92,12 +95,24 @@ eco13-bench: $(ECO13_DESIGN)
 eco13-mutants: $(ECO13_DESIGN)
 	$(SIGNOFF) run $(ECO13_CONFIG) --only lock,design,bench,coverage,mutants -j 6
 
-# CI runs six lanes side by side: the short checks with the released bench, each ECO's patched copy,
+# release 1.4: the same for its patched copy and configuration
+ECO14_CONFIG := signoff/view_renderer_1_4.toml
+
+eco14-model-test: $(ECO14_DESIGN)
+	cd $(ECO14_SOURCE) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+eco14-bench: $(ECO14_DESIGN)
+	$(SIGNOFF) run $(ECO14_CONFIG) --only lock,design,bench --out build/signoff/eco14_bench
+
+eco14-mutants: $(ECO14_DESIGN)
+	$(SIGNOFF) run $(ECO14_CONFIG) --only lock,design,bench,coverage,mutants -j 6
+
+# CI runs seven lanes side by side: the short checks with the released bench, each ECO's patched copy,
 # the released layout through placement, and the speed grade's bench, synthesis and placement. Each
 # lane's output is printed when it ends.
 ci:
-	$(MAKE) --no-print-directory eco-source eco12-source eco13-source grade-source
-	$(MAKE) -j 6 --output-sync=target ci-checks ci-eco ci-eco12 ci-eco13 ci-layout ci-grade
+	$(MAKE) --no-print-directory eco-source eco12-source eco13-source eco14-source grade-source
+	$(MAKE) -j 7 --output-sync=target ci-checks ci-eco ci-eco12 ci-eco13 ci-eco14 ci-layout ci-grade
 	@echo "CI PASS"
 
 ci-checks:
@@ -122,9 +137,15 @@ ci-eco12:
 ci-eco13:
 	$(MAKE) eco13-model-test
 	$(MAKE) check-frame-end CHECKS_DIR=$(ECO13_DIR)/checks FRAME_END_SOURCE=$(ECO13_SOURCE)
-	$(MAKE) check-bench-grade CHECKS_DIR=$(ECO13_DIR)/checks
-	$(MAKE) check-regport CHECKS_DIR=$(ECO13_DIR)/checks
 	$(MAKE) eco13-mutants
+
+ci-eco14:
+	$(MAKE) eco14-model-test
+	$(MAKE) check-frame-count CHECKS_DIR=$(ECO14_DIR)/checks
+	$(MAKE) check-frame-count-probe CHECKS_DIR=$(ECO14_DIR)/checks
+	$(MAKE) check-bench-grade CHECKS_DIR=$(ECO14_DIR)/checks
+	$(MAKE) check-regport CHECKS_DIR=$(ECO14_DIR)/checks
+	$(MAKE) eco14-mutants
 
 ci-grade:
 	$(MAKE) grade-constraints-check
@@ -143,35 +164,36 @@ ci-layout:
 
 test: ci
 
-# Whole sign-off of the released layout, the three ECOs and the speed grade, the hand-off views and the
+# Whole sign-off of the released layout, the four ECOs and the speed grade, the hand-off views and the
 # project's own checks, in two streams, so that no more than two sign-off runs share the machine: each
 # takes up to 12 GB, and three side by side ran it out of memory (run 71). Once the patched sources are
 # built, the first stream builds the grade's layout and runs its sign-off, views and own checks (output in
-# build/grade_signoff.log), then release 1.2's sign-off. The second builds the four releases' layouts and
-# runs the sign-off of releases 1.3, 1.1 and 1.0, with the releases' views and own checks beside it
-# (build/signoff_extras.log). Each sign-off run takes SIGNOFF_JOBS cores. SIGNOFF_FLAGS (--release for
-# a release) applies to release 1.3 and the grade, which are signed off; releases 1.0 to 1.2 keep their
+# build/grade_signoff.log), then the sign-off of releases 1.2 and 1.1. The second builds the five releases'
+# layouts and runs the sign-off of releases 1.4, 1.3 and 1.0, with the releases' views and own checks beside
+# it (build/signoff_extras.log). Each sign-off run takes SIGNOFF_JOBS cores. SIGNOFF_FLAGS (--release for
+# a release) applies to release 1.4 and the grade, which are signed off; releases 1.0 to 1.3 keep their
 # listed errata open and run without it. Every step runs, the logs are printed at the end, and the target
 # fails if one step failed.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 6
 signoff:
-	$(MAKE) --no-print-directory eco-source eco12-source eco13-source grade-source
+	$(MAKE) --no-print-directory eco-source eco12-source eco13-source eco14-source grade-source
 	mkdir -p build
 	status=0; rm -f build/layouts.status; date -u +"make signoff: started %H:%M:%S UTC"; \
 	{ s=0; $(MAKE) --no-print-directory grade-signoff GRADE_SIGNOFF_JOBS=$(SIGNOFF_JOBS) \
 	    GRADE_SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" > build/grade_signoff.log 2>&1 || s=1; \
 	  echo $$s > build/grade_signoff.status; \
 	  while [ ! -f build/layouts.status ]; do sleep 30; done; \
-	  s=0; $(SIGNOFF) run $(ECO12_CONFIG) -j $(SIGNOFF_JOBS) > build/signoff_b.log 2>&1 || s=1; \
+	  s=0; { $(SIGNOFF) run $(ECO12_CONFIG) -j $(SIGNOFF_JOBS) || s=1; \
+	    $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || s=1; } > build/signoff_b.log 2>&1; \
 	  echo $$s > build/signoff_b.status; } & \
-	$(MAKE) --no-print-directory final eco-final eco12-final eco13-final || status=1; \
+	$(MAKE) --no-print-directory final eco-final eco12-final eco13-final eco14-final || status=1; \
 	echo $$status > build/layouts.status; \
-	{ $(MAKE) --no-print-directory views-1.0 views-1.1 views-1.2 views \
-	  checks checks-eco checks-eco12 checks-eco13 -k > build/signoff_extras.log 2>&1; \
+	{ $(MAKE) --no-print-directory views-1.0 views-1.1 views-1.2 views-1.3 views \
+	  checks checks-eco checks-eco12 checks-eco13 checks-eco14 -k > build/signoff_extras.log 2>&1; \
 	  echo $$? > build/signoff_extras.status; } & \
-	{ s=0; $(SIGNOFF) run $(ECO13_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || s=1; \
-	  $(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) || s=1; \
+	{ s=0; $(SIGNOFF) run $(ECO14_CONFIG) $(SIGNOFF_FLAGS) -j $(SIGNOFF_JOBS) || s=1; \
+	  $(SIGNOFF) run $(ECO13_CONFIG) -j $(SIGNOFF_JOBS) || s=1; \
 	  $(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) || s=1; echo $$s > build/signoff_a.status; } \
 	  > build/signoff_a.log 2>&1; \
 	wait; \
@@ -182,19 +204,24 @@ signoff:
 	date -u +"make signoff: ended %H:%M:%S UTC"; \
 	exit $$status
 
-# hand-off views: release 1.3 from its ECO database into build/views, releases 1.2 and 1.1 into
-# build/views_1_2 and build/views_1_1, and release 1.0 from the released database into build/views_1_0
+# hand-off views: release 1.4 from its ECO database into build/views, releases 1.3 to 1.1 into
+# build/views_1_3 to build/views_1_1, and release 1.0 from the released database into build/views_1_0
 ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_FUNC_SDC := $(ECO_DIR)/func.sdc
 ECO12_FUNC_SDC := $(ECO12_DIR)/func.sdc
 ECO13_FUNC_SDC := $(ECO13_DIR)/func.sdc
+ECO14_FUNC_SDC := $(ECO14_DIR)/func.sdc
 
-$(ECO_FUNC_SDC) $(ECO12_FUNC_SDC) $(ECO13_FUNC_SDC): constraints/view_renderer_func.sdc constraints/view_renderer_eco_func.sdc
+$(ECO_FUNC_SDC) $(ECO12_FUNC_SDC) $(ECO13_FUNC_SDC) $(ECO14_FUNC_SDC): constraints/view_renderer_func.sdc \
+  constraints/view_renderer_eco_func.sdc
 	mkdir -p $(@D)
 	cat $^ > $@
 
-views: eco13-final $(ECO13_FUNC_SDC)
-	$(MAKE) --no-print-directory handoff-views VIEW_SOURCE=$(ECO13_FINAL_DIR) VIEWS_DIR=build/views SDC_func=$(ECO13_FUNC_SDC)
+views: eco14-final $(ECO14_FUNC_SDC)
+	$(MAKE) --no-print-directory handoff-views VIEW_SOURCE=$(ECO14_FINAL_DIR) VIEWS_DIR=build/views SDC_func=$(ECO14_FUNC_SDC)
+
+views-1.3: eco13-final $(ECO13_FUNC_SDC)
+	$(MAKE) --no-print-directory handoff-views VIEW_SOURCE=$(ECO13_FINAL_DIR) VIEWS_DIR=build/views_1_3 SDC_func=$(ECO13_FUNC_SDC)
 
 views-1.2: eco12-final $(ECO12_FUNC_SDC)
 	$(MAKE) --no-print-directory handoff-views VIEW_SOURCE=$(ECO12_FINAL_DIR) VIEWS_DIR=build/views_1_2 SDC_func=$(ECO12_FUNC_SDC)
@@ -220,13 +247,23 @@ checks-eco12: eco12-final $(ECO12_FUNC_SDC)
 	$(MAKE) --no-print-directory check-frame-end CHECKS_DIR=$(ECO12_DIR)/checks FRAME_END_SOURCE=$(ECO12_SOURCE)
 	$(MAKE) --no-print-directory check-fifo CHECKS_DIR=$(ECO12_DIR)/checks
 
-# the same on release 1.3's database, with its patched RTL, the grade's bench run, the register port bench and
-# the four-state power-up runs on the ECO netlist
+# the same on release 1.3's database, with its patched RTL and the four-state power-up runs on the ECO netlist
 checks-eco13: eco13-final $(ECO13_FUNC_SDC)
 	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO13_FINAL_DIR)/6_final.def \
 	  CHECK_NETLIST=$(ECO13_FINAL_DIR)/6_final.v CHECK_CHAINS=$(ECO13_CHAINS) CHECK_SDC=$(ECO13_FUNC_SDC) \
 	  CHECKS_DIR=$(ECO13_DIR)/checks LATENCY_RTL=$(ECO13_SOURCE)/rtl XPROP_RTL_LIST=$(ECO13_RTL_LIST)
 	$(MAKE) --no-print-directory check-frame-end CHECKS_DIR=$(ECO13_DIR)/checks FRAME_END_SOURCE=$(ECO13_SOURCE)
-	$(MAKE) --no-print-directory check-bench-grade CHECKS_DIR=$(ECO13_DIR)/checks
-	$(MAKE) --no-print-directory check-regport CHECKS_DIR=$(ECO13_DIR)/checks
 	$(MAKE) --no-print-directory check-xprop-netlist XPROP_NETLIST=$(ECO13_FINAL_DIR)/6_final.v
+
+# the same on release 1.4's database, with the frame count bench and its probe on release 1.3's module, the
+# grade's bench run, the register port bench and the four-state power-up runs on the ECO netlist
+checks-eco14: eco14-final $(ECO14_FUNC_SDC)
+	$(MAKE) --no-print-directory checks CHECK_DEF=$(ECO14_FINAL_DIR)/6_final.def \
+	  CHECK_NETLIST=$(ECO14_FINAL_DIR)/6_final.v CHECK_CHAINS=$(ECO14_CHAINS) CHECK_SDC=$(ECO14_FUNC_SDC) \
+	  CHECKS_DIR=$(ECO14_DIR)/checks LATENCY_RTL=$(ECO14_SOURCE)/rtl XPROP_RTL_LIST=$(ECO14_RTL_LIST)
+	$(MAKE) --no-print-directory check-frame-end CHECKS_DIR=$(ECO14_DIR)/checks FRAME_END_SOURCE=$(ECO14_SOURCE)
+	$(MAKE) --no-print-directory check-frame-count CHECKS_DIR=$(ECO14_DIR)/checks
+	$(MAKE) --no-print-directory check-frame-count-probe CHECKS_DIR=$(ECO14_DIR)/checks
+	$(MAKE) --no-print-directory check-bench-grade CHECKS_DIR=$(ECO14_DIR)/checks
+	$(MAKE) --no-print-directory check-regport CHECKS_DIR=$(ECO14_DIR)/checks
+	$(MAKE) --no-print-directory check-xprop-netlist XPROP_NETLIST=$(ECO14_FINAL_DIR)/6_final.v

@@ -44,7 +44,7 @@ ECO_CHAINS := $(ECO_DIR)/scan_chains.txt
 
 eco-edit: $(ECO_EDIT)
 
-$(ECO_DIR)/edit.sha256: FORCE | $(ECO_NETLIST)
+$(ECO_DIR)/edit.sha256: FORCE | $(ECO_NETLIST) $(NETLIST) $(FINAL_DIR)/6_final.v
 	$(call pnr_stamp,echo '$(ECO_CHANGED)'; sha256sum flow/eco_cones.py $(NETLIST) $(ECO_NETLIST) \
 	  $(FINAL_DIR)/6_final.v $(ECO_LEFS) $(ASAP7_LIBS))
 

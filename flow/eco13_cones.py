@@ -15,8 +15,6 @@ import eco_cones as cones  # noqa: E402
 CLOCK_PINS = ("CLK", "clk")
 SEARCH_BITS = 2048
 CHECK_BITS = 8192
-NET_PREFIX = "eco13_net"
-CELL_PREFIX = "eco13_cell"
 BUFFER = re.compile(r"^(BUF|HB)")
 FLOP = re.compile(r"^(DFF|SDF)")
 SPLIT = "BUFx2_ASAP7_75t_L"
@@ -525,7 +523,10 @@ def main():
     parser.add_argument("--moves-out", required=True, help="released nets whose loads move to the edit's nets")
     parser.add_argument("--changed-out", required=True, help="registers whose inputs change")
     parser.add_argument("--renamed-out", required=True, help="released register instances and their new names")
+    parser.add_argument("--prefix", default="eco13", help="start of the new cells' and nets' names")
     args = parser.parse_args()
+    net_prefix = f"{args.prefix}_net"
+    cell_prefix = f"{args.prefix}_cell"
 
     try:
         masters = cones.read_lef(args.lef)
@@ -737,7 +738,7 @@ def main():
                 print(f"eco cones: new register {base} also drives {' '.join(outside[:3]) or net}")
                 return 1
             register_outputs.add(net)
-    edit_net = {net: cones.new_name(NET_PREFIX, net) for net in nets | register_outputs}
+    edit_net = {net: cones.new_name(net_prefix, net) for net in nets | register_outputs}
 
     lines = []
     for net in sorted(edit_net):
@@ -751,7 +752,7 @@ def main():
     for base in replaced + copied:
         lines.append(f"register changed {base}")
     for name in sorted(cone_cells):
-        lines.append(f"cell {cones.new_name(CELL_PREFIX, name)} {cone_cells[name]['master']}")
+        lines.append(f"cell {cones.new_name(cell_prefix, name)} {cone_cells[name]['master']}")
     for base in targets:
         instance = patched.registers[base]
         connected = patched.pins(instance, "inputs")
@@ -768,7 +769,7 @@ def main():
     for name in sorted(cone_cells):
         for pin, net in sorted(cone_cells[name]["pins"].items()):
             if net in edit_net:
-                lines.append(f"pin {cones.new_name(CELL_PREFIX, name)} {pin} {edit_net[net]}")
+                lines.append(f"pin {cones.new_name(cell_prefix, name)} {pin} {edit_net[net]}")
 
     move_lines = []
     for net, candidate, inverted in moves:

@@ -85,9 +85,13 @@ dict for {name entry} $clock_before {
 elapsed "released state"
 
 # clock leaf net and scan enable net of a released flop next to where each domain's new flops go
-set anchors [dict create \
-  reg_clk {u_register_port.u_settings_transfer.commit_toggle$_DFFE_PP_} \
-  core_clk {u_register_port.u_settings_transfer.reset_held$_DFFE_PP_}]
+if {[info exists ::env(ANCHORS)]} {
+  set anchors $::env(ANCHORS)
+} else {
+  set anchors [dict create \
+    reg_clk {u_register_port.u_settings_transfer.commit_toggle$_DFFE_PP_} \
+    core_clk {u_register_port.u_settings_transfer.reset_held$_DFFE_PP_}]
+}
 set leaf_of [dict create]
 set port_of_leaf [dict create]
 set scan_enable_of [dict create]

@@ -39,7 +39,8 @@ def case_at(starts, time_fs):
 
 
 def judge(run, lines, exit_code, cases):
-    """Failure items of one run: RUN/bench, RUN/FILE-LINE for a design assertion, or what stopped it."""
+    """Failure items of one run: RUN/CHECK for each failed check of the bench, RUN/FILE-LINE for a design assertion,
+    or RUN/bench for what stopped it."""
     name = run["name"]
     items = {}
     if exit_code is None:
@@ -52,7 +53,15 @@ def judge(run, lines, exit_code, cases):
         problems = [line for line in lines if "error" in line.lower()]
         items[f"{name}/bench"] = "no REGPORT BENCH line" + (f" ({problems[0]})" if problems else "")
     elif not passed:
-        items[f"{name}/bench"] = verdicts[0]
+        # every failed case is charged to one of the bench's named checks, so each check is an item
+        checks = {}
+        for match in filter(None, map(CHECK.match, lines)):
+            checks.setdefault(match.group(1), f"{verdicts[0]}; check {match.group(1)} failed in {match.group(2)} "
+                                              f"cases, first case {match.group(3)}")
+        for check, text in checks.items():
+            items[f"{name}/{check}"] = text
+        if not checks:
+            items[f"{name}/bench"] = verdicts[0]
     elif int(passed[0].group(1)) < cases:
         items[f"{name}/bench"] = f"only {passed[0].group(1)} cases"
     other = [line for line in lines if line.startswith("ERROR") and not line.startswith("ERROR case")
