@@ -1,4 +1,4 @@
-# speed grade 1,188 MHz: release 1.3's function implemented anew at 841.75 ps, in the same outline
+# speed grade 1,188 MHz: release 1.4's function implemented anew at 841.75 ps, in the same outline
 # and pins, with its own build folder. Every stage is the released flow's, run with the grade's
 # source, constraints and folders; the clock tree stage is the grade's own, which builds the
 # designed core trunk. `make grade-TARGET` runs TARGET of the released flow for the grade, for
@@ -20,18 +20,18 @@ GRADE_CHAINS := $(GRADE_PNR_DIR)/scan_chains.txt
 GRADE_VARS := SYNTH_DIR=$(GRADE_SYNTH_DIR) PNR_DIR=$(GRADE_PNR_DIR) RTL_LIST=$(GRADE_RTL_LIST) \
   FLOW_SDC=$(GRADE_FLOW_SDC) PLATFORM_COPY=$(GRADE_DIR)/platform NETLIST=$(GRADE_SYNTH_DIR)/$(DESIGN).v \
   PLACED_NETLIST=$(GRADE_PNR_DIR)/placed.v CTS_SCRIPT=flow/grade_cts.tcl ECO_HOLD_MARGIN=1 \
-  CLEAR_DIR=$(GRADE_PNR_DIR)/clearance2 CLEAR_INPUT=$(GRADE_PNR_DIR)/clearance/5_clear
+  CLEAR_DIR=$(GRADE_PNR_DIR)/clearance3 CLEAR_INPUT=$(GRADE_PNR_DIR)/clearance2/5_clear
 
 .PHONY: grade-source grade-constraints-check grade-bench grade-early grade-final
 
-# description and file list: release 1.3's patched copy at the grade's period
+# description and file list: release 1.4's patched copy at the grade's period
 grade-source: $(GRADE_DESIGN)
 
-$(GRADE_DIR)/source.sha256: FORCE | $(ECO13_DESIGN)
-	$(call pnr_stamp,sha256sum scripts/grade_source.py $(GRADE_FUNC_SDC) $(ECO13_DESIGN) $(ECO13_RTL_LIST))
+$(GRADE_DIR)/source.sha256: FORCE | $(ECO14_DESIGN)
+	$(call pnr_stamp,sha256sum scripts/grade_source.py $(GRADE_FUNC_SDC) $(ECO14_DESIGN) $(ECO14_RTL_LIST))
 
 $(GRADE_DESIGN): $(GRADE_DIR)/source.sha256
-	$(PYTHON) scripts/grade_source.py --release $(ECO13_DIR) --sdc $(GRADE_FUNC_SDC) --out $(GRADE_DIR)
+	$(PYTHON) scripts/grade_source.py --release $(ECO14_DIR) --sdc $(GRADE_FUNC_SDC) --out $(GRADE_DIR)
 
 $(GRADE_RTL_LIST): $(GRADE_DESIGN) ;
 
@@ -43,14 +43,18 @@ grade-constraints-check:
 grade-%: $(GRADE_DESIGN) FORCE
 	$(MAKE) --no-print-directory $(GRADE_VARS) $*
 
-# The clearance stage runs twice, and every make of the grade but the first pass's reads the second
-# pass. After the first pass two trunk nets of the designed tree were left with pieces on M5 and
-# below at cells beside the spine, where the spine's own M6 wires take the tracks above the pins,
-# and the second pass mends what the first one's moves left.
+# The clearance stage runs three times, and every make of the grade but the first two passes' reads
+# the third. Each pass moves the tree cell nearest each trunk piece that the manufacturability
+# report finds off M6 and M7 and routes its nets again, and the routes of those nets can leave a
+# new piece beside another pin. In the layout of release 1.4's source the three passes moved tree
+# cells for seven, three and three such nets, and the report on the third pass's layout is clean;
+# a pass with nothing to mend changes nothing.
 GRADE_CLEAR_FIRST := CLEAR_DIR=$(GRADE_PNR_DIR)/clearance CLEAR_INPUT=$(GRADE_PNR_DIR)/eco/5_eco
+GRADE_CLEAR_SECOND := CLEAR_DIR=$(GRADE_PNR_DIR)/clearance2 CLEAR_INPUT=$(GRADE_PNR_DIR)/clearance/5_clear
 
 grade-final: $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_CLEAR_FIRST) clearance
+	$(MAKE) --no-print-directory $(GRADE_VARS) $(GRADE_CLEAR_SECOND) clearance
 	$(MAKE) --no-print-directory $(GRADE_VARS) final
 
 # the bench through the sign-off command, and the early check on the placed design
@@ -77,7 +81,7 @@ grade-views: $(GRADE_DESIGN) $(GRADE_SDC)
 # power-up runs on the grade's routed netlist among them
 grade-checks: $(GRADE_DESIGN) $(GRADE_SDC)
 	$(MAKE) --no-print-directory $(GRADE_VARS) checks CHECK_SDC=$(GRADE_SDC) CHECKS_DIR=$(GRADE_DIR)/checks \
-	  LATENCY_RTL=$(ECO13_SOURCE)/rtl XPROP_RTL_LIST=$(GRADE_RTL_LIST)
+	  LATENCY_RTL=$(ECO14_SOURCE)/rtl XPROP_RTL_LIST=$(GRADE_RTL_LIST)
 	$(MAKE) --no-print-directory check-regport CHECKS_DIR=$(GRADE_DIR)/checks
 	$(MAKE) --no-print-directory check-xprop-netlist XPROP_NETLIST=$(GRADE_FINAL_DIR)/6_final.v
 

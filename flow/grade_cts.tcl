@@ -195,6 +195,7 @@ proc spot_is_free {x0 x1 y} {
 # the router then reaches it on M5 and below: in the layout of commit 5114643, column 8's tap sat
 # at the spine with its delay cells, and two clearance passes left three trunk nets off M6 and M7.
 set spine_keep 0.6
+set spine_cells {}
 proc place_trunk_cell {inst x y} {
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
@@ -246,6 +247,9 @@ proc trunk_cell {name master x y} {
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   lassign [place_trunk_cell $inst $x $y] placed_x placed_y
+  if {$y == $::spine_y} {
+    dict set ::spine_cells $name 1
+  }
   puts $::trunk_report [format "%-24s %-20s planned %7.2f %7.2f  placed %7.2f %7.2f" $name $master $x $y $placed_x $placed_y]
   return $inst
 }
@@ -605,7 +609,7 @@ check_placement -verbose
 global_connect
 elapsed "detailed placement"
 
-# tree cells clear of the M6 straps
+# tree cells clear of the M6 straps and the spine
 # Trunk nets may leave M6 and M7 only within 0.2 um of a pin. A tree cell under an M6 supply
 # strap gets its via stack stepped sideways on M5 to the next free track, well past that, so
 # every cell on a trunk net is moved to the nearest row that keeps its outline this far from
@@ -636,6 +640,17 @@ foreach row [$block getRows] {
   set box [$row getBBox]
   dict set row_orient [$box yMin] [$row getOrient]
   dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+# The tree builder's cells below the designed trunk follow the same rule as the trunk's own: only
+# the cells planned on the spine may stand within spine_keep of it.
+proc clear_for {inst y0 y1} {
+  if {![clear_of_straps $y0 $y1]} {
+    return 0
+  }
+  if {[dict exists $::spine_cells [$inst getName]]} {
+    return 1
+  }
+  return [expr {abs([um [expr {($y0 + $y1) / 2}]] - $::spine_y) >= $::spine_keep}]
 }
 # fixed cells (taps) by row, which a moved cell must clear by its padding
 set fixed_spans {}
@@ -690,19 +705,19 @@ set taken {}
 set moved {}
 dict for {name inst} $tree_cells {
   set box [$inst getBBox]
-  if {[clear_of_straps [$box yMin] [$box yMax]]} {
+  if {[clear_for $inst [$box yMin] [$box yMax]]} {
     lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
 }
 dict for {name inst} $tree_cells {
   set box [$inst getBBox]
-  if {[clear_of_straps [$box yMin] [$box yMax]]} {
+  if {[clear_for $inst [$box yMin] [$box yMax]]} {
     continue
   }
   set placed 0
   foreach step {1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
     set y [expr {[$box yMin] + $step * $row_height}]
-    if {![dict exists $row_orient $y] || ![clear_of_straps $y [expr {$y + [$box dy]}]]} {
+    if {![dict exists $row_orient $y] || ![clear_for $inst $y [expr {$y + [$box dy]}]]} {
       continue
     }
     foreach shift {0 1 -1 2 -2 3 -3 4 -4 6 -6 8 -8 10 -10 14 -14 18 -18 24 -24 30 -30} {
@@ -733,12 +748,12 @@ check_placement -verbose
 set left 0
 dict for {name inst} $tree_cells {
   set box [$inst getBBox]
-  if {![clear_of_straps [$box yMin] [$box yMax]]} {
+  if {![clear_for $inst [$box yMin] [$box yMax]]} {
     incr left
-    puts "tree cell $name stays under a strap at y [um [$box yMin]]"
+    puts "tree cell $name stays under a strap or beside the spine at y [um [$box yMin]]"
   }
 }
-puts "tree cells clear of M6 straps: [dict size $tree_cells] on trunk nets, [llength $moved] moved, $left left under a strap"
+puts "tree cells clear of M6 straps and the spine: [dict size $tree_cells] on trunk nets, [llength $moved] moved, $left left"
 elapsed "tree cells off the straps"
 
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Write the design description and file list of the 1,188 MHz speed grade.
 
-The grade's source is release 1.3's patched copy. Its description differs from release 1.3's in
+The grade's source is release 1.4's patched copy. Its description differs from release 1.4's in
 the core clock's period and target (0.84175 ns) and in the functional constraints that the
 description names; the sources, bench, model and cases stay those of the copy.
 """
@@ -15,7 +15,7 @@ GRADE_PERIOD_NS = 0.84175
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--release", required=True, help="folder with release 1.3's design.json and files.f")
+    parser.add_argument("--release", required=True, help="folder with release 1.4's design.json and files.f")
     parser.add_argument("--sdc", required=True, help="the grade's functional constraints")
     parser.add_argument("--out", required=True, help="folder for the grade's design.json and files.f")
     args = parser.parse_args()
@@ -25,7 +25,7 @@ def main():
 
     cores = [clock for clock in design["clocks"] if clock["port"] == "core_clk"]
     if len(cores) != 1:
-        raise SystemExit("release 1.3's description has no single core_clk")
+        raise SystemExit("release 1.4's description has no single core_clk")
     cores[0]["period_ns"] = GRADE_PERIOD_NS
     cores[0]["target_ns"] = GRADE_PERIOD_NS
     design["flow"]["sdc"] = [args.sdc]
