@@ -94,6 +94,8 @@ A frame of R rows gives 2R panel lines. A frame that ends with a frame start is 
 
 Short rows in direct succession are a limit of the input stage. A short row is padded to 1,920 pixels in core cycles that the following row leaves free. While every row with its blanking lasts at least 35 video clocks, no pixel is lost. If a short row is followed by a row that lasts fewer than 35 video clocks with its blanking, the input stage can stop reading the FIFO until the padding is done, and pixels that arrive while the FIFO is full are lost. Release 1.0 loses them without status. From release 1.1 such a loss sets the STATUS bit ``input_overflow``, given under Status and frame count. The bound is derived in *View renderer specification*, section "Input stage".
 
+Rows of fewer than 1,920 pixels are not dropped as overruns while each row, blanking included, lasts at least 1,134 video clocks and ``panel_ready`` stays high. A shorter row can make the row after next find its color entry still held. This bound is derived in *View renderer specification*, section "Row timing and budgets".
+
 
 Panel stream
 ============
@@ -119,7 +121,7 @@ n + 2   ``reg_req`` sampled low                                          idle
 n + 3   earliest next request                                            a read returns the value written at edge n
 ======  ===============================================================  ==========================================================
 
-A write to COMMIT differs. At edge n the working registers are copied into the transfer register, and ``reg_ack`` follows only after the core has copied the transfer register into its pending set. With ``core_clk`` running and the core out of reset, the port raises ``reg_ack`` at edge n + 4 in release 1.3 and at edge n + 3 in releases 1.0 to 1.2, and the requester samples it one edge later. The transfer register does not change while the core has not yet taken it. If it is still on its way to the core at edge n, as when the register side sends it again after a core reset, the copy waits until the core has taken it, and the same count starts from the edge that sends it.
+A write to COMMIT differs. At edge n the working registers are copied into the transfer register, and ``reg_ack`` follows only after the core has copied the transfer register into its pending set. With ``core_clk`` running and the core out of reset, the port raises ``reg_ack`` at edge n + 4 from release 1.3 and at edge n + 3 in releases 1.0 to 1.2, and the requester samples it one edge later. From release 1.3 a frame start that applies the set between edges n + 1 and n + 2 delays that COMMIT's ``reg_ack`` to edge n + 5. The transfer register does not change while the core has not yet taken it. If it is still on its way to the core at edge n, as when the register side sends it again after a core reset, the copy waits until the core has taken it, and the same count starts from the edge that sends it.
 
 An access to an address outside the map is acknowledged as an ordinary access. It reads 0, and a write is ignored.
 
@@ -165,17 +167,19 @@ After a core reset the core asks for the settings again, and the register side s
 Status and frame count
 ----------------------
 
-The core reports three events, and each sets its sticky bit within four register cycles:
+Three events of the core have sticky bits:
 
 * overrun, when an input row is dropped because its color entry or depth buffer is held.
-* frame_aborted, when a frame is aborted by an overrun or by a video reset, and for as long as ``core_in_reset`` reads 1. A core reset that overlaps the end of a register reset does not set the bit, because the register side clears its sticky bits as it leaves reset and takes the core's reset indication as part of a joint reset, as at power-up when all resets are asserted together.
+* frame_aborted, when a frame is aborted by an overrun or by a video reset, and for as long as ``core_in_reset`` reads 1. A core reset does not set the bit if ``core_in_reset`` already reads 1 at the last edge of a register reset (edge k + 1), because the register side clears its sticky bits as it leaves reset and takes the core's reset indication there as part of a joint reset, as at power-up when all resets are asserted together.
 * frame_done, when the last pixel of a frame has entered the panel output, which can be before the last one or two pixels have left the port.
+
+The core reports overrun and frame_aborted one core cycle after the event, and frame_done two core cycles after the frame's last pixel has entered the panel output. The register side sets the sticky bit at the fourth ``reg_clk`` edge after the report, so a STATUS read sampled at the fifth ``reg_clk`` edge after it, or later, returns 1 (the sixth if the synchronizer resolves one edge late).
 
 From release 1.1 the video input reports a fourth event. ``input_overflow`` is set when a pixel with ``video_valid`` high is sampled outside a flush and is not written because the input FIFO is full, whatever row it belongs to. A STATUS read sampled at the fourth ``reg_clk`` edge after the ``video_clk`` edge that drops the pixel, or later, returns 1. Losses on adjacent video edges, and bursts of any length, set the bit like a single loss. A loss that arrives while the report of an earlier one is still crossing sets the bit again at most twelve register cycles later, so a clear written in between cannot hide it. Pixels dropped after the FIFO (before the first frame start, after row 1079 and after the 1,920th pixel of a line) and pixels lost in a flush do not set the bit. The write side decides at the edge after the pixel is sampled, so a pixel sampled in the last video cycle before a flush opens is lost in the flush and sets nothing. In release 1.0 bit 3 reads 0.
 
-A sticky bit is cleared by writing 1 to it and is not affected by writing 0. ``core_in_reset`` rises once the register side has seen the core enter reset and falls once the core has been released from reset and the register side has seen it, so it reads 1 for at least one register cycle after any core reset, however short. If r is the first ``reg_clk`` edge after the core's reset has taken hold, a read sampled at edge r + 4 or later returns ``core_in_reset`` and one at r + 5 or later frame_aborted (r + 2 and r + 3 in releases 1.0 to 1.2). After a short core reset ``core_in_reset`` reads 0 again from edge r + 10 in release 1.3 (*View renderer specification*, section "Settings crossing"). A core reset returns the core's event toggles to 0. The register side ignores them from about two register cycles after the core enters reset until the resent settings have arrived, so that return raises no event, and an overrun or frame_done that the core raised within about three register cycles before the reset can be lost. The reset itself sets frame_aborted.
+A sticky bit is cleared by writing 1 to it and is not affected by writing 0. ``core_in_reset`` rises once the register side has seen the core enter reset and falls once the core has been released from reset and the register side has seen it, so it reads 1 for at least one register cycle after any core reset, however short. If r is the first ``reg_clk`` edge after the core's reset has taken hold, a read sampled at edge r + 4 or later returns ``core_in_reset`` and one at r + 5 or later frame_aborted (r + 2 and r + 3 in releases 1.0 to 1.2). When a register reset meets the core reset, frame_aborted stays clear if the register reset's last edge (k + 1) is r + 4 or later (r + 2 or later in releases 1.0 to 1.2), and is set by the core reset otherwise, even where the settings treat the two resets as joint. After a short core reset ``core_in_reset`` reads 0 again from edge r + 10 in release 1.3 (*View renderer specification*, section "Settings crossing"). A core reset returns the core's event toggles to 0. The register side ignores them from about two register cycles after the core enters reset until the resent settings have arrived, so that return raises no event, and an overrun or frame_done that the core raised within about three register cycles before the reset can be lost. The reset itself sets frame_aborted.
 
-FRAME_COUNT advances with every frame_done event, wraps from 0xFFFF to 0, and returns to 0 at a core reset. The core keeps it in Gray code and the register side reads it through a synchronizer, so a read returns either the count before an advance or the count after it.
+FRAME_COUNT advances with every frame_done event, wraps from 0xFFFF to 0, and returns to 0 at a core reset. The core keeps it in Gray code, advances it with the frame_done report, and the register side reads it through a synchronizer, so a read returns either the count before an advance or the count after it. A read sampled at the fifth ``reg_clk`` edge after the frame_done report, or later, returns the new count. Across a core reset a read returns the count before the reset or 0 and never another value from release 1.4, whereas in releases 1.0 to 1.3 the bits that the reset clears can reach the register side on different edges and a read can return another value, an erratum of those releases.
 
 
 Resets at the ports
@@ -199,13 +203,13 @@ The transfer register has no reset value of its own, because a register reset al
      - A pixel offered at edge j + 2 or earlier is transferred if ``panel_ready`` is high. ``panel_valid`` is low at edges j + 3 to k + 2, and a pixel that was not transferred is lost.
      - ``panel_ready`` is used from edge k + 2. The first pixel after the reset is pixel 0 of line 0 of a frame, with ``panel_frame_start``, after the flush and a frame start.
    * - video
-     - Pixels from edge j + 2 on are ignored, and earlier ones are lost in the flush.
-     - Edge k + 9 from release 1.2 while ``core_clk`` runs and the core is out of reset. The write side raises its flush request at edge k + 2, sees the core's acknowledge high at edge k + 4 and low again at edge k + 7, and ends its flush at edge k + 8. With the core in reset or its clock stopped, the first edge after the write side has seen the core's acknowledge rise and fall again and no longer sees the core's flushing level. In releases 1.0 and 1.1 the edge is k + 5, because the core acknowledges the request during the reset. Rendering starts with the first pixel that carries a frame start.
+     - A pixel sampled at edge j or earlier can still reach the core and complete a row of the aborted frame, and a panel line that waits for that row can then still be emitted. Pixels from edge j + 1 on are ignored.
+     - Edge k + 9 from release 1.2 while ``core_clk`` runs and the core is out of reset. The write side raises its flush request at edge k + 2, sees the core's acknowledge high at edge k + 4 and low again at edge k + 7, and ends its flush at edge k + 8. With the core in reset or its clock stopped, the first edge after the write side has seen the core's acknowledge rise and fall again and no longer sees the core's flushing level. In releases 1.0 and 1.1 the edge is k + 5, because the core acknowledges the request during the reset. Rendering starts with the first frame start that finds its color entry and depth buffer free. With ``panel_ready`` high every frame start sampled 7,711 core cycles or more after edge j does (later while ``panel_ready`` is low), and an earlier one that the port accepts can be dropped as an overrun. The bound is derived in *View renderer specification*, section "Frames and rows".
 
 Each reset also reaches the other ports:
 
 * A core reset flushes the video FIFO. Video pixels are lost from the core's entry into reset until the flush completes. From release 1.2 the ninth ``video_clk`` edge after core edge k + 2 is the first that accepts a pixel again, and in releases 1.0 and 1.1 the flush completes within eight ``video_clk`` edges after the core leaves reset. The core renders from the first frame start that it accepts after the flush. FRAME_COUNT returns to 0, and frame_aborted is set. A COMMIT that meets the reset is acknowledged before or after the reset, as given under "Requests that meet", and the core uses the committed set after the reset in either order.
-* A video reset aborts the frame in progress, and the panel completes the line in progress and then waits for the next frame. A frame is in progress from its frame start until the next one, so the reset aborts it even when all 1,080 of its rows have been received. Its rows not yet rendered are lost, and frame_aborted is set even when the whole frame has already been sent and counted. The register port is not affected.
+* A video reset aborts the frame in progress. The panel completes that frame's line in progress, still renders whole a frame that the aborted frame's start had ended, and then waits for the next frame. A frame is in progress from its frame start until the next one, unless an overrun has aborted it, so the reset aborts it even when all 1,080 of its rows have been received. Its rows not yet rendered are lost, and frame_aborted is set even when the whole frame has already been sent and counted. A video reset with no frame in progress, as before the first frame start after power-up or a core reset, sets no status bit. The register port is not affected.
 * A register reset returns the working registers and sticky bits to their reset values and leaves the video and panel streams and the core's settings unchanged. An event that reaches the register side while it is in reset is not recorded.
 
 From release 1.1 each reset acts on ``input_overflow`` as follows:
@@ -222,7 +226,7 @@ From release 1.1 each reset acts on ``input_overflow`` as follows:
      - A read at edge k + 2 returns bit 3 = 0. If a loss report is still crossing when the reset ends, the bit is set at edge k + 2 and a read at edge k + 3 or later returns 1.
    * - video
      - Keeps its value. The reset sets nothing, and no pixel is lost during it, because the FIFO is flushed.
-     - The register port is not reset, so the first read after the reset returns the bit as it was, with frame_aborted set by the reset.
+     - The register port is not reset, so the first read after the reset returns the bit as it was, with frame_aborted set if the reset aborted a frame.
    * - core
      - Keeps its value. Pixels lost in the flush do not set it.
      - As for the video reset, with ``core_in_reset`` and frame_aborted as given above.
@@ -266,13 +270,13 @@ Requests that meet
    * - A STATUS write clears ``input_overflow`` in the same register cycle as a loss report sets it (release 1.1).
      - The bit stays set.
    * - A video reset meets a loss whose report is crossing (release 1.1).
-     - A report that ``reg_clk`` has sampled before the video domain enters reset, at edge j + 2 of ``video_clk``, sets the bit. A later one, and a loss kept as pending behind it, is lost with the frame, which the reset aborts and reports as frame_aborted. A loss at least one register cycle before edge j + 2 is therefore always reported.
+     - A report that ``reg_clk`` has sampled before the video domain enters reset, at edge j + 2 of ``video_clk``, sets the bit. A later one, and a loss kept as pending behind it, is lost, and the reset reports frame_aborted if it aborts a frame. A loss at least one register cycle before edge j + 2 is therefore always reported.
    * - A register reset meets a loss whose report is crossing (release 1.1).
      - A report still raised when the reset ends sets the bit at edge k + 2. A report that rises and falls within the reset is not recorded.
    * - A STATUS read meets an event in flight.
-     - The bit reads 0 or 1, and a read four register cycles after the event reads 1.
+     - The bit reads 0 or 1, and a read sampled at the fifth ``reg_clk`` edge after the core's report, or later, reads 1 (the sixth if the synchronizer resolves one edge late).
    * - FRAME_COUNT is read while the count advances, at a frame done or across a frame start.
-     - The read returns the old or the new count, never another value.
+     - The read returns the old or the new count, never another value, and a read sampled at the fifth ``reg_clk`` edge after the frame_done report, or later, returns the new count.
    * - A lane writes a disparity macro in the cycle in which the gather reads it.
      - The gather's read is performed. The write waits in the lane's queue, and the lane holds its scan while the queue is full, so no word is lost and each lane's words are written in order.
    * - Several lanes request the depth buffer in one cycle.
@@ -281,5 +285,5 @@ Requests that meet
      - They cannot meet on one macro, because the row sequencer gives each entry to one writer at a time and never to a reader while it is written. For the last row of a frame one read serves both rows.
    * - A frame start arrives during a flush or before the port accepts pixels after a reset.
      - It is ignored with its frame, and rendering starts at the next frame start.
-   * - A frame start arrives after an aborted frame while that frame's rows are still held, which lasts until the warp and gather in progress have ended.
-     - Its row is dropped as an overrun, overrun and frame_aborted are set, and rendering starts at the following frame start.
+   * - A frame start arrives after an aborted frame while that frame's rows are still held, until no warp, gather or row write runs, or while a row of the frame before still holds the depth buffer that the new row needs.
+     - Its row is dropped as an overrun, overrun and frame_aborted are set, and rendering starts at a later frame start that finds its color entry and depth buffer free.

@@ -251,6 +251,8 @@ With eight lanes the warp takes about 1,940 cycles and the gather 2 x 3,840 = 7,
 
 The video input cannot be held back, so a row that finds its resources held is dropped, as given under Frames and rows. Each disparity macro is read 240 times per row pair (120 words on each of two panel lines), one cycle in 32 while the gather runs, and a lane writes one word per 16 pixels on average, so the write queues do not slow the warp. Any horizontal blanking, including none, keeps within these budgets, because a row cannot arrive in fewer than 1,920 x 7 = 13,440 core cycles.
 
+Rows of fewer than 1,920 pixels can arrive faster, and a short row is complete only when its padding is done. A row of one pixel needs the most, 239 words written after the next row has started, and the gather of the row before it can then start 242 core cycles after that start. With ``panel_ready`` high this gather releases its color entry 7,690 cycles after its start, 7,680 for the pixels and 10 for the start and the pipeline. The row after next needs that entry, and the row sequencer checks it one cycle after the release at the earliest, so each row must last at least 242 + 7,690 + 1 = 7,933 core cycles, blanking included, which is 1,134 video clocks at seven core cycles each. The warps, about 1,940 cycles with eight lanes, need less, and so does a frame's last row, whose gather follows that of the row before it and whose entry is needed only two rows later. At 841.75 ps a video clock holds eight core cycles, and the same row period leaves a wide margin.
+
 The testbench's workload run measures the largest number of core cycles that any row took in the warp or in the gather and prints it as ``FIGURE line_cycles``. It must not exceed 15,400. The sign-off command's bench check reports it as ``bench_line_cycles``, 7,704 cycles on the current RTL, which is the gather of a row pair.
 
 
@@ -265,9 +267,11 @@ The three pointers run on across frame starts, and a frame start releases no bus
 
 The last row of a frame is row 1079, or the last complete row when a frame start arrives. A frame start closes the row in progress, so that row is complete and becomes the last row. The last row is rendered with itself as its lower neighbour, and the frame's remaining busy flags are released once that render is done. A frame of a single row is therefore rendered as two panel lines.
 
-When a row's first pixel finds its color entry or depth buffer still held, the whole row is dropped and the overrun and frame-aborted events are raised. The row sequencer then cuts the frame. A gather of that frame ends at the end of the panel line in progress, the frame's remaining rows are dropped, and no further line of that frame is emitted. The busy flags of the aborted frame's rows are released together once no warp, gather or input write is under way, and the renderer resumes at the next frame start. A frame start that arrives before that release finds the rows still held and is dropped as an overrun.
+When a row's first pixel finds its color entry or depth buffer still held, the whole row is dropped and the overrun and frame-aborted events are raised. The row sequencer then cuts the frame. A gather of that frame ends at the end of the panel line in progress, the frame's remaining rows are dropped, and no further line of that frame is emitted. The busy flags of the aborted frame's rows are released together once no warp, gather or input write is under way, and no warp or gather starts before that. The renderer resumes at the next frame start that finds its color entry and depth buffer free. A frame start that arrives before the release finds the rows still held and is dropped as an overrun, and so is one that finds the depth buffer still held by a row of the frame before, whose warp waited for the release.
 
-A flush requested by the video side aborts the frame in progress in the same way, with no overrun event. A frame is in progress from its frame start until the next one, so a flush aborts it even when all 1,080 rows of that frame have been received. The rows not yet rendered are then lost, and the frame-aborted event is raised even when the whole frame has already been emitted and counted.
+A flush requested by the video side aborts the frame in progress in the same way, with no overrun event. A frame is in progress from its frame start until the next one, so a flush aborts it even when all 1,080 rows of that frame have been received. The rows not yet rendered are then lost, and the frame-aborted event is raised even when the whole frame has already been emitted and counted. A flush with no frame in progress, before the first frame start after a reset or after an overrun has aborted the frame, raises no event.
+
+With ``core_clk`` running, eight lanes and ``panel_ready`` high, a frame start is accepted from 7,711 core cycles after edge j of a video reset. The write side raises its flushing level at video edge j + 2, and the row sequencer aborts the frame at the third core edge after it, at most 17 core cycles after edge j at 962 ps and 19 at 841.75 ps, or one more if the synchronizer resolves late. A gather of the aborted frame ends with its line, but a gather of an earlier frame runs whole. If it started in the cycle before the abort, the rows are released 7,691 cycles after its start, 7,680 for its pixels and 11 for its start, its pipeline and the release, and a frame start is accepted from the next cycle, 20 - 1 + 7,691 + 1 = 7,711 core cycles after edge j. A row of the earlier frame whose padding ends after the abort is warped only after the release, and its depth buffer is free about 1,940 cycles later, well within that bound.
 
 A frame is done, and the frame count advances, when its last pixel has entered the panel output. An aborted frame is not counted.
 
@@ -283,7 +287,7 @@ video      ``video_clk``   6.734 ns (148.5 MHz)      video capture, FIFO write s
 register   ``reg_clk``     20 ns (50 MHz)            register port, working and transfer registers, sticky status bits
 =========  ==============  ========================  ================================================================================
 
-The three clocks are asynchronous to each other. The SRAM clock pins are leaves of the core clock tree, like the registers. Mode ``func`` times the clocks at these periods. Mode ``shift`` times all three at 10 ns (100 MHz). Single bits cross between domains only through ``sync_bit`` (two flops by default), and wider data crosses only as data held steady under a synchronized toggle or request, or as a Gray count.
+The three clocks are asynchronous to each other. The SRAM clock pins are leaves of the core clock tree, like the registers. Mode ``func`` times the clocks at these periods. Mode ``shift`` times all three at 10 ns (100 MHz). Single bits cross between domains only through ``sync_bit`` (two flops by default), and wider data crosses only as data held steady under a synchronized toggle or request, or as a Gray count. From release 1.4 the register side takes the Gray frame count only when two successive register edges see the same value, because the count's reset changes several bits at once.
 
 
 Resets
@@ -367,7 +371,7 @@ Every signal in the table except ``transfer`` crosses through a ``sync_bit`` of 
 
 **The register side's view of the core.** ``commit_ack``, ``settings_wanted``, ``reset_held`` and ``pending_valid`` can change on one core edge, at a take or at a core reset, and their synchronizers can resolve one register edge apart. The register side therefore acts on the four only at an edge where they read the same as at the edge before, and shows ``core_in_reset`` and ``commit_pending`` from the last pair that agreed. This costs one register cycle on every path that the four decide.
 
-**COMMIT.** At edge n, with the handshake closed (toggle equal to the synchronized acknowledge), the port loads the transfer register and changes the toggle. With ``core_clk`` running and the core released, the core takes the set at the third core edge after edge n: its acknowledge follows the toggle, and the set goes into the pending set and raises ``pending_valid``, or straight into the core's set while the core still wants settings after a reset. The first register edge after the take is n + 1, so the port raises ``reg_ack`` at edge n + 4, and the requester samples it at n + 5. In releases 1.0 to 1.2 the port acts on the acknowledge alone and raises ``reg_ack`` at edge n + 3. A COMMIT that finds the handshake open waits, and is sent at the first edge n' at which the handshake reads closed, with the same count from n'. ``commit_pending`` reads 1 from the edge at which ``reg_ack`` rises, because ``pending_valid`` changes on the same core edge as the acknowledge and is shown from the same agreeing pair. Outside a joint reset the transfer register changes only while the handshake reads closed, and a joint reset changes it only while the core is held in its own reset. The core takes it only once released and while its acknowledge differs from the toggle, so it never changes while the core can take it. A frame start that applies the set before two register edges have agreed changes ``pending_valid`` again and delays ``reg_ack``, by the edges that the four bits need to agree once more.
+**COMMIT.** At edge n, with the handshake closed (toggle equal to the synchronized acknowledge), the port loads the transfer register and changes the toggle. With ``core_clk`` running and the core released, the core takes the set at the third core edge after edge n: its acknowledge follows the toggle, and the set goes into the pending set and raises ``pending_valid``, or straight into the core's set while the core still wants settings after a reset. The first register edge after the take is n + 1, so the port raises ``reg_ack`` at edge n + 4, and the requester samples it at n + 5. In releases 1.0 to 1.2 the port acts on the acknowledge alone and raises ``reg_ack`` at edge n + 3. A COMMIT that finds the handshake open waits, and is sent at the first edge n' at which the handshake reads closed, with the same count from n'. ``commit_pending`` reads 1 from the edge at which ``reg_ack`` rises, because ``pending_valid`` changes on the same core edge as the acknowledge and is shown from the same agreeing pair. Outside a joint reset the transfer register changes only while the handshake reads closed, and a joint reset changes it only while the core is held in its own reset. The core takes it only once released and while its acknowledge differs from the toggle, so it never changes while the core can take it. A frame start that applies the set between edges n + 1 and n + 2 clears ``pending_valid`` after edge n + 1 has sampled it high, so the synchronized bits change again one edge later and first agree at edge n + 5, where ``reg_ack`` rises with the synchronizers resolving on time. A frame start before edge n + 1 reaches the register side on the same edges as the take, and one after edge n + 2 changes the bits only after they have agreed, so neither delays ``reg_ack``.
 
 **Core reset.** A core reset clears the acknowledge, ``pending_valid`` and ``release_seen`` and raises ``settings_wanted`` and ``reset_held``. The core takes nothing while ``reset_held`` is high. After its reset it raises ``release_seen`` once it sees ``core_release`` low, and it leaves its hold once it sees ``core_release`` high with ``release_seen`` set. It then copies the toggle into its acknowledge, since a difference left from before the reset is no COMMIT. The register side follows the synchronized ``release_seen`` with ``core_release``, but raises it only outside its own reset. Once the register side sees the core out of its hold, it sends the transfer register again, and the core puts that set straight into its set. With both clocks running and a core reset shorter than a register cycle, let r be the first register edge after core edge j + 2:
 
