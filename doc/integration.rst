@@ -8,7 +8,7 @@ The view renderer is integrated as a hard block, ``view_renderer``, laid out fla
 Views
 =====
 
-Release 1.3 is the release 1.2 layout with the ECO that makes the settings crossing safe across register and core resets. Release 1.2 is the release 1.1 layout with the ECO that replaces the input FIFO's flush handshake, and release 1.1 is the release 1.0 layout with the ECO that adds the STATUS bit ``input_overflow``. ``make eco13-final`` writes release 1.3's routed database, ``build/eco13/final/6_final.odb``, together with its DEF, netlist and GDS, from release 1.2's database, which ``make eco12-final`` writes into ``build/eco12/final`` from release 1.1's, which ``make eco-final`` writes into ``build/eco/final`` from the release 1.0 database of ``make final``. ``make views`` takes every view of release 1.3 from its database and writes the hand-off set to ``build/views/``, and ``make views-1.2``, ``make views-1.1`` and ``make views-1.0`` write the same sets of the earlier releases to ``build/views_1_2/``, ``build/views_1_1/`` and ``build/views_1_0/``. None of them rebuilds a layout, and a new database makes them write every view again. The pins, the outline, the clock trees and every released cell's place are the same in the four releases, so a chip can take release 1.3 in the place of any earlier one.
+Release 1.4 is the release 1.3 layout with the ECO that makes the frame count crossing safe across core resets. Release 1.3 is the release 1.2 layout with the ECO that makes the settings crossing safe across register and core resets. Release 1.2 is the release 1.1 layout with the ECO that replaces the input FIFO's flush handshake, and release 1.1 is the release 1.0 layout with the ECO that adds the STATUS bit ``input_overflow``. ``make eco14-final`` writes release 1.4's routed database, ``build/eco14/final/6_final.odb``, together with its DEF, netlist and GDS, from release 1.3's database, which ``make eco13-final`` writes into ``build/eco13/final`` from release 1.2's, which ``make eco12-final`` writes into ``build/eco12/final`` from release 1.1's, which ``make eco-final`` writes into ``build/eco/final`` from the release 1.0 database of ``make final``. ``make views`` takes every view of release 1.4 from its database and writes the hand-off set to ``build/views/``, and ``make views-1.3``, ``make views-1.2``, ``make views-1.1`` and ``make views-1.0`` write the same sets of the earlier releases to ``build/views_1_3/``, ``build/views_1_2/``, ``build/views_1_1/`` and ``build/views_1_0/``. None of them rebuilds a layout, and a new database makes them write every view again. The pins, the outline, the clock trees and every released cell's place are the same in the five releases, so a chip can take release 1.4 in the place of any earlier one.
 
 ===================  ========================================  ============================================================
 View                 File                                      Content
@@ -30,7 +30,7 @@ manufacturability    ``view_renderer_manufacturability.rpt``   the product's thr
 view check           ``check.log``                             the check of every view above against the netlist's ports
 ===================  ========================================  ============================================================
 
-The GDS is merged from the database's DEF, and the kit has no layout of the SRAMs, so it holds their LEF abstracts as black boxes. The DEF (``build/eco/final/6_final.def``) and the scan chain list (``build/eco/scan_chains.txt``) are not copied but can be handed over as they are. The SDC that the final stage writes holds the layout flow's constraints and is not meant for the chip.
+The GDS is merged from the database's DEF, and the kit has no layout of the SRAMs, so it holds their LEF abstracts as black boxes. The DEF (``build/eco14/final/6_final.def``) and the scan chain list (``build/eco14/scan_chains.txt``) are not copied but can be handed over as they are. The SDC that the final stage writes holds the layout flow's constraints and is not meant for the chip.
 
 The view check fails on a missing or empty file. It compares the pins of the abstract, of every timing view and of both SPEF files with the ports of the netlist. It also requires the abstract's SIZE to equal the DEF's DIEAREA, each Liberty library to be named after its file, and each SDC to stand alone.
 
@@ -222,7 +222,7 @@ Reset            Clock          Minimum low time  First accepting edge
 
 From release 1.2 the chip's reset sequencing may rely on the following. The core and video resets may be asserted alone, together or overlapping in either order, again during the flush of an earlier one, and with either clock stopped during or after them. No pixel captured before the flush ends on either side reaches the panel. Once both clocks run and neither reset is asserted, each side of the FIFO leaves its flush within 12 edges of its own clock and 9 of the other's (*View renderer specification*, section "Input FIFO flush"). After a core reset the video port accepts pixels again from the ninth ``video_clk`` edge after core edge k + 2.
 
-In release 1.3 the chip's reset sequencing may also rely on the following for the register and core resets. They may be asserted alone, together or overlapping in either order, again in any phase of a COMMIT, and with either clock stopped during or after them. A register reset keeps a COMMIT that the core has not yet taken, and the core takes it when its clock runs. A register reset that is in force before the register side has released the core from a core reset is a joint reset and returns the settings to their reset values. Once both clocks run and no reset is asserted, the core's settings equal the last committed set, or the reset values after a joint reset, within 16 ``reg_clk`` edges and 4 ``core_clk`` edges (*View renderer specification*, section "Settings crossing"). A COMMIT's ``reg_ack`` comes at edge n + 4 with the core running out of reset, one register cycle later than in releases 1.0 to 1.2. A COMMIT that meets a core reset is acknowledged before or after the reset, and the committed set is used after the reset in either order.
+From release 1.3 the chip's reset sequencing may also rely on the following for the register and core resets. They may be asserted alone, together or overlapping in either order, again in any phase of a COMMIT, and with either clock stopped during or after them. A register reset keeps a COMMIT that the core has not yet taken, and the core takes it when its clock runs. A register reset that is in force before the register side has released the core from a core reset is a joint reset and returns the settings to their reset values. Once both clocks run and no reset is asserted, the core's settings equal the last committed set, or the reset values after a joint reset, within 16 ``reg_clk`` edges and 4 ``core_clk`` edges (*View renderer specification*, section "Settings crossing"). A COMMIT's ``reg_ack`` comes at edge n + 4 with the core running out of reset, one register cycle later than in releases 1.0 to 1.2. A COMMIT that meets a core reset is acknowledged before or after the reset, and the committed set is used after the reset in either order.
 
 **Errata of releases 1.0 to 1.2.** Four faults of the settings crossing are fixed in release 1.3. A chip that keeps one of the earlier releases must avoid or allow for them as follows.
 
@@ -232,6 +232,8 @@ In release 1.3 the chip's reset sequencing may also rely on the following for th
 * After a core reset the register side can send the settings twice, and ``commit_pending`` then reads 1 with no COMMIT until the next frame start. The set is the committed one, so software must not take ``commit_pending`` after a core reset as a sign of a COMMIT of its own.
 
 **Erratum of releases 1.0 and 1.1.** After a joint reset of the core and video domains, a video reset that falls within about eight ``video_clk`` edges of the joint release can end the FIFO's flush on the core's acknowledge of the joint flush, if ``core_clk`` is stopped and restarted around it. Words of earlier rows, with their frame starts, can then reach the panel and set overrun. A chip that uses release 1.0 or 1.1 must keep ``core_clk`` running from a joint reset until at least eight ``video_clk`` edges after ``video_rst_n`` is released, or not assert ``video_rst_n`` again in that time. Release 1.2 fixes the handshake, and its ``video_rst_n`` row above gives the edge that moves.
+
+**Erratum of releases 1.0 to 1.3.** A core reset clears the frame count's Gray bits on one core edge, and they can reach the register side on different ``reg_clk`` edges. A FRAME_COUNT read in the first few register cycles after a core reset can therefore return a value that is neither the count before the reset nor 0. Release 1.4 fixes this. Software that reads FRAME_COUNT across a core reset should read it again after STATUS has shown ``core_in_reset`` at 1 and then at 0, or take the count as 0 after the reset. Every Gray bit reaches the register side within two ``reg_clk`` edges of the core's reset indication, and the next access after a STATUS read is sampled at least three edges after it, so a FRAME_COUNT read made after ``core_in_reset`` has been seen at 1 returns 0 or a later count. The bit must be seen at 1 first, because a STATUS read sampled before the register side has seen the reset still returns 0.
 
 
 Reserved M7 tracks
@@ -271,13 +273,13 @@ The block has one supply, ``VDD`` and ``VSS``. Its supply pins are the M9 straps
 
 Below the pins, M8 straps of 0.544 um at a pitch of 5.4 um for each net lie over the M6 straps of 0.288 um and join them through the M7 via stacks. M5 straps of 0.12 um at the same pitch feed the followpin rails on M1 and M2, and further M5 straps cross the SRAMs' M4 supply pins.
 
-The block's own static IR drop, from its supply pins to its cells, is limited to 3% of the supply on each rail in its sign-off. The block's measured drop is 0.535% on ``VDD`` in the layouts of both releases (runs 24 and 28), an estimate that feeds the grid over every M9 strap and adds the assumed SRAM powers. The drop of the chip's grid up to the block's pins adds to the block's own, so the chip's grid may take at most the chip's limit less the block's drop.
+The block's own static IR drop, from its supply pins to its cells, is limited to 3% of the supply on each rail in its sign-off. The block's measured drop is 0.535% on ``VDD`` in the layouts of releases 1.0 and 1.1 (runs 24 and 28), an estimate that feeds the grid over every M9 strap and adds the assumed SRAM powers. The drop of the chip's grid up to the block's pins adds to the block's own, so the chip's grid may take at most the chip's limit less the block's drop.
 
 
 Scan
 ====
 
-The block is full scan with 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and lies within one clock domain, which shifts it. In the layout of release 1.3 chains 0 to 13 are on ``core_clk`` with 878 or 879 flops each, but chain 7 with 884, chain 14 is on ``video_clk`` with 397 flops and chain 15 on ``reg_clk`` with 355. Release 1.2 had 878 flops in chain 0 and 347 in chain 15, release 1.1 had 879 flops in chains 6 and 7 and 393 in chain 14, and release 1.0 had 389 in chain 14 and 343 in chain 15. Each ECO added its flops in mid-chain, release 1.2's took the two flops that it replaces out of chains 6 and 14, and release 1.3's took its replaced flop out of chain 15. Each link runs from a flop's QN output to the next flop's SI input, so a bit is inverted at every flop, and the test patterns must follow the chain list. No chain ends on the first stage of a synchronizer. The SRAMs are not scanned.
+The block is full scan with 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and lies within one clock domain, which shifts it. In the layout of release 1.4 chains 0 to 13 are on ``core_clk`` with 878 or 879 flops each, but chain 7 with 884, chain 14 is on ``video_clk`` with 397 flops and chain 15 on ``reg_clk`` with 387. Release 1.3 had 355 flops in chain 15, release 1.2 had 878 flops in chain 0 and 347 in chain 15, release 1.1 had 879 flops in chains 6 and 7 and 393 in chain 14, and release 1.0 had 389 in chain 14 and 343 in chain 15. Each ECO added its flops in mid-chain, release 1.2's took the two flops that it replaces out of chains 6 and 14, and release 1.3's took its replaced flop out of chain 15. Chain 15 grows by the 32 new flops of release 1.4 (``gray_last`` and ``gray_held`` of the frame count's synchronizer), which follow ``u_register_port.u_settings_transfer.core_release``. Each link runs from a flop's QN output to the next flop's SI input, so a bit is inverted at every flop, and the test patterns must follow the chain list. No chain ends on the first stage of a synchronizer. The SRAMs are not scanned.
 
 ==========  ===========  =============  ====================  ========================================
 Mode        ``scan_en``  ``scan_mode``  ``scan_in``           Clocks
@@ -292,14 +294,14 @@ Mode        ``scan_en``  ``scan_mode``  ``scan_in``           Clocks
 Speed grade 1,188 MHz
 =====================
 
-The speed grade is a second implementation of release 1.3, with its function, ports, protocols, die, core and pin positions, laid out anew for ``core_clk`` at 1,188 MHz (841.75 ps), eight times the video reference. It drops into the same place on the chip as release 1.3. ``make grade-final`` writes its routed database to ``build/grade/pnr/final/6_final.odb`` with the DEF, netlist and GDS, and ``make grade-views`` writes its hand-off set, with the same file names and the same check as release 1.3's, to ``build/grade/views/``. Its scan chain list is ``build/grade/pnr/scan_chains.txt``.
+The speed grade is a second implementation of release 1.4, with its function, ports, protocols, die, core and pin positions, laid out anew for ``core_clk`` at 1,188 MHz (841.75 ps), eight times the video reference. It drops into the same place on the chip as release 1.4. ``make grade-final`` writes its routed database to ``build/grade/pnr/final/6_final.odb`` with the DEF, netlist and GDS, and ``make grade-views`` writes its hand-off set, with the same file names and the same check as release 1.4's, to ``build/grade/views/``. Its scan chain list is ``build/grade/pnr/scan_chains.txt``.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 37 37
 
    * - Item
-     - Release 1.3
+     - Release 1.4
      - Speed grade
    * - ``core_clk``
      - 1,039.5 MHz (962 ps), seven times the video reference
@@ -312,15 +314,15 @@ The speed grade is a second implementation of release 1.3, with its function, po
      - a trunk designed from the floorplan, with the tree builder's leaf trees under its taps (*View renderer specification*, section "Core clock trunk")
    * - ``core_clk`` insertion delay to the mean of its registers
      - 284 ps at SS (release 1.0, run 24)
-     - 328 ps at SS and 204 ps at FF, with extracted wires (run 68)
+     - 335 ps at SS and 208 ps at FF, with extracted wires (run 76)
    * - scan chains
      - chains 0 to 13 on ``core_clk`` with 878 to 884 flops
-     - chains 0 to 13 on ``core_clk`` with 879 flops, but chains 6 and 13 with 880; chain 14 (397) and chain 15 (355) as in release 1.3
+     - chains 0 to 13 on ``core_clk`` with 879 flops, but chains 6 and 13 with 880, and chains 14 (397 flops) and 15 (387 flops) as in release 1.4
    * - assumed SRAM power
      - 27 mW
      - 30.9 mW (3.43, 2.29 and 1.15 mW a macro)
 
-The port budgets are the same in picoseconds: 3.0 ns on the video inputs, 10 ns each way on the register port, 480 ps on the panel outputs and 385 ps on ``panel_ready``, each counted from the mean clock arrival at the block's registers, so the chip's launch and capture must allow for the grade's own insertion delay. ``video_clk`` and ``reg_clk`` keep their periods and their trees. The reset rules of release 1.3 hold unchanged, counted in edges of each clock, and the row budget of 15,400 core cycles for each 2,200-clock source line leaves more room at eight core cycles a video clock. The grade's figures and open items are given in the README's results table for the grade.
+The port budgets are the same in picoseconds: 3.0 ns on the video inputs, 10 ns each way on the register port, 480 ps on the panel outputs and 385 ps on ``panel_ready``, each counted from the mean clock arrival at the block's registers, so the chip's launch and capture must allow for the grade's own insertion delay. ``video_clk`` and ``reg_clk`` keep their periods and their trees. The reset rules of release 1.4 hold unchanged, counted in edges of each clock, and the row budget of 15,400 core cycles for each 2,200-clock source line leaves more room at eight core cycles a video clock. The grade's figures and open items are given in the README's results table for the grade.
 
 
 Estimates
@@ -332,4 +334,4 @@ The kit's SRAMs have typical timing views only. Every timing view, the block's s
 Open items
 ==========
 
-The results table of the README gives the state of every sign-off check and own check of the release. Releases 1.0 to 1.2 keep the settings-crossing errata above, which their benches show, and release 1.3 fixes them. The manufacturability report in the views gives the state of the product's three rules for the database that the views come from, and it is clean for the layouts of the four releases (runs 24, 28, 42 and 49).
+The results table of the README gives the state of every sign-off check and own check of the release. Releases 1.0 to 1.2 keep the settings-crossing errata above, which their benches show, and release 1.3 fixes them. Releases 1.0 to 1.3 keep the frame count erratum, which release 1.4 fixes. The manufacturability report in the views gives the state of the product's three rules for the database that the views come from, and it is clean for the layouts of releases 1.0 to 1.3 (runs 24, 28, 42 and 49).

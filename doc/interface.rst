@@ -160,7 +160,7 @@ GAIN0 to LINE_STEP are working registers. A read returns the working value, whic
 Settings
 --------
 
-A COMMIT places the settings in the core's pending set, and the pending set becomes the core's set at the next frame start that reaches the core, including one whose row is dropped as an overrun. The core copies its set one cycle after an accepted frame start and keeps the copy with the frame's row 0. Every unit takes the copy when it starts row 0, so the whole frame is rendered with it, including the last row rendered after the next frame start. ``commit_pending`` reads 1 from the COMMIT's ``reg_ack`` until the frame start that applies the set, and 0 again within five register cycles after it in release 1.3 and within three in releases 1.0 to 1.2. The core raises its pending flag no later than it acknowledges, so a STATUS read after the ``reg_ack`` shows the bit set unless that frame start has already passed.
+A COMMIT places the settings in the core's pending set, and the pending set becomes the core's set at the next frame start that reaches the core, including one whose row is dropped as an overrun. The core copies its set one cycle after an accepted frame start and keeps the copy with the frame's row 0. Every unit takes the copy when it starts row 0, so the whole frame is rendered with it, including the last row rendered after the next frame start. ``commit_pending`` reads 1 from the COMMIT's ``reg_ack`` until the frame start that applies the set, and 0 again within five register cycles after it from release 1.3 and within three in releases 1.0 to 1.2. The core raises its pending flag no later than it acknowledges, so a STATUS read after the ``reg_ack`` shows the bit set unless that frame start has already passed.
 
 After a core reset the core asks for the settings again, and the register side sends the transfer register once it has seen the core leave reset, a few register cycles later. The set that reaches the core this way goes straight into the core's set, with no pending set, and ``commit_pending`` stays 0. This also holds for a COMMIT written while the core is in reset. Frames can start before the set has arrived, since the flush ends first, but no row is warped or rendered until it is there, and every frame that started since the reset is rendered with it. The first frame after a core reset therefore always shows the last committed settings.
 
@@ -177,7 +177,7 @@ The core reports overrun and frame_aborted one core cycle after the event, and f
 
 From release 1.1 the video input reports a fourth event. ``input_overflow`` is set when a pixel with ``video_valid`` high is sampled outside a flush and is not written because the input FIFO is full, whatever row it belongs to. A STATUS read sampled at the fourth ``reg_clk`` edge after the ``video_clk`` edge that drops the pixel, or later, returns 1. Losses on adjacent video edges, and bursts of any length, set the bit like a single loss. A loss that arrives while the report of an earlier one is still crossing sets the bit again at most twelve register cycles later, so a clear written in between cannot hide it. Pixels dropped after the FIFO (before the first frame start, after row 1079 and after the 1,920th pixel of a line) and pixels lost in a flush do not set the bit. The write side decides at the edge after the pixel is sampled, so a pixel sampled in the last video cycle before a flush opens is lost in the flush and sets nothing. In release 1.0 bit 3 reads 0.
 
-A sticky bit is cleared by writing 1 to it and is not affected by writing 0. ``core_in_reset`` rises once the register side has seen the core enter reset and falls once the core has been released from reset and the register side has seen it, so it reads 1 for at least one register cycle after any core reset, however short. If r is the first ``reg_clk`` edge after the core's reset has taken hold, a read sampled at edge r + 4 or later returns ``core_in_reset`` and one at r + 5 or later frame_aborted (r + 2 and r + 3 in releases 1.0 to 1.2). When a register reset meets the core reset, frame_aborted stays clear if the register reset's last edge (k + 1) is r + 4 or later (r + 2 or later in releases 1.0 to 1.2), and is set by the core reset otherwise, even where the settings treat the two resets as joint. After a short core reset ``core_in_reset`` reads 0 again from edge r + 10 in release 1.3 (*View renderer specification*, section "Settings crossing"). A core reset returns the core's event toggles to 0. The register side ignores them from about two register cycles after the core enters reset until the resent settings have arrived, so that return raises no event, and an overrun or frame_done that the core raised within about three register cycles before the reset can be lost. The reset itself sets frame_aborted.
+A sticky bit is cleared by writing 1 to it and is not affected by writing 0. ``core_in_reset`` rises once the register side has seen the core enter reset and falls once the core has been released from reset and the register side has seen it, so it reads 1 for at least one register cycle after any core reset, however short. If r is the first ``reg_clk`` edge after the core's reset has taken hold, a read sampled at edge r + 4 or later returns ``core_in_reset`` and one at r + 5 or later frame_aborted (r + 2 and r + 3 in releases 1.0 to 1.2). When a register reset meets the core reset, frame_aborted stays clear if the register reset's last edge (k + 1) is r + 4 or later (r + 2 or later in releases 1.0 to 1.2), and is set by the core reset otherwise, even where the settings treat the two resets as joint. From release 1.3, ``core_in_reset`` reads 0 again from edge r + 10 after a short core reset (*View renderer specification*, section "Settings crossing"). A core reset returns the core's event toggles to 0. The register side ignores them from about two register cycles after the core enters reset until the resent settings have arrived, so that return raises no event, and an overrun or frame_done that the core raised within about three register cycles before the reset can be lost. The reset itself sets frame_aborted.
 
 FRAME_COUNT advances with every frame_done event, wraps from 0xFFFF to 0, and returns to 0 at a core reset. The core keeps it in Gray code, advances it with the frame_done report, and the register side reads it through a synchronizer, so a read returns either the count before an advance or the count after it. A read sampled at the fifth ``reg_clk`` edge after the frame_done report, or later, returns the new count. Across a core reset a read returns the count before the reset or 0 and never another value from release 1.4, whereas in releases 1.0 to 1.3 the bits that the reset clears can reach the register side on different edges and a read can return another value, an erratum of those releases.
 
@@ -254,24 +254,24 @@ Requests that meet
    * - The core is reset after a COMMIT, before the port has raised ``reg_ack``.
      - The order is free and the outcome is one. If the core took the set early enough before its reset, ``reg_ack`` comes before the resend and can be sampled while ``core_in_reset`` reads 1 and ``commit_pending`` reads 0. Otherwise ``reg_ack`` comes after the core has left reset and taken the set again. *View renderer specification*, section "Settings crossing", gives the window in register edges between the take and the reset in which either order can be seen. In either order the core receives the committed set again, and every frame from the first one after the flush is rendered with it, including a frame that started before the set arrived.
    * - The register reset is in force while the register side has not yet released the core from its reset, as at power-up when all resets are asserted together.
-     - This is a joint reset. The transfer register returns to the register reset values, and the core starts with them. In release 1.3 the register side releases the core only outside its own reset, so every register reset that is in force from the time the register side has seen the core's reset until it has released the core is joint, however short. In releases 1.0 to 1.2 the register side judges a joint reset by ``core_in_reset`` as it sees it.
+     - This is a joint reset. The transfer register returns to the register reset values, and the core starts with them. From release 1.3 the register side releases the core only outside its own reset, so every register reset that is in force from the time the register side has seen the core's reset until it has released the core is joint, however short. In releases 1.0 to 1.2 the register side judges a joint reset by ``core_in_reset`` as it sees it.
    * - A register reset takes hold after the register side has released the core, while ``core_in_reset`` still reads 1.
-     - In release 1.3 it acts as a register reset alone. The transfer register keeps the committed set, and the core receives it by the resend, straight into its set, with ``commit_pending`` at 0, unless a COMMIT written after the reset is sent first and carries its own set. With both clocks running and a short core reset, this is a register reset that starts at edge r + 6 or later, r being the first ``reg_clk`` edge after the core's reset took hold. In releases 1.0 to 1.2 a register reset in the two register edges after the core has left its hold reads ``core_in_reset`` and the acknowledge as they were before the release and judges the reset joint. The core then takes the old set again while the transfer register returns to the register reset values, so the core renders a set that the register side no longer holds, and with ``core_clk`` stopped at that moment it can take a mixture of the two. A register reset that holds for two or more edges while the register side sees the core in reset returns the reset values, and one that holds for a single such edge keeps the set when a commit handshake is open there. This is an erratum of all three releases, fixed in release 1.3.
+     - From release 1.3 it acts as a register reset alone. The transfer register keeps the committed set, and the core receives it by the resend, straight into its set, with ``commit_pending`` at 0, unless a COMMIT written after the reset is sent first and carries its own set. With both clocks running and a short core reset, this is a register reset that starts at edge r + 6 or later, r being the first ``reg_clk`` edge after the core's reset took hold. In releases 1.0 to 1.2 a register reset in the two register edges after the core has left its hold reads ``core_in_reset`` and the acknowledge as they were before the release and judges the reset joint. The core then takes the old set again while the transfer register returns to the register reset values, so the core renders a set that the register side no longer holds, and with ``core_clk`` stopped at that moment it can take a mixture of the two. A register reset that holds for two or more edges while the register side sees the core in reset returns the reset values, and one that holds for a single such edge keeps the set when a commit handshake is open there. This is an erratum of all three releases, fixed in release 1.3.
    * - The settings request and the acknowledge that a core reset changes on one core edge reach the register side one register edge apart.
-     - In release 1.3 the register side acts on them only once two register edges agree, and sends the transfer register once after the reset. In releases 1.0 to 1.2, if the request arrives one edge after the acknowledge, the register side sends the transfer register twice, and the core takes the second as a pending set, so ``commit_pending`` reads 1 with no COMMIT until the next frame start applies the same set. This is an erratum of all three releases, fixed in release 1.3.
+     - From release 1.3 the register side acts on them only once two register edges agree, and sends the transfer register once after the reset. In releases 1.0 to 1.2, if the request arrives one edge after the acknowledge, the register side sends the transfer register twice, and the core takes the second as a pending set, so ``commit_pending`` reads 1 with no COMMIT until the next frame start applies the same set. This is an erratum of all three releases, fixed in release 1.3.
    * - A core reset takes hold at the core edge at which the core would take a COMMIT.
-     - In release 1.3 the port waits for the resend and acknowledges after the core has taken the set again. In releases 1.0 to 1.2 the cleared acknowledge can equal the new toggle, and if its synchronizer resolves one register edge before that of the settings request, which the reset raises on the same edge, the port acknowledges a set that the core never took. The core still receives the set by the resend, so the rendering is right, but ``reg_ack`` came too early. This is an erratum of all three releases, fixed in release 1.3.
+     - From release 1.3 the port waits for the resend and acknowledges after the core has taken the set again. In releases 1.0 to 1.2 the cleared acknowledge can equal the new toggle, and if its synchronizer resolves one register edge before that of the settings request, which the reset raises on the same edge, the port acknowledges a set that the core never took. The core still receives the set by the resend, so the rendering is right, but ``reg_ack`` came too early. This is an erratum of all three releases, fixed in release 1.3.
    * - A video reset falls within eight video edges of the end of a joint reset of the core and the video domain, and ``core_clk`` stops and starts again around it while no pixel arrives.
-     - Releases 1.2 and 1.3 keep the flush open until the core has answered the video reset, and no pixel of the earlier rows reaches the panel. Releases 1.0 and 1.1 can instead end the write side's flush on the core's acknowledge of the joint flush. When the core clock then restarts late in a video period, the write pointer is cleared after the read side has left its flush, the read side reads past it, and words of earlier rows, with frame starts, reach the panel and set overrun. This is an erratum of both releases, fixed in release 1.2.
+     - From release 1.2 the flush stays open until the core has answered the video reset, and no pixel of the earlier rows reaches the panel. Releases 1.0 and 1.1 can instead end the write side's flush on the core's acknowledge of the joint flush. When the core clock then restarts late in a video period, the write pointer is cleared after the read side has left its flush, the read side reads past it, and words of earlier rows, with frame starts, reach the panel and set overrun. This is an erratum of both releases, fixed in release 1.2.
    * - A STATUS write clears a bit in the same register cycle as a new event for that bit.
      - The bit stays set.
    * - A STATUS write clears frame_aborted while ``core_in_reset`` reads 1.
      - The bit stays set.
-   * - A STATUS write clears ``input_overflow`` in the same register cycle as a loss report sets it (release 1.1).
+   * - A STATUS write clears ``input_overflow`` in the same register cycle as a loss report sets it (from release 1.1).
      - The bit stays set.
-   * - A video reset meets a loss whose report is crossing (release 1.1).
+   * - A video reset meets a loss whose report is crossing (from release 1.1).
      - A report that ``reg_clk`` has sampled before the video domain enters reset, at edge j + 2 of ``video_clk``, sets the bit. A later one, and a loss kept as pending behind it, is lost, and the reset reports frame_aborted if it aborts a frame. A loss at least one register cycle before edge j + 2 is therefore always reported.
-   * - A register reset meets a loss whose report is crossing (release 1.1).
+   * - A register reset meets a loss whose report is crossing (from release 1.1).
      - A report still raised when the reset ends sets the bit at edge k + 2. A report that rises and falls within the reset is not recorded.
    * - A STATUS read meets an event in flight.
      - The bit reads 0 or 1, and a read sampled at the fifth ``reg_clk`` edge after the core's report, or later, reads 1 (the sixth if the synchronizer resolves one edge late).

@@ -313,7 +313,7 @@ When the register domain is reset while the core has not been released from its 
 Input FIFO flush
 ----------------
 
-A reset of the core or the video domain empties the input FIFO by a flush, which both sides of the FIFO take part in. While a side is in flush the write side ignores ``video_valid``, the read side treats the FIFO as empty, and each side holds its pointer at zero. The handshake below is release 1.2's. Releases 1.0 and 1.1 use a simpler one, given at the end of this section, which can end a flush too early.
+A reset of the core or the video domain empties the input FIFO by a flush, which both sides of the FIFO take part in. While a side is in flush the write side ignores ``video_valid``, the read side treats the FIFO as empty, and each side holds its pointer at zero. The handshake below is that of release 1.2 and later. Releases 1.0 and 1.1 use a simpler one, given at the end of this section, which can end a flush too early.
 
 Each side has a flushing level, a request and an acknowledge, and each crosses to the other side through a ``sync_bit`` of two flops. The Gray pointers cross through three.
 
@@ -352,7 +352,7 @@ Releases 1.0 and 1.1 also clear the write pointer at the edge that raises the re
 Settings crossing
 -----------------
 
-The settings reach the core through the transfer register, which the register side loads at a COMMIT and the core copies once it sees the commit toggle change. The crossing is release 1.3's from here on. Releases 1.0 to 1.2 use the scheme given at the end of this section, which fails in the cases listed there.
+The settings reach the core through the transfer register, which the register side loads at a COMMIT and the core copies once it sees the commit toggle change. The crossing given here is that of release 1.3 and later. Releases 1.0 to 1.2 use the scheme given at the end of this section, which fails in the cases listed there.
 
 =====================  ========  =======================================================================================
 Signal                 Domain    Function
@@ -404,7 +404,7 @@ Because ``core_release`` rises only outside a register reset, a register reset t
 
 **Power-up.** ``core_release`` and the transfer register have no reset value of their own. At power-up all three resets are asserted together with every clock running. ``core_rst_n`` must stay low until at least the fourth ``reg_clk`` edge after ``reg_rst_n`` has gone low, and ``reg_rst_n`` must stay low for at least four ``reg_clk`` edges after ``core_rst_n`` has gone low. The core's reset clears ``release_seen``, which clears ``core_release`` at the third register edge after the core's reset has taken hold, whatever its power-up value, and the core's release synchronizer carries that low value before the core leaves reset. The register reset then finds the core not released, and the toggle and the transfer register take known values at its edges. In a four-state run ``core_release`` is known from that third edge, because it is the AND of its own value and the synchronized ``release_seen``. A core reset of four core edges at power-up can end before the register side has sampled it, and the core can then leave its hold on a power-up value of its release synchronizer before the register side has loaded the transfer register. The rule holds for every release, and in releases 1.0 to 1.2 for the same reason with their reset acknowledge.
 
-**Core reset after a COMMIT.** A core reset can reach the core after it has taken a COMMIT's set and before the port has raised ``reg_ack``, and the register side learns of the reset only through its synchronizers. The COMMIT is therefore judged by the core's take. Let c be the core edge of the take, the third core edge after the edge at which the port sent the set, and let m be the number of rising ``reg_clk`` edges after c and before core edge j + 2 of the reset. The port raises ``reg_ack`` before the resend when two successive register edges see the taken state, and no frame start has applied the set in between, so with the synchronizers resolving on time this happens exactly when m is 2 or more in release 1.3, and 1 or more in releases 1.0 to 1.2. A synchronizer that resolves one edge late can lose the first of those edges or add the one after the reset, so in release 1.3 m of 3 or more always gives the early acknowledge, m of 0 never does, and m of 1 or 2 can give either. An early ``reg_ack`` can be sampled while ``core_in_reset`` reads 1 and ``commit_pending`` reads 0. Otherwise ``reg_ack`` follows the resend, after ``core_in_reset`` has fallen. In either order the core receives the committed set again after the reset, and every frame from the first one after the flush is rendered with it.
+**Core reset after a COMMIT.** A core reset can reach the core after it has taken a COMMIT's set and before the port has raised ``reg_ack``, and the register side learns of the reset only through its synchronizers. The COMMIT is therefore judged by the core's take. Let c be the core edge of the take, the third core edge after the edge at which the port sent the set, and let m be the number of rising ``reg_clk`` edges after c and before core edge j + 2 of the reset. The port raises ``reg_ack`` before the resend when two successive register edges see the taken state, and no frame start has applied the set in between, so with the synchronizers resolving on time this happens exactly when m is 2 or more from release 1.3, and 1 or more in releases 1.0 to 1.2. A synchronizer that resolves one edge late can lose the first of those edges or add the one after the reset, so from release 1.3 m of 3 or more always gives the early acknowledge, m of 0 never does, and m of 1 or 2 can give either. An early ``reg_ack`` can be sampled while ``core_in_reset`` reads 1 and ``commit_pending`` reads 0. Otherwise ``reg_ack`` follows the resend, after ``core_in_reset`` has fallen. In either order the core receives the committed set again after the reset, and every frame from the first one after the flush is rendered with it.
 
 **Invariant.** With both clocks running, no reset asserted and no COMMIT in progress, the core's set (its pending set while ``pending_valid`` is high) equals the transfer register within 16 register edges and 4 core edges after the later of the last reset's end and the last COMMIT's edge n, bounds that allow one late synchronizer cycle on each crossing. The transfer register holds the last committed set, or the register reset values if a register reset judged joint came after that COMMIT. Every ``reg_ack`` of a COMMIT follows a take of its set by the core.
 
@@ -542,7 +542,7 @@ The cell count and cell area of the trial synthesis are given under Lane count. 
 Speed grade 1,188 MHz
 =====================
 
-The speed grade runs the core at eight times the video reference, 1,188 MHz (841.75 ps), with the function, ports, outline and pins of release 1.3. It is implemented anew from release 1.3's source, from synthesis to GDS, in its own build folder (``make grade-TARGET``), and is signed off by the configuration ``view_renderer_1188`` with the limits in ``signoff/view_renderer_1188.limits.toml``. Releases 1.0 to 1.3 are not changed by it.
+The speed grade runs the core at eight times the video reference, 1,188 MHz (841.75 ps), with the function, ports, outline and pins of release 1.4. It is implemented anew from release 1.4's source, from synthesis to GDS, in its own build folder (``make grade-TARGET``), and is signed off by the configuration ``view_renderer_1188`` with the limits in ``signoff/view_renderer_1188.limits.toml``. Releases 1.0 to 1.4 are not changed by it.
 
 Targets
 -------
@@ -610,7 +610,7 @@ The band between the two macro rows runs from y = 86.16 to 113.64 um, and the sp
      - the middle of their registers
      - the tree builder's leaf tree of the gated registers
 
-The taps, with the column's x, the tap's place at the clock tree stage, the ungated registers under it, the other clock gates on its feed, and the mean arrival at its registers with extracted wires in the final layout of run 68 (``make grade-trunk-report``; clearance later moved the feeds of columns 5 and 7 by up to 1.4 um, and no tap):
+The table below gives each column's x and tap, with the tap's place at the clock tree stage, the ungated registers under it, the other clock gates on its feed, and the mean arrival at its registers with extracted wires in the final layout of run 76 (``make grade-trunk-report``). Clearance later moved the feeds of columns 5, 6 and 7 by up to 0.7 um, and no tap.
 
 .. list-table::
    :header-rows: 1
@@ -625,110 +625,110 @@ The taps, with the column's x, the tap's place at the clock tree stage, the unga
      - FF mean (ps)
    * - 0
      - 20.34
-     - 15.66, 82.89
-     - 171
+     - 19.39, 136.62
+     - 173
      - 9
-     - 319.1
-     - 202.5
+     - 325.4
+     - 204.9
    * - 1
      - 54.12
-     - 49.30, 93.42
-     - 42
+     - 49.63, 119.88
+     - 51
      - 1
-     - 325.5
+     - 325.1
      - 201.7
    * - 2
      - 79.37
-     - 81.32, 95.58
-     - 20
+     - 71.87, 110.97
+     - 15
      - 1
-     - 329.4
-     - 200.6
+     - 333.5
+     - 203.1
    * - 3
      - 96.31
-     - 95.58, 96.66
-     - 65
+     - 103.46, 99.09
+     - 10
      - 0
-     - 334.7
-     - 203.9
+     - 342.4
+     - 206.5
    * - 4
      - 114.67
-     - 114.21, 106.38
-     - 84
+     - 115.56, 110.70
+     - 100
      - 0
-     - 313.8
-     - 197.7
+     - 330.5
+     - 206.8
    * - 5
      - 133.03
-     - 130.41, 94.23
-     - 47
+     - 129.65, 98.82
+     - 90
      - 0
-     - 321.9
-     - 200.6
+     - 340.3
+     - 211.6
    * - 6
      - 149.96
-     - 148.93, 92.88
-     - 15
+     - 143.96, 99.09
+     - 13
      - 0
-     - 318.5
-     - 199.2
+     - 343.1
+     - 212.1
    * - 7
      - 168.32
-     - 166.86, 70.20
-     - 47
+     - 168.05, 82.08
+     - 41
      - 0
-     - 325.7
-     - 204.7
+     - 327.3
+     - 207.0
    * - 8
      - 186.68
-     - 191.54, 100.98
+     - 193.32, 100.98
      - 3
      - 0
-     - 336.6
-     - 206.5
+     - 333.7
+     - 205.6
    * - 9
      - 211.88
-     - 213.84, 91.80
-     - 16
-     - 1
-     - 341.9
-     - 208.2
+     - 211.52, 97.20
+     - 18
+     - 0
+     - 337.1
+     - 207.0
    * - 10
      - 238.51
-     - 246.40, 61.83
-     - 27
-     - 1
-     - 328.6
-     - 201.4
+     - 244.78, 99.09
+     - 97
+     - 2
+     - 334.8
+     - 203.6
    * - 11
      - 265.13
-     - 261.25, 85.59
-     - 132
-     - 0
-     - 325.0
-     - 201.8
+     - 263.20, 77.76
+     - 63
+     - 1
+     - 331.6
+     - 204.3
    * - 12
      - 298.99
-     - 306.83, 106.38
-     - 363
-     - 3
-     - 317.4
-     - 198.6
+     - 302.18, 111.78
+     - 358
+     - 2
+     - 332.2
+     - 206.9
 
-The gates of the eight lanes, of the gather window and of the gather words hang on the half drivers, one level ahead of the others, because their branches of 836 to 1,920 registers need the deepest leaf trees. Every branch, a tap's or a clock gate's, is then balanced at SS: a branch whose registers arrive on average earlier than the latest branch gets BUFx2 delay cells in front of its root, beside it and clear of the supply straps, until it is within 8 ps. In the final layout of run 68 this took 121 delay cells. Only the spine's own cells, the centre, the half drivers and the feeds, take the rows within 0.6 um of the spine; a tap, clock gate or delay cell whose planned place falls there goes to the nearest row outside, because the spine's wide M6 wires cover the tracks above the pins below them, and the router would reach such a pin on M5 and below (run 67). The SRAM clock pins hang on a buffer of their own, fed from the net of the nearest leaf buffer of a column tap, so each SRAM is clocked with the registers around it. The port registers of the panel stream are leaves of the east column's tap like any other register, so they sit at the balanced level.
+The gates of the eight lanes, of the gather window and of the gather words hang on the half drivers, one level ahead of the others, because their branches of 836 to 1,920 registers need the deepest leaf trees. Every branch, a tap's or a clock gate's, is then balanced at SS: a branch whose registers arrive on average earlier than the latest branch gets BUFx2 delay cells in front of its root, beside it and clear of the supply straps, until it is within 8 ps. In the final layout of run 76 this took 143 delay cells. Only the spine's own cells, the centre, the half drivers and the feeds, take the rows within 0.6 um of the spine. Every other cell on a trunk net whose place falls there, whether a tap, a clock gate, a delay cell or a buffer of the tree builder, goes to the nearest row outside, because the spine's wide M6 wires cover the tracks above the pins below them, and the router would reach such a pin on M5 and below (run 67). The SRAM clock pins hang on a buffer of their own, fed from the net of the nearest leaf buffer of a column tap, so each SRAM is clocked with the registers around it. The port registers of the panel stream are leaves of the east column's tap like any other register, so they sit at the balanced level.
 
-The arrivals at the trunk's levels and at the registers, with extracted wires in the final layout of run 68, as ``make grade-trunk-report`` gives them (the mean of early and late arrival), are:
+The arrivals at the trunk's levels and at the registers, with extracted wires in the final layout of run 76, as ``make grade-trunk-report`` gives them (the mean of early and late arrival), are:
 
 =======================================  ======================  ======================
 Point                                    SS (ps)                 FF (ps)
 =======================================  ======================  ======================
 root output                              27                      15
-centre output                            87                      59
-half driver outputs                      128 to 132              84 to 85
-feed outputs                             158 to 180              102 to 118
-tap inputs, after delay cells            214 to 295              137 to 182
-branch means, 39 branches                314 to 342              193 to 210
-12,308 registers under the branches      309 to 348, mean 328    190 to 217, mean 204
+centre output                            86                      58
+half driver outputs                      127 to 132              83 to 85
+feed outputs                             160 to 178              103 to 119
+tap inputs, after delay cells            225 to 302              145 to 185
+branch means, 39 branches                320 to 348              202 to 216
+12,308 registers under the branches      317 to 350, mean 335    200 to 220, mean 208
 =======================================  ======================  ======================
 
-The root and the centre driver, 87 ps at SS, are shared by every pair of registers, the half driver by every pair in one half (up to 132 ps), and a feed by every pair in one column (158 to 180 ps). A path inside one branch shares the tree down to the leaf level. The 5% derates cost 10% of the clock path that launch and capture do not share. On the 1,000 worst core paths at the clock tree stage, the tree gave 30.1 ps of reconvergence credit on average against 27.2 ps for the released tree, and the clock cost those paths 25.1 ps on average, late launch and early capture less the credit, against 23.2 ps for the released tree (run 60). The designed trunk therefore did not reduce the cost of on-chip variation. Its mean insertion is about 45 ps longer than the released tree's at that stage, which takes the extra shared part back, because the shallow branches are delayed to the depth of the lanes' gated trees. The register skew of 37.2 ps at SS and 26.2 ps at FF (the project's skew check, run 70) lies within the 80 ps limit.
+The root and the centre driver, 86 ps at SS, are shared by every pair of registers, the half driver by every pair in one half (up to 132 ps), and a feed by every pair in one column (160 to 178 ps). A path inside one branch shares the tree down to the leaf level. The 5% derates cost 10% of the clock path that launch and capture do not share. On the 1,000 worst core paths at the clock tree stage, the tree gave 30.1 ps of reconvergence credit on average against 27.2 ps for the released tree, and the clock cost those paths 25.1 ps on average, late launch and early capture less the credit, against 23.2 ps for the released tree (run 60). The designed trunk therefore did not reduce the cost of on-chip variation. Its mean insertion is about 45 ps longer than the released tree's at that stage, which takes the extra shared part back, because the shallow branches are delayed to the depth of the lanes' gated trees. On the layout of run 68 the register skew was 37.2 ps at SS and 26.2 ps at FF (the project's skew check, run 70), within the 80 ps limit. The check has not yet been run on the layout of run 76.
