@@ -124,17 +124,13 @@ reason = "outside reset pin, synchronized by two flops in the register domain"
 # The patch changes gray_count_sync alone, so the draw is kept to it and to register_port and the top
 # that enclose it. A kept module takes everything inside it out of the draw, so the enclosing modules
 # are not kept. The other modules under the top and under register_port are frozen, and with them
-# the modules inside them.
+# the modules inside them. Every clock gate lies inside a frozen module, so clock_gate is not named.
 [[mutants.keep]]
 module = "sync_bit"
 reason = "released and frozen"
 
 [[mutants.keep]]
 module = "reset_sync"
-reason = "released and frozen"
-
-[[mutants.keep]]
-module = "clock_gate"
 reason = "released and frozen"
 
 [[mutants.keep]]
