@@ -15,20 +15,20 @@ view_renderer,synth_cells,50054
 view_renderer,timed_endpoints,56313
 view_renderer,wire_length_um,506775
 view_renderer_1188,bench_line_cycles,7705
-view_renderer_1188,cell_area_um2,9574.51
+view_renderer_1188,cell_area_um2,9519.27
 view_renderer_1188,core_area_um2,61139.9
 view_renderer_1188,die_area_um2,63872.1
 view_renderer_1188,die_aspect_ratio,1.6
 view_renderer_1188,excepted_endpoints,1540
 view_renderer_1188,exceptions,38
-view_renderer_1188,hold_slack_ns,0.008098
+view_renderer_1188,hold_slack_ns,0.00742
 view_renderer_1188,max_delays_ns,37.5757
 view_renderer_1188,period_ns,0.84175
-view_renderer_1188,power_mw,81.6118
-view_renderer_1188,setup_slack_ns,0.040511
-view_renderer_1188,synth_cells,50312
-view_renderer_1188,timed_endpoints,56413
-view_renderer_1188,wire_length_um,515675
+view_renderer_1188,power_mw,81.4984
+view_renderer_1188,setup_slack_ns,0.058985
+view_renderer_1188,synth_cells,50174
+view_renderer_1188,timed_endpoints,56541
+view_renderer_1188,wire_length_um,516129
 view_renderer_1_2,bench_line_cycles,7704
 view_renderer_1_2,cell_area_um2,9359.31
 view_renderer_1_2,core_area_um2,61139.9
@@ -59,6 +59,21 @@ view_renderer_1_3,setup_slack_ns,0.023917
 view_renderer_1_3,synth_cells,50156
 view_renderer_1_3,timed_endpoints,56413
 view_renderer_1_3,wire_length_um,508799
+view_renderer_1_4,bench_line_cycles,7704
+view_renderer_1_4,cell_area_um2,9383.1
+view_renderer_1_4,core_area_um2,61139.9
+view_renderer_1_4,die_area_um2,63872.1
+view_renderer_1_4,die_aspect_ratio,1.6
+view_renderer_1_4,excepted_endpoints,1540
+view_renderer_1_4,exceptions,38
+view_renderer_1_4,hold_slack_ns,0.004178
+view_renderer_1_4,max_delays_ns,37.696
+view_renderer_1_4,period_ns,0.962
+view_renderer_1_4,power_mw,70.9538
+view_renderer_1_4,setup_slack_ns,0.023917
+view_renderer_1_4,synth_cells,50265
+view_renderer_1_4,timed_endpoints,56541
+view_renderer_1_4,wire_length_um,509998
 view_renderer_eco,bench_line_cycles,7704
 view_renderer_eco,cell_area_um2,9354.54
 view_renderer_eco,core_area_um2,61139.9
