@@ -324,3 +324,23 @@ The plan for the speed grade (release 1.3's function at 1,188 MHz, implemented a
      - minor
      - Fixed. The scaled powers are rounded up, which is on the safe side.
      - none needed
+
+Release 1.4
+-----------
+
+The frame count crossing was simulated with a delay on each Gray bit, set inside the one core period that the constraints give every ``core_clk`` to ``reg_clk`` path, and with a core reset swept across the register period. The finding is a fault of releases 1.0 to 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - A core reset clears the Gray frame count on one core edge. With the bits of a count of 5 (Gray 0111) reaching their synchronizers on either side of a register edge, FRAME_COUNT reads 5, 2 and 0 on successive edges, and ``core_in_reset`` still reads 0 at the read of 2. Skew alone, or one first stage resolving an edge late, does it.
+     - serious
+     - Fixed in release 1.4. The register side takes the synchronized count only where two successive register edges see it the same, at the cost of one register edge of latency.
+     - the frame count bench, which fails release 1.3's crossing with mixed values at both core periods and passes release 1.4's (run 81), and its probe in CI
