@@ -314,7 +314,7 @@ The speed grade is a second implementation of release 1.4, with its function, po
      - a trunk designed from the floorplan, with the tree builder's leaf trees under its taps (*View renderer specification*, section "Core clock trunk")
    * - ``core_clk`` insertion delay to the mean of its registers
      - 284 ps at SS (release 1.0, run 24)
-     - 335 ps at SS and 208 ps at FF, with extracted wires (run 76)
+     - 335 ps at SS and 208 ps at FF, with extracted wires (run 78)
    * - scan chains
      - chains 0 to 13 on ``core_clk`` with 878 to 884 flops
      - chains 0 to 13 on ``core_clk`` with 879 flops, but chains 6 and 13 with 880, and chains 14 (397 flops) and 15 (387 flops) as in release 1.4

@@ -94,7 +94,7 @@ A frame of R rows gives 2R panel lines. A frame that ends with a frame start is 
 
 Short rows in direct succession are a limit of the input stage. A short row is padded to 1,920 pixels in core cycles that the following row leaves free. While every row with its blanking lasts at least 35 video clocks, no pixel is lost. If a short row is followed by a row that lasts fewer than 35 video clocks with its blanking, the input stage can stop reading the FIFO until the padding is done, and pixels that arrive while the FIFO is full are lost. Release 1.0 loses them without status. From release 1.1 such a loss sets the STATUS bit ``input_overflow``, given under Status and frame count. The bound is derived in *View renderer specification*, section "Input stage".
 
-Rows of fewer than 1,920 pixels are not dropped as overruns while each row, blanking included, lasts at least 1,134 video clocks and ``panel_ready`` stays high. A shorter row can make the row after next find its color entry still held. This bound is derived in *View renderer specification*, section "Row timing and budgets".
+Rows of fewer than 1,920 pixels are not dropped as overruns while each row, blanking included, lasts at least 1,134 video clocks, or 1,135 in a block built with two lanes, and ``panel_ready`` stays high. A shorter row can make the row after next find its color entry still held, or with two lanes its depth buffer. This bound is derived in *View renderer specification*, section "Row timing and budgets".
 
 
 Panel stream
@@ -204,7 +204,7 @@ The transfer register has no reset value of its own, because a register reset al
      - ``panel_ready`` is used from edge k + 2. The first pixel after the reset is pixel 0 of line 0 of a frame, with ``panel_frame_start``, after the flush and a frame start.
    * - video
      - A pixel sampled at edge j or earlier can still reach the core and complete a row of the aborted frame, and a panel line that waits for that row can then still be emitted. Pixels from edge j + 1 on are ignored.
-     - Edge k + 9 from release 1.2 while ``core_clk`` runs and the core is out of reset. The write side raises its flush request at edge k + 2, sees the core's acknowledge high at edge k + 4 and low again at edge k + 7, and ends its flush at edge k + 8. With the core in reset or its clock stopped, the first edge after the write side has seen the core's acknowledge rise and fall again and no longer sees the core's flushing level. In releases 1.0 and 1.1 the edge is k + 5, because the core acknowledges the request during the reset. Rendering starts with the first frame start that finds its color entry and depth buffer free. With ``panel_ready`` high every frame start sampled 7,711 core cycles or more after edge j does (later while ``panel_ready`` is low), and an earlier one that the port accepts can be dropped as an overrun. The bound is derived in *View renderer specification*, section "Frames and rows".
+     - Edge k + 9 from release 1.2 while ``core_clk`` runs and the core is out of reset. The write side raises its flush request at edge k + 2, sees the core's acknowledge high at edge k + 4 and low again at edge k + 7, and ends its flush at edge k + 8. With the core in reset or its clock stopped, the first edge after the write side has seen the core's acknowledge rise and fall again and no longer sees the core's flushing level. In releases 1.0 and 1.1 the edge is k + 5, because the core acknowledges the request during the reset. Rendering starts with the first frame start that finds its color entry and depth buffer free. With ``panel_ready`` high every frame start sampled 7,711 core cycles or more after edge j does, or 7,955 in a block built with two lanes (later while ``panel_ready`` is low), and an earlier one that the port accepts can be dropped as an overrun. The bound is derived in *View renderer specification*, section "Frames and rows".
 
 Each reset also reaches the other ports:
 

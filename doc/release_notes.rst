@@ -2,32 +2,69 @@
 View renderer release notes
 ===========================
 
-Release 1.0 is the layout built from the frozen RTL. Every later release is a functional ECO on the routed database of the one before, so the pins, pin order, outline, clock trees and the place of every released cell are the same in all four, and a chip can take release 1.3 in the place of any earlier one. The RTL change of each ECO is a patch (eco/release_1_1.patch, eco/release_1_2.patch and eco/release_1_3.patch), which make applies in turn to a copy, so the frozen RTL, flow and sign-off configuration still build release 1.0. Run numbers refer to the run table, *Runs*.
+Release 1.0 is the layout built from the frozen RTL. Every later release is a functional ECO on the routed database of the one before, so the pins, pin order, outline, clock trees and the place of every released cell are the same in all five, and a chip can take release 1.4 in the place of any earlier one. The RTL change of each ECO is a patch (eco/release_1_1.patch to eco/release_1_4.patch), which make applies in turn to a copy, so the frozen RTL, flow and sign-off configuration still build release 1.0. Run numbers refer to the run table, *Runs*.
 
-Speed grade 1,188 MHz
-=====================
+Release 1.4
+===========
 
-The speed grade is release 1.3's function at 1,188 MHz (841.75 ps, eight times the video reference), laid out anew from synthesis to GDS in release 1.3's outline and pins. It is not an ECO, so its cells, clock trees and routes differ from release 1.3's, and its database, views and configuration (``view_renderer_1188``) are its own. Releases 1.0 to 1.3 keep their layouts, flows and configurations; only their time-outs were raised.
+Changes
+-------
 
-Changes against release 1.3
----------------------------
+* The frame count crossing (*View renderer specification*, section "Clocks"). The register side takes the synchronized Gray frame count only at an edge where it reads the same as at the edge before, and holds the count that it last took otherwise. A FRAME_COUNT read across a core reset returns the count before the reset or 0, and a read sampled at the fifth ``reg_clk`` edge after the frame_done report, or later, returns a new count (*View renderer interface*, section "Status and frame count"). The count reaches a read one register edge later than in release 1.3.
+* In the ECO's layout, 32 scan flops and 166 gates were added beside the frame count's synchronizers, and the 89 gates of the old read cones of ``reg_rdata[0]`` to ``reg_rdata[15]`` were removed. 406 nets were routed again and nothing was moved (the stage's count). The new flops join the ``reg_clk`` leaf net of the synchronizers, which grows from 21 to 53 sinks, and chain 15, which grows from 355 to 387 flops.
+* ``make views`` builds the hand-off views from release 1.4's database, and ``make views-1.3`` builds release 1.3's.
 
-* ``core_clk`` at 841.75 ps, and every bound of one core period at 841.75 ps; ``video_clk``, ``reg_clk`` and the port budgets stay as released (*View renderer specification*, section "Speed grade 1,188 MHz").
-* A core clock trunk designed from the floorplan: root, centre, half drivers and feeds on the spine between the macro rows, a tap in each of 13 columns, clock gates at the middle of their registers, and branches balanced by 121 delay cells; the tree builder builds only the leaf levels (section "Core clock trunk").
-* Synthesis at the new period with SLVT allowed, the flow's scan port budget at 20% of the period, the ECO's hold target at 1 ps, and a second clearance pass.
-* The RTL is release 1.3's; no port cycle count moves.
+Reasons
+-------
+
+A core reset clears the Gray count on one core edge, so every set bit changes at once. Each bit crosses through its own synchronizer, and the constraints allow each ``core_clk`` to ``reg_clk`` path up to one core period, so the bits can reach the register side one edge apart, as they can when one synchronizer resolves late. A read at the edge between could return neither the old count nor 0, for example 5, 2 and 0 after a reset from 5. The Gray code protects the increments only. The register port bench accepts such a mixture across a core reset, and the zero-delay benches move every bit on one edge, so no bench had shown it. The frame count bench (``make check-frame-count``) gives each Gray bit its own delay within one core period and a late first stage, and sweeps core resets and increments across the register period. It fails release 1.3's crossing with mixed values and passes release 1.4's (*Release 1.4 ECO*).
 
 Results
 -------
 
-``signoff run signoff/view_renderer_1188.toml --record`` gave SIGNOFF PASS with 28 checks passed (run 69), and the README's results table for the grade gives the main figures. Setup slack at SS is +40.5 ps and hold slack at FF +8.1 ps; cells and taps take 9,804.1 um2 of the cap of 9,856 um2 (run 68). Release runs are recorded in runs/release.rst.
+``signoff run signoff/view_renderer_1_4.toml --record`` passed 28 checks and wrote the record (run 80), and failed the mutation check on one item of its own configuration: the keep list named ``clock_gate``, whose every instance lies inside a module that the draw already freezes. The draw caught 27 of 30 mutants and 16 of 20 in control logic, above the bars. The keep entry has since left the configuration. The main figures are in the README's results table. Setup slack at SS is +23.9 ps, as in release 1.3, and hold slack at FF +4.2 ps against +5.8 ps. The ECO added 198 cells, removed 89, moved none and rerouted 495 nets by sign-off's count, against bounds of 198, exactly 89, 0 and 792, and the frozen check found nothing changed beyond the 89 removed cells and the 32 new sinks (run 80). The power at the workload is 71.0 mW at TT and the IR drop 0.535%, both estimates as for release 1.3 (run 80).
+
+The frame count bench passes on release 1.4's crossing at both core periods and fails on release 1.3's with mixed values, and every other own check passes, the views among them (run 81).
+
+Erratum of releases 1.0 to 1.3
+------------------------------
+
+A FRAME_COUNT read in the first register cycles after a core reset can return a value that is neither the count before the reset nor 0. *View renderer integration*, section "Resets", gives the workaround.
+
+Limits of the release 1.4 checks
+--------------------------------
+
+* The frame count bench drives the crossing alone, with its own model of the bits' delays and of a late first stage. It takes a late stage as a change moved past one edge, never as an unknown value, and its failures on release 1.3 all lie in the last core period before a register edge, so a much coarser phase step could miss them.
+* The register port bench, which is locked, holds a FRAME_COUNT read at edge n to the count that stood at the synchronizer inputs at edge n - 2, the latency of releases 1.0 to 1.3. Release 1.4 takes a count one edge later, which the interface allows, so its count check fails in 20 to 30 of 4,215 cases of each seed and period and in 4 of 16 power-ups from random start values (run 81). Every failing read returns the count before the latest increment, or a count where the bench expects the 0 of a core reset. tb/pending lists the count check of release 1.4, and no other check of that bench fails.
+* The edit copies the read cones of the 16 low read-data bits whole, because their change shows only at the FRAME_COUNT address, which random values miss, and no move of released nets mends it under the exact check.
+* The mutant draw of release 1.4 is kept to ``gray_count_sync``, ``register_port`` and the top. A mutant that drops the agreement of two edges shows only with skewed bits, which the zero-delay benches of the sign-off command do not model, so such a mutant survives there and only the frame count bench catches it.
+* The limits of the release 1.3 checks below hold for release 1.4 too.
+
+Speed grade 1,188 MHz
+=====================
+
+The speed grade is release 1.4's function at 1,188 MHz (841.75 ps, eight times the video reference), laid out anew from synthesis to GDS in the released outline and pins. It is not an ECO, so its cells, clock trees and routes differ from the releases', and its database, views and configuration (``view_renderer_1188``) are its own. It was first built from release 1.3's source (runs 55 to 72) and is now built from release 1.4's, which carries the frame count fix (runs 76 to 82). Releases 1.0 to 1.4 keep their layouts, flows and configurations.
+
+Changes against release 1.4
+---------------------------
+
+* ``core_clk`` at 841.75 ps, and every bound of one core period at 841.75 ps; ``video_clk``, ``reg_clk`` and the port budgets stay as released (*View renderer specification*, section "Speed grade 1,188 MHz").
+* A core clock trunk designed from the floorplan: root, centre, half drivers and feeds on the spine between the macro rows, a tap in each of 13 columns, clock gates at the middle of their registers, and branches balanced by 143 delay cells; the tree builder builds only the leaf levels (section "Core clock trunk").
+* Synthesis at the new period with SLVT allowed, the flow's scan port budget at 20% of the period, the ECO's hold target at 1 ps, every tree cell but the spine's own kept 0.6 um from the spine, and three clearance passes.
+* The RTL is release 1.4's; no port cycle count moves.
+
+Results
+-------
+
+``signoff run signoff/view_renderer_1188.toml --record`` gave SIGNOFF PASS with 28 checks passed on the layout from release 1.4's source (run 79), and the README's results table for the grade gives the main figures. Setup slack at SS is +59.0 ps and hold slack at FF +7.4 ps, and cells and taps take 9,748.9 um2 of the cap of 9,856 um2 (run 78). Release runs are recorded in runs/release.rst.
 
 Limits of the grade's checks
 ----------------------------
 
 * The designed trunk gave 30.1 ps of reconvergence credit on the 1,000 worst core paths at the clock tree stage against 27.2 ps for the released tree, but its clock cost those paths 25.1 ps against 23.2 ps (run 60), because its mean insertion is about 45 ps longer.
-* One control mutant of the grade's draw survives (run 69). By reading of the RTL it loads a lane's shift setting one cycle later with the same value; this was not proved, and the locked bench has no test for it.
-* The four-state power-up runs on the grade's routed netlist have no delays and model the LVT and SLVT cells by their RVT twins, as for release 1.3.
+* One control mutant of the grade's draw survives (runs 69 and 79). By reading of the RTL it loads a lane's shift setting one cycle later with the same value; this was not proved, and the locked bench has no test for it. In run 79 a mutant that inverts a bit of the held frame count in the crossing of release 1.4 survives too; it shows only in the edge after a change of the count, which the frame count bench samples and the sign-off benches do not (*Release 1.4 ECO*).
+* The four-state power-up runs on the grade's routed netlist have no delays and model the LVT and SLVT cells by their RVT twins, as for the releases.
+* The clearance passes can each leave a new trunk piece beside a pin of a net that they routed again, and three passes were enough for the layout of run 78. A change of the layout may need another pass, which the manufacturability report would show.
 
 Release 1.3
 ===========

@@ -251,7 +251,9 @@ With eight lanes the warp takes about 1,940 cycles and the gather 2 x 3,840 = 7,
 
 The video input cannot be held back, so a row that finds its resources held is dropped, as given under Frames and rows. Each disparity macro is read 240 times per row pair (120 words on each of two panel lines), one cycle in 32 while the gather runs, and a lane writes one word per 16 pixels on average, so the write queues do not slow the warp. Any horizontal blanking, including none, keeps within these budgets, because a row cannot arrive in fewer than 1,920 x 7 = 13,440 core cycles.
 
-Rows of fewer than 1,920 pixels can arrive faster, and a short row is complete only when its padding is done. A row of one pixel needs the most, 239 words written after the next row has started, and the gather of the row before it can then start 242 core cycles after that start. With ``panel_ready`` high this gather releases its color entry 7,690 cycles after its start, 7,680 for the pixels and 10 for the start and the pipeline. The row after next needs that entry, and the row sequencer checks it one cycle after the release at the earliest, so each row must last at least 242 + 7,690 + 1 = 7,933 core cycles, blanking included, which is 1,134 video clocks at seven core cycles each. The warps, about 1,940 cycles with eight lanes, need less, and so does a frame's last row, whose gather follows that of the row before it and whose entry is needed only two rows later. At 841.75 ps a video clock holds eight core cycles, and the same row period leaves a wide margin.
+Rows of fewer than 1,920 pixels can arrive faster, and a short row is complete only when its padding is done. A row of one pixel needs the most, 239 words written after the next row has started, and the pixels of that next row can take the write port for four more words in the meantime. The row is then complete 245 core cycles after that start, and the gather of the row before it and the row's own warp start one cycle later. With ``panel_ready`` high this gather releases its color entry 7,690 cycles after its start, 7,680 for the pixels and 10 for the start and the pipeline. The row after next needs that entry, and the row sequencer checks it one cycle after the release at the earliest, so each row must last at least 246 + 7,690 + 1 = 7,937 core cycles, blanking included, which is 1,134 video clocks at seven core cycles each. A frame's last row needs less, because its gather follows that of the row before it and its entry is needed only two rows later. The row after next also needs the padded row's depth buffer, which is free one cycle after its warp, and with four or eight lanes the warp needs less too.
+
+With two lanes the warp sets the row period. It takes 7,692 cycles while no lane holds. A lane holds for one cycle when a pixel completes two disparity words, which depth edges can cause at most once in 32 pixels of a view, and when a view ends in an incomplete word. This happens at most 60 times in a view, so the warp of a full row, four views to a lane, can take up to 4 x 60 = 240 cycles more. Each further word that a short row's pixels fill shortens its padding by one cycle, which offsets most of these holds. The worst is a row of 25 pixels whose lanes hold twice in every view, which is padded for 3 cycles less and warped for 8 more than a row of one pixel. Each row must therefore last at least 246 + 7,692 + 5 + 1 = 7,944 core cycles, which is 1,135 video clocks. At 841.75 ps a video clock holds eight core cycles, and the same row periods leave a wide margin.
 
 The testbench's workload run measures the largest number of core cycles that any row took in the warp or in the gather and prints it as ``FIGURE line_cycles``. It must not exceed 15,400. The sign-off command's bench check reports it as ``bench_line_cycles``, 7,704 cycles on the current RTL, which is the gather of a row pair.
 
@@ -271,7 +273,9 @@ When a row's first pixel finds its color entry or depth buffer still held, the w
 
 A flush requested by the video side aborts the frame in progress in the same way, with no overrun event. A frame is in progress from its frame start until the next one, so a flush aborts it even when all 1,080 rows of that frame have been received. The rows not yet rendered are then lost, and the frame-aborted event is raised even when the whole frame has already been emitted and counted. A flush with no frame in progress, before the first frame start after a reset or after an overrun has aborted the frame, raises no event.
 
-With ``core_clk`` running, eight lanes and ``panel_ready`` high, a frame start is accepted from 7,711 core cycles after edge j of a video reset. The write side raises its flushing level at video edge j + 2, and the row sequencer aborts the frame at the third core edge after it, at most 17 core cycles after edge j at 962 ps and 19 at 841.75 ps, or one more if the synchronizer resolves late. A gather of the aborted frame ends with its line, but a gather of an earlier frame runs whole. If it started in the cycle before the abort, the rows are released 7,691 cycles after its start, 7,680 for its pixels and 11 for its start, its pipeline and the release, and a frame start is accepted from the next cycle, 20 - 1 + 7,691 + 1 = 7,711 core cycles after edge j. A row of the earlier frame whose padding ends after the abort is warped only after the release, and its depth buffer is free about 1,940 cycles later, well within that bound.
+With ``core_clk`` running and ``panel_ready`` high, a frame start is accepted from 7,711 core cycles after edge j of a video reset with four or eight lanes, and from 7,955 with two. The write side raises its flushing level at video edge j + 2, and the row sequencer aborts the frame at the third core edge after it, at most 17 core cycles after edge j at 962 ps and 19 at 841.75 ps, or one more if the synchronizer resolves late. A gather of the aborted frame ends with its line, but a gather of an earlier frame runs whole. If it started in the cycle before the abort, the rows are released 7,691 cycles after its start, 7,680 for its pixels and 11 for its start, its pipeline and the release, and a frame start is accepted from the next cycle, 20 - 1 + 7,691 + 1 = 7,711 core cycles after edge j. A warp in progress also runs whole. With two lanes one that started in the cycle before the abort ends at most 7,692 + 240 = 7,932 cycles after its start, with the holds given under Row timing and budgets. The rows are released in the next cycle, and a frame start is accepted from 20 - 1 + 7,932 + 2 = 7,953 core cycles after edge j.
+
+A row of the earlier frame whose padding ends after the abort is warped only after the release, and the next frame start can need its depth buffer. The frame start that closed the row reaches the row sequencer at most 12 core cycles after edge j at 962 ps and 13 at 841.75 ps, or one more if the synchronizer resolves late. A row of one pixel is then padded for 241 cycles, the release and the warp start take 2 more, and the depth buffer is free one cycle after the warp. With two lanes this gives 14 + 241 + 2 + 7,692 + 5 + 1 = 7,955 core cycles after edge j, where the 5 cycles are the worst short row's holds less its shorter padding, as given under Row timing and budgets. With four or eight lanes a warp takes at most 3,974 cycles, and both cases end well within that bound.
 
 A frame is done, and the frame count advances, when its last pixel has entered the panel output. An aborted frame is not counted.
 
@@ -610,7 +614,7 @@ The band between the two macro rows runs from y = 86.16 to 113.64 um, and the sp
      - the middle of their registers
      - the tree builder's leaf tree of the gated registers
 
-The table below gives each column's x and tap, with the tap's place at the clock tree stage, the ungated registers under it, the other clock gates on its feed, and the mean arrival at its registers with extracted wires in the final layout of run 76 (``make grade-trunk-report``). Clearance later moved the feeds of columns 5, 6 and 7 by up to 0.7 um, and no tap.
+The table below gives each column's x and tap, with the tap's place at the clock tree stage, the ungated registers under it, the other clock gates on its feed, and the mean arrival at its registers with extracted wires in the final layout of run 78 (``make grade-trunk-report``). Clearance later moved the feeds of columns 5, 6 and 7 by up to 0.7 um, and no tap.
 
 .. list-table::
    :header-rows: 1
@@ -715,9 +719,9 @@ The table below gives each column's x and tap, with the tap's place at the clock
      - 332.2
      - 206.9
 
-The gates of the eight lanes, of the gather window and of the gather words hang on the half drivers, one level ahead of the others, because their branches of 836 to 1,920 registers need the deepest leaf trees. Every branch, a tap's or a clock gate's, is then balanced at SS: a branch whose registers arrive on average earlier than the latest branch gets BUFx2 delay cells in front of its root, beside it and clear of the supply straps, until it is within 8 ps. In the final layout of run 76 this took 143 delay cells. Only the spine's own cells, the centre, the half drivers and the feeds, take the rows within 0.6 um of the spine. Every other cell on a trunk net whose place falls there, whether a tap, a clock gate, a delay cell or a buffer of the tree builder, goes to the nearest row outside, because the spine's wide M6 wires cover the tracks above the pins below them, and the router would reach such a pin on M5 and below (run 67). The SRAM clock pins hang on a buffer of their own, fed from the net of the nearest leaf buffer of a column tap, so each SRAM is clocked with the registers around it. The port registers of the panel stream are leaves of the east column's tap like any other register, so they sit at the balanced level.
+The gates of the eight lanes, of the gather window and of the gather words hang on the half drivers, one level ahead of the others, because their branches of 836 to 1,920 registers need the deepest leaf trees. Every branch, a tap's or a clock gate's, is then balanced at SS: a branch whose registers arrive on average earlier than the latest branch gets BUFx2 delay cells in front of its root, beside it and clear of the supply straps, until it is within 8 ps. In the final layout of run 78 this took 143 delay cells. Only the spine's own cells, the centre, the half drivers and the feeds, take the rows within 0.6 um of the spine. Every other cell on a trunk net whose place falls there, whether a tap, a clock gate, a delay cell or a buffer of the tree builder, goes to the nearest row outside, because the spine's wide M6 wires cover the tracks above the pins below them, and the router would reach such a pin on M5 and below (run 67). The SRAM clock pins hang on a buffer of their own, fed from the net of the nearest leaf buffer of a column tap, so each SRAM is clocked with the registers around it. The port registers of the panel stream are leaves of the east column's tap like any other register, so they sit at the balanced level.
 
-The arrivals at the trunk's levels and at the registers, with extracted wires in the final layout of run 76, as ``make grade-trunk-report`` gives them (the mean of early and late arrival), are:
+The arrivals at the trunk's levels and at the registers, with extracted wires in the final layout of run 78, as ``make grade-trunk-report`` gives them (the mean of early and late arrival), are:
 
 =======================================  ======================  ======================
 Point                                    SS (ps)                 FF (ps)
@@ -731,4 +735,4 @@ branch means, 39 branches                320 to 348              202 to 216
 12,308 registers under the branches      317 to 350, mean 335    200 to 220, mean 208
 =======================================  ======================  ======================
 
-The root and the centre driver, 86 ps at SS, are shared by every pair of registers, the half driver by every pair in one half (up to 132 ps), and a feed by every pair in one column (160 to 178 ps). A path inside one branch shares the tree down to the leaf level. The 5% derates cost 10% of the clock path that launch and capture do not share. On the 1,000 worst core paths at the clock tree stage, the tree gave 30.1 ps of reconvergence credit on average against 27.2 ps for the released tree, and the clock cost those paths 25.1 ps on average, late launch and early capture less the credit, against 23.2 ps for the released tree (run 60). The designed trunk therefore did not reduce the cost of on-chip variation. Its mean insertion is about 45 ps longer than the released tree's at that stage, which takes the extra shared part back, because the shallow branches are delayed to the depth of the lanes' gated trees. On the layout of run 68 the register skew was 37.2 ps at SS and 26.2 ps at FF (the project's skew check, run 70), within the 80 ps limit. The check has not yet been run on the layout of run 76.
+The root and the centre driver, 86 ps at SS, are shared by every pair of registers, the half driver by every pair in one half (up to 132 ps), and a feed by every pair in one column (160 to 178 ps). A path inside one branch shares the tree down to the leaf level. The 5% derates cost 10% of the clock path that launch and capture do not share. On the 1,000 worst core paths at the clock tree stage, the tree gave 30.1 ps of reconvergence credit on average against 27.2 ps for the released tree, and the clock cost those paths 25.1 ps on average, late launch and early capture less the credit, against 23.2 ps for the released tree (run 60). The designed trunk therefore did not reduce the cost of on-chip variation. Its mean insertion is about 45 ps longer than the released tree's at that stage, which takes the extra shared part back, because the shallow branches are delayed to the depth of the lanes' gated trees. The register skew is 28.0 ps at SS and 15.6 ps at FF on the layout of run 78 (the project's skew check, run 82), within the 80 ps limit.

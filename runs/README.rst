@@ -746,6 +746,96 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - n/a
      - n/a
      - release.rst
+   * - 74
+     - make eco13-final from the RTL on a new machine, releases 1.0 to 1.3; four DEFs equal those of run 72
+     - f5b8bc8
+     - +17.6 (1.3)
+     - 0
+     - +6.8 (1.3)
+     - 0
+     - 0
+     - 9,364.7 (1.3)
+     - release.rst
+   * - 75
+     - release 1.4 ECO on release 1.3's database: 198 cells added, 89 removed, none moved; final
+     - dfe3bdf
+     - +17.6
+     - 0
+     - +3.9
+     - 0
+     - 0
+     - 9,383.1
+     - eco_1_4.rst
+   * - 76
+     - grade from release 1.4's source, from synthesis; two clearance passes leave one trunk net off M6 and M7
+     - see record
+     - +54.6
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 9,467.9
+     - grade_1188.rst
+   * - 77
+     - grade: the tree builder's cells kept off the spine; two passes leave one trunk net off M6 and M7
+     - see record
+     - +56.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 9,519.3
+     - grade_1188.rst
+   * - 78
+     - grade: third clearance pass; final, manufacturability report clean
+     - b1da2cb
+     - +56.4
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 9,519.3
+     - grade_1188.rst
+   * - 79
+     - grade sign-off with --record: SIGNOFF PASS, 28 checks
+     - b1da2cb
+     - +59.0 (sign-off)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0
+     - 9,519.3
+     - grade_1188.rst
+   * - 80
+     - release 1.4 sign-off with --record: SIGNOFF FAIL, 28 checks passed; the mutation check failed its keep entry for clock_gate, which matched no instance
+     - dfe3bdf
+     - +23.9 (sign-off)
+     - 0
+     - +4.2 (sign-off)
+     - 0
+     - 0
+     - 9,383.1
+     - eco_1_4.rst
+   * - 81
+     - release 1.4 own checks, views and pictures; register port bench OPEN for release 1.4's listed count check
+     - dfe3bdf
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - eco_1_4.rst
+   * - 82
+     - grade own checks, views, pictures and trunk arrival report; register port bench OPEN as in run 81
+     - b1da2cb
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - grade_1188.rst
 
 Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept. Runs 12 to 15 rebuilt the layout from synthesis on the fixed outline, after the core-reset fix of the second review; run 15 judged the layout of run 14. Runs 16 to 22 moved to the widened die and closed the clock-trunk rule (trunk_closure.rst); their setup slack counts the scan ports too, which the flow's constraints leave free.
 
@@ -760,3 +850,6 @@ Runs 37 to 43 are release 1.2 (runs/eco_1_2.rst). Run 37 measured the order of t
 Runs 46 to 54 are release 1.3 (runs/eco_1_3.rst). Run 46 judged the register port alone, run 47 the benches of all four releases with the take-based window, and run 48 the four-state power-up on the routed netlists, release 1.3's from run 49. Runs 47 and 48 ran before commit 39e40a3, which added the benches' check of ``reg_rdata`` in a write's acknowledge cycle, and the own checks of run 49 repeated the register port bench, the grade's bench run and the four-state runs on release 1.3's netlist with the same results. Run 49 built the ECO on release 1.2's database and ran the own checks on it, and run 50 judged it and wrote the record that runs 51 and 53 were held to. Run 51, the first release run, and the release 1.3 configuration of run 52 ran out of time in the gate-level runs of test=reset_reg and test=reset_core while they shared the machine, and run 53 passed with every tool's time-out doubled.
 
 Runs 55 to 73 are the 1,188 MHz speed grade and its release (runs/grade_1188.rst and runs/release.rst). Run 55 rebuilt the four releases from synthesis on a new machine, and their DEFs equal those of run 52 line for line. Runs 56 to 59 ran on earlier versions of the grade's constraints and clock tree script, which were not committed and are described in the record, and runs 60 and 61 on the files of commit dc9625f. Run 62 was the grade's first complete layout, which failed sign-off's electrical check in run 63. Runs 67 and 68 ran on another new machine, on which the grade was built again from synthesis; run 68 is the grade's layout, and run 69 its sign-off record. Run 69 is listed with the commit that holds its record, e3633e8, which differs from the layout's commit 867fdf3 only in the trunk arrival report, the tool table and the record.
+
+Runs 74 to 82 are release 1.4 and the grade built from its source (runs/eco_1_4.rst and runs/grade_1188.rst). Run 74 rebuilt releases 1.0 to 1.3 from the RTL on a new machine, with the ECO scripts that release 1.4 takes over already given their name prefix and anchors, and their DEFs equal those of run 72 line for line; its figures are release 1.3's flow figures. Runs 75 and 76 to 78 ran on the files of the commits named, before those were made, and runs 76 and 77 on earlier states of the grade's clock tree script and clearance passes, which the record describes. Runs 79 to 82 ran side by side on those layouts.
+

@@ -1,7 +1,7 @@
 Speed grade 1,188 MHz
 =====================
 
-The grade implements release 1.3's source (the patched copy of ``make eco13-source``) at 841.75 ps, from synthesis to GDS, in build/grade. Runs 55 to 72 below are rows of the run table. Setup figures are at SS and hold figures at FF. Unless a row says sign-off, they come from the flow's own constraints, which time the scan ports against all three clocks, and from the flow's parasitics at the stage named (placement estimates, global routes, or extracted wires from the ECO on).
+The grade implements release 1.4's source (the patched copy of ``make eco14-source``) at 841.75 ps, from synthesis to GDS, in build/grade. Runs 55 to 72 built it from release 1.3's source, and runs 76 to 82 from release 1.4's (section "Release 1.4's source"). The runs below are rows of the run table. Setup figures are at SS and hold figures at FF. Unless a row says sign-off, they come from the flow's own constraints, which time the scan ports against all three clocks, and from the flow's parasitics at the stage named (placement estimates, global routes, or extracted wires from the ECO on).
 
 =====  ==========================================================  ==========  ==========  ================  ==========
 run    change                                                      setup (ps)  hold (ps)   core latency SS   cells and
@@ -25,6 +25,10 @@ run    change                                                      setup (ps)  h
 67     repairs at the clock tree stage keep every port buffer;      +67.8       +6.8        311 to 355 (44)   9,786.2
        rebuilt from synthesis on a new machine
 68     tree cells off the spine but the spine's own; final          +48.2       +8.3        309 to 354 (45)   9,804.1
+76     release 1.4's source, rebuilt from synthesis; two            +54.6       +8.2        320 to 353 (33)   9,697.5
+       clearance passes
+77     the tree builder's cells kept off the spine too              +56.4       +7.6        317 to 354 (37)   9,748.9
+78     third clearance pass; final                                  +56.4       +7.6        317 to 354 (37)   9,748.9
 =====  ==========================================================  ==========  ==========  ================  ==========
 
 (1) Functional paths with the functional constraints and ideal clocks; the flow's own worst path, from ``scan_en``, was at -26.2 ps. (2) Movable cells after legalization, taps not counted.
@@ -145,4 +149,61 @@ hand-off views                                  13 files, check passed
 ==============================================  ====================================================
 
 The 13 SRAM clock pins arrive at 336 to 361 ps at SS and 205 to 216 ps at FF, within the registers' range or up to 13 ps after it, which the skew check reports and does not count.
+
+Release 1.4's source
+--------------------
+
+Release 1.4 changes the frame count crossing alone (*Release 1.4 ECO*), and the grade is built from its copy, so the grade carries the fix. Runs 76 to 78 rebuilt the grade from synthesis with the flow of commit b1da2cb or the files before it. Cells and taps in the table above are the flow's standard-cell area with the 7,874 taps (229.6 um2).
+
+Run 76 kept the clock tree script as it was. The tree builder placed ``clkbuf_0_clktap_c3_net``, the buffer under column 3's tap, in the row whose top lies 0.27 um below the spine, where the spine's M6 wires leave no track above its pin. After two clearance passes its input net kept an M4 piece 0.26 um from the pins, and the manufacturability report missed one trunk net off its layers. The rule that kept the trunk's own cells 0.6 um from the spine did not reach the tree builder's cells.
+
+Run 77 applies the rule to every cell on a trunk net but those planned on the spine, in the clock tree stage's step that moves tree cells off the supply straps. Two clearance passes then moved tree cells for seven and three trunk nets off M6 and M7, and one net, under a delay cell of a map-settings gate that the second pass had moved, kept an M4 piece.
+
+Run 78 adds a third pass, which moved three more tree cells and routed six nets again, and the manufacturability report on its layout is clean. The three passes together moved 13 tree cells, among them the feeds of columns 5, 6 and 7 by 0.54 um north, and no tap. The third pass is in the flow, so ``make grade-final`` repeats it; a pass with nothing to mend changes nothing. On the flow's extracted wires setup is +56.4 ps and hold +7.6 ps, and cells and taps take 9,748.9 um2 (50.3%), under the cap.
+
+Run 79 is the grade's whole sign-off run on the layout of run 78, ``signoff run signoff/view_renderer_1188.toml --record -j 6``, from 05:42 to 07:30 UTC, beside release 1.4's run 80. It gave SIGNOFF PASS with 28 checks passed and wrote the grade's 15 figures to runs/signoff.csv in place of run 69's.
+
+=================================  ==============================  ==============================
+figure                             run 69 (release 1.3's source)   run 79 (release 1.4's source)
+=================================  ==============================  ==============================
+setup slack, func, SS              +40.5 ps                        +59.0 ps
+hold slack, FF                     +8.1 ps                         +7.4 ps
+setup slack, shift                 +5.265 ns                       +5.341 ns
+clock slew at TT                   49.9 ps                         43.6 ps
+cells, synthesized                 50,312                          50,174
+cell area                          9,574.5 um2                     9,519.3 um2
+RTL check, points on random        72 of 41,309                    64 of 41,405
+cycles
+coverage                           99.5% lines, 98.4% branches     99.5% lines, 98.4% branches
+mutants caught                     30 of 30, 19 of 20              29 of 30, 19 of 20
+power at TT                        81.6 mW                         81.5 mW
+IR drop                            0.516%                          0.506%
+=================================  ==============================  ==============================
+
+The surviving control mutant is run 69's, in ``view_lane.sv``, line 59. The other survivor inverts bit 3 of the held count in release 1.4's frame count crossing, which the frame count bench catches and the sign-off benches do not sample (*Release 1.4 ECO*).
+
+Run 82 ran the project's own checks, the views, the pictures and the trunk arrival report on run 78's layout (``make grade-views grade-checks grade-pictures grade-trunk-report``). All passed, the register port bench with release 1.4's count check open as listed:
+
+==============================================  ====================================================
+check                                           run 82
+==============================================  ====================================================
+utilization                                     50.32% (the check's 50%, core 1.600:1)
+core clock skew                                 28.0 ps at SS, 15.6 ps at FF (80 ps)
+SLVT share                                      4.79%, 2,984 of 62,338 cells (35%)
+gather latency                                  7 cycles (12)
+manufacturability report                        clean: reserved tracks, trunks, leaves, padding
+report's probes                                 fails on 2 of 2 bad layouts, as it must
+scan chains                                     16 of 16 shift at 10 ns (879 to 880 flops on
+                                                ``core_clk``, 397 and 387)
+four-state power-up, RTL                        no unknown control output after reset
+four-state power-up, routed netlist             24 runs under the power-up rule clean; each of 4
+                                                runs with the short core reset shows an unknown
+                                                output, as it must
+register port bench                             32 of 40 runs, 8 open: release 1.4's count check
+hand-off views                                  13 files, check passed
+==============================================  ====================================================
+
+The mean arrival at the registers is 335 ps at SS and 208 ps at FF with the final layout's extracted wires (``make grade-trunk-report``). The pictures in runs/grade_1188/ are those of run 78's layout.
+
+Run 83 built the layout again from the RTL on a new machine (``make eco14-final grade-final``), and its DEFs equal those of runs 75 and 78 line for line (SHA-256 a81b3d03... and 2d69baa3...). The sign-off run with ``--release`` on that layout had not ended when this record was written.
 
