@@ -22,7 +22,7 @@ A core reset clears the Gray count on one core edge, so every set bit changes at
 Results
 -------
 
-``signoff run signoff/view_renderer_1_4.toml --record`` passed 28 checks and wrote the record (run 80), and failed the mutation check on one item of its own configuration: the keep list named ``clock_gate``, whose every instance lies inside a module that the draw already freezes. The draw caught 27 of 30 mutants and 16 of 20 in control logic, above the bars. The keep entry has since left the configuration. The main figures are in the README's results table. Setup slack at SS is +23.9 ps, as in release 1.3, and hold slack at FF +4.2 ps against +5.8 ps. The ECO added 198 cells, removed 89, moved none and rerouted 495 nets by sign-off's count, against bounds of 198, exactly 89, 0 and 792, and the frozen check found nothing changed beyond the 89 removed cells and the 32 new sinks (run 80). The power at the workload is 71.0 mW at TT and the IR drop 0.535%, both estimates as for release 1.3 (run 80).
+``signoff run signoff/view_renderer_1_4.toml --record`` passed 28 checks and wrote the record (run 80), and failed the mutation check on one item of its own configuration: the keep list named ``clock_gate``, whose every instance lies inside a module that the draw already freezes. The draw caught 27 of 30 mutants and 16 of 20 in control logic, above the bars. With that entry gone, the whole sign-off with ``--release`` gave SIGNOFF PASS with 30 checks passed (run 85). The main figures are in the README's results table. Setup slack at SS is +23.9 ps, as in release 1.3, and hold slack at FF +4.2 ps against +5.8 ps. The ECO added 198 cells, removed 89, moved none and rerouted 495 nets by sign-off's count, against bounds of 198, exactly 89, 0 and 792, and the frozen check found nothing changed beyond the 89 removed cells and the 32 new sinks (run 80). The power at the workload is 71.0 mW at TT and the IR drop 0.535%, both estimates as for release 1.3 (run 80).
 
 The frame count bench passes on release 1.4's crossing at both core periods and fails on release 1.3's with mixed values, and every other own check passes, the views among them (run 81).
 
@@ -56,7 +56,7 @@ Changes against release 1.4
 Results
 -------
 
-``signoff run signoff/view_renderer_1188.toml --record`` gave SIGNOFF PASS with 28 checks passed on the layout from release 1.4's source (run 79), and the README's results table for the grade gives the main figures. Setup slack at SS is +59.0 ps and hold slack at FF +7.4 ps, and cells and taps take 9,748.9 um2 of the cap of 9,856 um2 (run 78). Release runs are recorded in runs/release.rst.
+``signoff run signoff/view_renderer_1188.toml --record`` gave SIGNOFF PASS with 28 checks passed on the layout from release 1.4's source (run 79), and the README's results table for the grade gives the main figures. Setup slack at SS is +59.0 ps and hold slack at FF +7.4 ps, and cells and taps take 9,748.9 um2 of the cap of 9,856 um2 (run 78). The whole sign-off with ``--release`` gave SIGNOFF PASS with 29 checks passed (run 86). Release runs are recorded in runs/release.rst.
 
 Limits of the grade's checks
 ----------------------------

@@ -104,7 +104,9 @@ mutants caught                       27 of 30, 16 of 20 in control logic
 
 Run 81 ran the project's own checks and the views on the layout of run 75 (``make checks-eco14 views``). All passed, the register port bench with release 1.4's count check open as listed: utilization 50.10%, core skew 33.7 ps at SS and 24.0 ps at FF, SLVT 2.84%, gather latency 7 cycles, the manufacturability report clean and its probes failing on 2 of 2 bad layouts, 16 of 16 chains shifting, the whole frame of finding E5, the bench at 841.75 ps in 12 of 12 runs, the four-state power-up on the RTL and in 24 runs on the routed netlist, and 13 view files.
 
-Run 83 built the layout again from the RTL on a new machine (``make eco14-final grade-final``), and its DEFs equal those of runs 75 and 78 line for line (SHA-256 a81b3d03... and 2d69baa3...). The sign-off run with ``--release`` on that layout had not ended when this record was written.
+Run 83 built the layout again from the RTL on a new machine (``make eco14-final grade-final``), and its DEFs equal those of runs 75 and 78 line for line (SHA-256 a81b3d03... and 2d69baa3...).
+
+Run 85 ran the whole sign-off with ``--release`` on the layout of run 83 (``signoff run signoff/view_renderer_1_4.toml --release``), with the keep entry for ``clock_gate`` gone from the configuration, and gave SIGNOFF PASS with 30 checks passed. Its figures equal those of run 80: 50,265 cells, 9,383.1 um2, 7,704 cycles a row and 71.0 mW.
 
 What was not covered
 --------------------

@@ -205,5 +205,7 @@ hand-off views                                  13 files, check passed
 
 The mean arrival at the registers is 335 ps at SS and 208 ps at FF with the final layout's extracted wires (``make grade-trunk-report``). The pictures in runs/grade_1188/ are those of run 78's layout.
 
-Run 83 built the layout again from the RTL on a new machine (``make eco14-final grade-final``), and its DEFs equal those of runs 75 and 78 line for line (SHA-256 a81b3d03... and 2d69baa3...). The sign-off run with ``--release`` on that layout had not ended when this record was written.
+Run 83 built the layout again from the RTL on a new machine (``make eco14-final grade-final``), and its DEFs equal those of runs 75 and 78 line for line (SHA-256 a81b3d03... and 2d69baa3...).
+
+Run 86 ran the grade's whole sign-off with ``--release`` on the layout of run 83 (``signoff run signoff/view_renderer_1188.toml --release``) and gave SIGNOFF PASS with 29 checks passed. Its figures equal those of run 79: 50,174 cells, 9,519.3 um2, 7,705 cycles a row and 81.5 mW.
 
