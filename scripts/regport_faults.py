@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy release 1.3's register port into a scratch folder once per fault, make one textual change in each copy,
+"""Copy a release's register port into a scratch folder once per fault, make one textual change in each copy,
 and run the register port's bench on every copy. Each fault must make the bench fail, and the copy without a
 fault must pass it."""
 import argparse
@@ -101,7 +101,7 @@ def run(job, args):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--rtl", required=True, help="release 1.3's RTL folder")
+    parser.add_argument("--rtl", required=True, help="the RTL folder of a release that the bench judges by default (1.4)")
     parser.add_argument("--simulate", required=True, help="command line, with {rtl} and {plusargs}")
     parser.add_argument("--period-ns", default="0.962")
     parser.add_argument("--seed", type=int, default=1)

@@ -48,7 +48,7 @@ module register_port_tb;
   longint unsigned seed = 1;
   int              cases = 2000;
   real             period_ns = 0.962;
-  string           release_name = "1.3";
+  string           release_name = "1.4";
   int              sweeps = 1;
   int              print_limit = 20;
   string           case_log_path;
@@ -58,6 +58,7 @@ module register_port_tb;
   int              trace_last = -1;
   longint          core_period;
   bit              old_scheme;
+  bit              count_agreed;
   int              ack_edges;
 
   // ports
@@ -587,27 +588,43 @@ module register_port_tb;
     if (count_history.size() > HISTORY_LIMIT) void'(count_history.pop_front());
   endfunction
 
+  function automatic bit count_changed_between(longint first, longint last);
+    foreach (count_history[index]) begin
+      if (count_history[index].at > first && count_history[index].at <= last) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
   // Each count bit reaches the register side at edge n - 2 of a read at n, or as it stood before
-  // its last change if that change came within one register period before. Frame ends are spaced
-  // by more than a register period, so the read returns one of at most two counts. Across the
-  // count's return to 0 at a core reset each Gray bit can come from either count.
+  // its last change if that change came within one register period before. Releases 1.0 to 1.3
+  // return these bits decoded, so a read returns one of at most two counts, since frame ends are
+  // spaced by more than a register period. From release 1.4 the register side takes the count only
+  // at an edge e that sees the same bits as edge e - 1, and holds the count that it last took
+  // otherwise. An edge e agrees for sure when the count did not change in (e - 3, e - 1], so a read at
+  // n returns a count that stood between edge a - 3, a being the last such edge at or before n - 1,
+  // and edge n - 3. Every release must return a whole count, also across the count's return to 0 at
+  // a core reset, whose bits can reach the register side on different edges.
   function automatic void judge_count(logic [15:0] value, longint n);
     longint first;
     longint last;
+    longint agreed;
     int     counts[$];
-    bit     reset_inside;
-    logic [15:0] gray;
-    bit     matched;
-    last = reg_time(n - 2);
-    first = reg_time(n - 3);
-    if (last - REG_PERIOD > first) first = last - REG_PERIOD;
+    if (count_agreed) begin
+      agreed = n - 1;
+      while (agreed > n - 16 && count_changed_between(reg_time(agreed - 3), reg_time(agreed - 1))) agreed--;
+      first = reg_time(agreed - 3);
+      last = reg_time(n - 3);
+    end else begin
+      last = reg_time(n - 2);
+      first = reg_time(n - 3);
+      if (last - REG_PERIOD > first) first = last - REG_PERIOD;
+    end
     counts.push_back(-1);
     foreach (count_history[index]) begin
       if (count_history[index].at <= first) begin
         counts[0] = count_history[index].count;
       end else if (count_history[index].at <= last) begin
         counts.push_back(count_history[index].count);
-        if (count_history[index].by_reset) reset_inside = 1'b1;
       end
     end
     if (counts[0] < 0) return;
@@ -616,23 +633,8 @@ module register_port_tb;
       fail("count", "FRAME_COUNT read unknown");
       return;
     end
-    if (!reset_inside) begin
-      foreach (counts[index]) if (value == 16'(counts[index])) return;
-      fail("count", $sformatf("FRAME_COUNT read %0d, expected one of %p", value, counts));
-      return;
-    end
-    gray = value ^ (value >> 1);
-    for (int index = 0; index < 16; index++) begin
-      matched = 1'b0;
-      foreach (counts[choice]) begin
-        if (gray[index] == ((16'(counts[choice]) ^ (16'(counts[choice]) >> 1)) >> index & 1)) matched = 1'b1;
-      end
-      if (!matched) begin
-        fail("count", $sformatf("FRAME_COUNT read %0d across a core reset, whose Gray bit %0d matches none of %p",
-                                value, index, counts));
-        return;
-      end
-    end
+    foreach (counts[index]) if (value == 16'(counts[index])) return;
+    fail("count", $sformatf("FRAME_COUNT read %0d, expected one of %p", value, counts));
   endfunction
 
   // joint register resets, from the core reset's edge r: the register side has surely seen the
@@ -2061,7 +2063,8 @@ module register_port_tb;
       $display("ERROR core period %0.5f ns is off the bench's grid of %0d fs", period_ns, 2 * GRID);
       $finish;
     end
-    old_scheme = release_name != "1.3";
+    old_scheme = release_name inside {"1.0", "1.1", "1.2"};
+    count_agreed = !old_scheme && release_name != "1.3";
     ack_edges = old_scheme ? 3 : 4;
     $display("regport bench: seed %0d, core period %0.5f ns, release %s, %0d random cases, directed sweeps %s", seed,
              period_ns, release_name, cases, sweeps ? "on" : "off");
