@@ -343,4 +343,4 @@ The frame count crossing was simulated with a delay on each Gray bit, set inside
      - A core reset clears the Gray frame count on one core edge. With the bits of a count of 5 (Gray 0111) reaching their synchronizers on either side of a register edge, FRAME_COUNT reads 5, 2 and 0 on successive edges, and ``core_in_reset`` still reads 0 at the read of 2. Skew alone, or one first stage resolving an edge late, does it.
      - serious
      - Fixed in release 1.4. The register side takes the synchronized count only where two successive register edges see it the same, at the cost of one register edge of latency.
-     - the frame count bench, which fails release 1.3's crossing with mixed values at both core periods and passes release 1.4's (run 81), and its probe in CI
+     - the frame count bench, which fails release 1.3's crossing with mixed values at both core periods and passes release 1.4's (run 81), and its probe in CI; the register port bench, which fails release 1.3's port in 1 to 4 of 4,215 cases a run and passes release 1.4's (run 87)

@@ -17,7 +17,7 @@ Changes
 Reasons
 -------
 
-A core reset clears the Gray count on one core edge, so every set bit changes at once. Each bit crosses through its own synchronizer, and the constraints allow each ``core_clk`` to ``reg_clk`` path up to one core period, so the bits can reach the register side one edge apart, as they can when one synchronizer resolves late. A read at the edge between could return neither the old count nor 0, for example 5, 2 and 0 after a reset from 5. The Gray code protects the increments only. The register port bench accepts such a mixture across a core reset, and the zero-delay benches move every bit on one edge, so no bench had shown it. The frame count bench (``make check-frame-count``) gives each Gray bit its own delay within one core period and a late first stage, and sweeps core resets and increments across the register period. It fails release 1.3's crossing with mixed values and passes release 1.4's (*Release 1.4 ECO*).
+A core reset clears the Gray count on one core edge, so every set bit changes at once. Each bit crosses through its own synchronizer, and the constraints allow each ``core_clk`` to ``reg_clk`` path up to one core period, so the bits can reach the register side one edge apart, as they can when one synchronizer resolves late. A read at the edge between could return neither the old count nor 0, for example 5, 2 and 0 after a reset from 5. The Gray code protects the increments only. The zero-delay benches move every bit on one edge and cannot show it. The frame count bench (``make check-frame-count``) gives each Gray bit its own delay within one core period and a late first stage, and sweeps core resets and increments across the register period. It fails release 1.3's crossing with mixed values and passes release 1.4's (*Release 1.4 ECO*). The register port bench, whose synchronizer model makes each bit late at random, fails the ports of releases 1.2 and 1.3 on the same mixture and passes release 1.4's (run 87).
 
 Results
 -------
@@ -35,7 +35,7 @@ Limits of the release 1.4 checks
 --------------------------------
 
 * The frame count bench drives the crossing alone, with its own model of the bits' delays and of a late first stage. It takes a late stage as a change moved past one edge, never as an unknown value, and its failures on release 1.3 all lie in the last core period before a register edge, so a much coarser phase step could miss them.
-* The register port bench, which is locked, holds a FRAME_COUNT read at edge n to the count that stood at the synchronizer inputs at edge n - 2, the latency of releases 1.0 to 1.3. Release 1.4 takes a count one edge later, which the interface allows, so its count check fails in 20 to 30 of 4,215 cases of each seed and period and in 4 of 16 power-ups from random start values (run 81). Every failing read returns the count before the latest increment, or a count where the bench expects the 0 of a core reset. tb/pending lists the count check of release 1.4, and no other check of that bench fails.
+* The register port bench judges release 1.4's FRAME_COUNT by the agreement of two register edges and release 1.3's with the latency of releases 1.0 to 1.3 (``+release=1.3``). Its random delays seldom split a core reset's Gray bits across a read, so it sees release 1.3's erratum in 1 to 4 of 4,215 cases a run (run 87), where the frame count bench, which sweeps the reset across the register period in 50 ps steps, finds it in 50 and 45 of 2,800 steps (run 81).
 * The edit copies the read cones of the 16 low read-data bits whole, because their change shows only at the FRAME_COUNT address, which random values miss, and no move of released nets mends it under the exact check.
 * The mutant draw of release 1.4 is kept to ``gray_count_sync``, ``register_port`` and the top. A mutant that drops the agreement of two edges shows only with skewed bits, which the zero-delay benches of the sign-off command do not model, so such a mutant survives there and only the frame count bench catches it.
 * The limits of the release 1.3 checks below hold for release 1.4 too.

@@ -36,7 +36,7 @@ On release 1.3 every failure is a mixed value, and all lie in the last core peri
     ERROR mixed value 0x0c01: reset from 0x5555, step 384 phase 19200 ps, ...
       late bits 0x0001, samples 0x5555 0x5555 0x5555 0x0c01 0x0000 0x0000 0x0000
 
-The register port bench (locked) fails release 1.4 in its count check only, because it holds a read at edge n to the count at the synchronizer inputs at edge n - 2, the latency of releases 1.0 to 1.3. In run 81 the check failed in 29 and 20 of 4,215 cases with seeds 1 and 2 at 962 ps, 30 and 25 at 841.75 ps, and in 4 of the 16 power-ups from random start values. Every failing read returned the count before the latest increment, or a count where the bench expected the 0 of a core reset. tb/pending lists that check for release 1.4, and release 1.3's port passes the whole bench in the same run.
+The register port bench (locked) fails release 1.4 in its count check only, because it holds a read at edge n to the count at the synchronizer inputs at edge n - 2, the latency of releases 1.0 to 1.3. In run 81 the check failed in 29 and 20 of 4,215 cases with seeds 1 and 2 at 962 ps, 30 and 25 at 841.75 ps, and in 4 of the 16 power-ups from random start values. Every failing read returned the count before the latest increment, or a count where the bench expected the 0 of a core reset. tb/pending listed that check for release 1.4 until run 87, and release 1.3's port passed the whole bench in the same run.
 
 The ECO
 -------
@@ -108,9 +108,11 @@ Run 83 built the layout again from the RTL on a new machine (``make eco14-final 
 
 Run 85 ran the whole sign-off with ``--release`` on the layout of run 83 (``signoff run signoff/view_renderer_1_4.toml --release``), with the keep entry for ``clock_gate`` gone from the configuration, and gave SIGNOFF PASS with 30 checks passed. Its figures equal those of run 80: 50,265 cells, 9,383.1 um2, 7,704 cycles a row and 71.0 mW.
 
+Run 87 ran the register port bench as updated (``make check-regport check-regport-faults`` on commit d259287). The bench now judges release 1.4's FRAME_COUNT by the agreement of two register edges: an edge e agrees for certain when the count did not change between edges e - 3 and e - 1, and a read at edge n must return a count that stood between edge a - 3, a being the last such edge at or before n - 1, and edge n - 3. Every release must return a whole count, also across a core reset, and release 1.3's port is judged with ``+release=1.3``, the latency of releases 1.0 to 1.3. Release 1.4's port passed all 20 runs: seeds 1 and 2 at 962 and 841.75 ps (4,215 cases each) and 16 power-ups from random start values. Release 1.3's port failed the count check alone, in 3 and 1 cases with seeds 1 and 2 at 962 ps and in 4 and 2 at 841.75 ps, each a mixed count across a core reset with the crossings late at random (case 2927 with seed 1 at 962 ps: FRAME_COUNT read 3, expected 2 or 0), and passed its 16 power-ups; tb/pending lists that check as release 1.3's erratum. Release 1.2's port, run for figures, failed 935 and 911 cases at 962 ps and 937 and 917 at 841.75 ps, its count check among them on the same erratum. The fault copies are now made from release 1.4's port, whose settings crossing and port file equal release 1.3's; the copy without a fault passed and 12 of 12 faults were caught.
+
 What was not covered
 --------------------
 
 * The frame count bench models the skew and a late first stage, not an unknown value out of a synchronizer, and its phase step of 50 ps is fine enough for the one core period in which release 1.3 fails.
 * The edit's cones are copied whole, so the ECO is larger than the change itself; its size goals hold it to the edit stage's count.
-* The register port bench's count check of release 1.4 is open, as above.
+* The register port bench sees release 1.3's frame count erratum in 1 to 4 of 4,215 cases a run (run 87); the frame count bench, which sweeps the reset across the register period in 50 ps steps, finds it in 50 and 45 of 2,800 steps (run 81).

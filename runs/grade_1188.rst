@@ -209,3 +209,5 @@ Run 83 built the layout again from the RTL on a new machine (``make eco14-final 
 
 Run 86 ran the grade's whole sign-off with ``--release`` on the layout of run 83 (``signoff run signoff/view_renderer_1188.toml --release``) and gave SIGNOFF PASS with 29 checks passed. Its figures equal those of run 79: 50,174 cells, 9,519.3 um2, 7,705 cycles a row and 81.5 mW.
 
+Run 87 ran the register port bench as updated on release 1.4's source, which the grade's own checks take as well: 20 of 20 runs of release 1.4's port passed, and release 1.3's port failed the count check as listed (runs/eco_1_4.rst).
+

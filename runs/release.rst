@@ -321,3 +321,5 @@ Beside them, the views of the four releases and of the grade passed their check 
 The whole run took 3 hours 34 minutes, from 19:12:46 to 22:46:41 UTC, and ``make signoff`` ended with exit status 0. Its longest stream was the release chain's: the four layouts, then the runs of releases 1.3, 1.1 and 1.0, the last from 21:48 to 22:46. The grade's stream, with its layout, sign-off, views and own checks, ended at 20:42, and release 1.2's run after it at 21:39, so the grade added no wall time to the release chain. Memory in use peaked at 38.9 GB of 48, and the largest single process held 13.7 GB. CI of commit f665d15 (run 73) ran beside release 1.0's run: CI PASS in 537 s. runs/release_run72.txt holds each configuration's verdict and record lines and the summaries of the views and own checks.
 
 Compared with the README: the grade's and release 1.3's verdicts and figures are those of its results tables, release 1.3's sign-off again gave setup +23.9 ps, hold +5.8 ps and 70.95 mW as in run 50, and releases 1.0 to 1.2 keep exactly the misses that the README lists as open.
+
+Run 84 is CI of commit 5d939ae on a clean clone with an empty home folder: CI PASS. Runs 85 and 86, the release runs of release 1.4 and the grade on the layouts of run 83, are recorded in runs/eco_1_4.rst and runs/grade_1188.rst.
