@@ -110,6 +110,8 @@ Run 85 ran the whole sign-off with ``--release`` on the layout of run 83 (``sign
 
 Run 87 ran the register port bench as updated (``make check-regport check-regport-faults`` on commit d259287). The bench now judges release 1.4's FRAME_COUNT by the agreement of two register edges: an edge e agrees for certain when the count did not change between edges e - 3 and e - 1, and a read at edge n must return a count that stood between edge a - 3, a being the last such edge at or before n - 1, and edge n - 3. Every release must return a whole count, also across a core reset, and release 1.3's port is judged with ``+release=1.3``, the latency of releases 1.0 to 1.3. Release 1.4's port passed all 20 runs: seeds 1 and 2 at 962 and 841.75 ps (4,215 cases each) and 16 power-ups from random start values. Release 1.3's port failed the count check alone, in 3 and 1 cases with seeds 1 and 2 at 962 ps and in 4 and 2 at 841.75 ps, each a mixed count across a core reset with the crossings late at random (case 2927 with seed 1 at 962 ps: FRAME_COUNT read 3, expected 2 or 0), and passed its 16 power-ups; tb/pending lists that check as release 1.3's erratum. Release 1.2's port, run for figures, failed 935 and 911 cases at 962 ps and 937 and 917 at 841.75 ps, its count check among them on the same erratum. The fault copies are now made from release 1.4's port, whose settings crossing and port file equal release 1.3's; the copy without a fault passed and 12 of 12 faults were caught.
 
+Run 88 built both layouts again from the RTL on a new machine (``make eco14-final grade-final``, commit d85d362), and their DEFs equal those of runs 75 and 78 line for line. Run 90 ran the whole sign-off with ``--release`` on release 1.4's layout (``signoff run signoff/view_renderer_1_4.toml --release -j 6``), with the register port bench as updated in the tree, and gave SIGNOFF PASS with 30 checks passed, the lock check among them; its figures equal those of run 80 (setup +23.9 ps, hold +4.2 ps, 50,265 cells, 9,383.1 um2, 7,704 cycles a row, 71.0 mW). Beside it, ``make checks-eco14 views`` passed: every own check as in run 81, the register port bench with 36 of 40 runs passed and release 1.3's four random-case runs open as listed, and 13 view files. runs/release_1_4_signoff.txt holds the run's summary lines.
+
 What was not covered
 --------------------
 

@@ -211,3 +211,5 @@ Run 86 ran the grade's whole sign-off with ``--release`` on the layout of run 83
 
 Run 87 ran the register port bench as updated on release 1.4's source, which the grade's own checks take as well: 20 of 20 runs of release 1.4's port passed, and release 1.3's port failed the count check as listed (runs/eco_1_4.rst).
 
+Run 89 is ``make grade-signoff GRADE_SIGNOFF_FLAGS=--release`` on run 88's layout, whose DEF equals run 78's (commit d85d362): SIGNOFF PASS with 29 checks passed, with the figures of run 79 (setup +59.0 ps, hold +7.4 ps, 50,174 cells, 9,519.3 um2, 81.5 mW), and the grade's views and own checks passed beside it, the register port bench with release 1.4's 20 runs passed and release 1.3's four random-case runs open as listed. runs/grade_1188_release_signoff.txt holds the run's summary lines.
+
