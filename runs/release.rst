@@ -323,3 +323,5 @@ The whole run took 3 hours 34 minutes, from 19:12:46 to 22:46:41 UTC, and ``make
 Compared with the README: the grade's and release 1.3's verdicts and figures are those of its results tables, release 1.3's sign-off again gave setup +23.9 ps, hold +5.8 ps and 70.95 mW as in run 50, and releases 1.0 to 1.2 keep exactly the misses that the README lists as open.
 
 Run 84 is CI of commit 5d939ae on a clean clone with an empty home folder: CI PASS. Runs 85 and 86, the release runs of release 1.4 and the grade on the layouts of run 83, are recorded in runs/eco_1_4.rst and runs/grade_1188.rst.
+
+Run 91 is CI of commit d930211 on a clean clone with an empty home folder: CI PASS in 515 s. Its register port bench gave 36 of 40 runs passed, with release 1.3's four random-case runs open as listed.
