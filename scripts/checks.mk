@@ -49,6 +49,16 @@ FRAME_COUNT_APERTURE_PS ?= 30
 FRAME_COUNT_LATE_PERCENT ?= 50
 FRAME_COUNT_MAX_EDGES := 5
 
+# frame abort bench: the RTL of a file list (release 1.4's copy unless given), the color entries on which the aborted
+# frame starts, both core periods, the case whose frame 0 every complete frame must show, and the fault that the probe
+# puts into a copy of release 1.4's RTL, which must fail the bench
+FRAME_ABORT_RTL_LIST ?= $(ECO14_RTL_LIST)
+FRAME_ABORT_ENTRIES := 1 2
+FRAME_ABORT_CORE_PERIODS_NS := 0.962 $(GRADE_CORE_PERIOD_NS)
+FRAME_ABORT_CASE := tests/cases/short_frame
+FRAME_ABORT_FAULT := tests/mutants/frame_first_entry.patch
+FRAME_ABORT_FAULT_SOURCE ?= $(ECO14_SOURCE)
+
 LEAF_CLOCK_LAYERS := M2-M5
 
 OPENROAD_BANNER := ^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components
