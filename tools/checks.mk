@@ -12,7 +12,7 @@ LATENCY_SOURCES = $(addprefix $(LATENCY_RTL)/,clock_gate.sv disparity_select.sv 
 XPROP_RTL_LIST ?= $(RTL_LIST)
 
 .PHONY: check-latency check-xprop check-scan check-frame-end check-bench-grade check-fifo check-frame-count \
-  check-frame-count-probe
+  check-frame-count-probe check-frame-abort check-frame-abort-probe
 
 check-latency:
 	@mkdir -p $(CHECKS_DIR)/latency
@@ -59,6 +59,43 @@ check-frame-count-probe: $(ECO13_DESIGN)
 	    [ "$$(cat $(FRAME_COUNT_DIR)/probe/$$period.status)" = 1 ] && grep -qx "FRAME COUNT FAIL" $$log && \
 	      grep -q "steps failed$$" $$log && grep -q "^ERROR mixed value" $$log || status=1; \
 	  done; exit $$status
+
+# the frame abort bench at the ports, on the RTL of a file list, with one run for each aborted entry and core period
+# side by side, each leaving its log and exit status. a pass needs exit 0, FRAME ABORT PASS and no error line in every
+# run. the probe runs a copy of release 1.4's RTL with the fault of FRAME_ABORT_FAULT and passes only where every run
+# went to its end and failed on a missing frame, so a compile error, a crash or a time-out fails it as well.
+FRAME_ABORT_DIR = $(CHECKS_DIR)/frame_abort
+FRAME_ABORT_SUMMARY = ^core period\|^FIGURE\|^frame abort:\|error:\|^FATAL\|^FRAME ABORT
+frame_abort_runs = rm -rf $(2); mkdir -p $(2); \
+  for entry in $(FRAME_ABORT_ENTRIES); do for period in $(FRAME_ABORT_CORE_PERIODS_NS); do \
+    { timeout 600 $(SIMULATE) --timescale 1ns/1ps --threads 1 -f $(1) $(CELL_MODELS) tests/frame_abort_tb.sv \
+      --top frame_abort_tb +aborted_entry=$$entry +core_period_ns=$$period +case_dir=$(FRAME_ABORT_CASE) \
+      > $(2)/$$entry-$$period.log 2>&1; echo $$? > $(2)/$$entry-$$period.status; } & \
+  done; done; wait; \
+  for entry in $(FRAME_ABORT_ENTRIES); do for period in $(FRAME_ABORT_CORE_PERIODS_NS); do \
+    grep -h "^ERROR" $(2)/$$entry-$$period.log | head -n 5; grep -h "$(FRAME_ABORT_SUMMARY)" $(2)/$$entry-$$period.log; \
+  done; done
+
+check-frame-abort: $(ECO14_DESIGN)
+	$(call frame_abort_runs,$(FRAME_ABORT_RTL_LIST),$(FRAME_ABORT_DIR)/pass); status=0; \
+	  for entry in $(FRAME_ABORT_ENTRIES); do for period in $(FRAME_ABORT_CORE_PERIODS_NS); do \
+	    log=$(FRAME_ABORT_DIR)/pass/$$entry-$$period.log; \
+	    [ "$$(cat $(FRAME_ABORT_DIR)/pass/$$entry-$$period.status)" = 0 ] && grep -qx "FRAME ABORT PASS" $$log && \
+	      ! grep -q "^ERROR" $$log || status=1; \
+	  done; done; exit $$status
+
+check-frame-abort-probe: $(ECO14_DESIGN)
+	rm -rf $(FRAME_ABORT_DIR)/fault; mkdir -p $(FRAME_ABORT_DIR)/fault
+	cp -r $(FRAME_ABORT_FAULT_SOURCE)/rtl $(FRAME_ABORT_DIR)/fault/
+	patch -p1 -s -d $(FRAME_ABORT_DIR)/fault -i $(CURDIR)/$(FRAME_ABORT_FAULT)
+	sed -e 's|^$(FRAME_ABORT_FAULT_SOURCE)/rtl/|$(FRAME_ABORT_DIR)/fault/rtl/|' $(ECO14_RTL_LIST) > $(FRAME_ABORT_DIR)/fault/files.f
+	! grep -q "^$(FRAME_ABORT_FAULT_SOURCE)/" $(FRAME_ABORT_DIR)/fault/files.f
+	$(call frame_abort_runs,$(FRAME_ABORT_DIR)/fault/files.f,$(FRAME_ABORT_DIR)/probe); status=0; \
+	  for entry in $(FRAME_ABORT_ENTRIES); do for period in $(FRAME_ABORT_CORE_PERIODS_NS); do \
+	    log=$(FRAME_ABORT_DIR)/probe/$$entry-$$period.log; \
+	    [ "$$(cat $(FRAME_ABORT_DIR)/probe/$$entry-$$period.status)" = 1 ] && grep -qx "FRAME ABORT FAIL" $$log && \
+	      grep -q "^frame abort:" $$log && grep -q "frames complete after" $$log || status=1; \
+	  done; done; exit $$status
 
 # finding E5 at rows 1078 to 1080 of a whole frame, on the patched copy
 # the frame is far beyond the bench's time bar, so its test runs here alone, in about 15 s. a pass needs the line that
