@@ -121,22 +121,26 @@ ci-checks:
 	$(MAKE) test-sram
 	$(MAKE) check-latency
 	$(MAKE) check-xprop
+	$(MAKE) check-frame-abort FRAME_ABORT_RTL_LIST=$(RTL_LIST)
 	$(MAKE) mutants
 
 ci-eco:
 	$(MAKE) eco-model-test
 	$(MAKE) check-frame-end CHECKS_DIR=$(ECO_DIR)/checks
+	$(MAKE) check-frame-abort CHECKS_DIR=$(ECO_DIR)/checks FRAME_ABORT_RTL_LIST=$(ECO_RTL_LIST)
 	$(MAKE) eco-mutants
 
 ci-eco12:
 	$(MAKE) eco12-model-test
 	$(MAKE) check-frame-end CHECKS_DIR=$(ECO12_DIR)/checks FRAME_END_SOURCE=$(ECO12_SOURCE)
 	$(MAKE) check-fifo CHECKS_DIR=$(ECO12_DIR)/checks
+	$(MAKE) check-frame-abort CHECKS_DIR=$(ECO12_DIR)/checks FRAME_ABORT_RTL_LIST=$(ECO12_RTL_LIST)
 	$(MAKE) eco12-mutants
 
 ci-eco13:
 	$(MAKE) eco13-model-test
 	$(MAKE) check-frame-end CHECKS_DIR=$(ECO13_DIR)/checks FRAME_END_SOURCE=$(ECO13_SOURCE)
+	$(MAKE) check-frame-abort CHECKS_DIR=$(ECO13_DIR)/checks FRAME_ABORT_RTL_LIST=$(ECO13_RTL_LIST)
 	$(MAKE) eco13-mutants
 
 ci-eco14:
@@ -145,6 +149,8 @@ ci-eco14:
 	$(MAKE) check-frame-count-probe CHECKS_DIR=$(ECO14_DIR)/checks
 	$(MAKE) check-bench-grade CHECKS_DIR=$(ECO14_DIR)/checks
 	$(MAKE) check-regport CHECKS_DIR=$(ECO14_DIR)/checks
+	$(MAKE) check-frame-abort CHECKS_DIR=$(ECO14_DIR)/checks
+	$(MAKE) check-frame-abort-probe CHECKS_DIR=$(ECO14_DIR)/checks
 	$(MAKE) eco14-mutants
 
 ci-grade:
