@@ -38,6 +38,7 @@ Limits of the release 1.4 checks
 * The register port bench judges release 1.4's FRAME_COUNT by the agreement of two register edges and release 1.3's with the latency of releases 1.0 to 1.3 (``+release=1.3``). Its random delays seldom split a core reset's Gray bits across a read, so it sees release 1.3's erratum in 1 to 4 of 4,215 cases a run (run 87), where the frame count bench, which sweeps the reset across the register period in 50 ps steps, finds it in 50 and 45 of 2,800 steps (run 81).
 * The edit copies the read cones of the 16 low read-data bits whole, because their change shows only at the FRAME_COUNT address, which random values miss, and no move of released nets mends it under the exact check.
 * The mutant draw of release 1.4 is kept to ``gray_count_sync``, ``register_port`` and the top. A mutant that drops the agreement of two edges shows only with skewed bits, which the zero-delay benches of the sign-off command do not model, so such a mutant survives there and only the frame count bench catches it.
+* The frame abort bench aborts a frame by a video reset only, with the frame before it a single row in its warp, the register reset values as settings and ``panel_ready`` high, and sends the frame start after the reset at the first video edge 7,711 core cycles or more after edge j (7,714 cycles at 962 ps and 7,712 at 841.75 ps, run 92). It does not abort by an overrun, nor with the row before it in its gather, and runs in the simulator on the RTL only, not on the netlists. A copy of release 1.4 whose row sequencer never records the aborted frame's first color entry fails its four runs and passes the 13 runs of release 1.4's sign-off bench at 962 ps (run 93).
 * The limits of the release 1.3 checks below hold for release 1.4 too.
 
 Speed grade 1,188 MHz

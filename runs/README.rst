@@ -926,6 +926,26 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - n/a
      - n/a
      - release.rst
+   * - 92
+     - frame abort bench: releases 1.0 to 1.4 pass 4 of 4 runs each; the fault copy of release 1.4 fails 4 of 4, and the probe passes
+     - 17ba8fe
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants.rst
+   * - 93
+     - release 1.4's patched bench on the fault copy of run 92 at 962 ps: 13 of 13 runs pass
+     - 17ba8fe
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants.rst
 
 Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept. Runs 12 to 15 rebuilt the layout from synthesis on the fixed outline, after the core-reset fix of the second review; run 15 judged the layout of run 14. Runs 16 to 22 moved to the widened die and closed the clock-trunk rule (trunk_closure.rst); their setup slack counts the scan ports too, which the flow's constraints leave free.
 
@@ -942,4 +962,6 @@ Runs 46 to 54 are release 1.3 (runs/eco_1_3.rst). Run 46 judged the register por
 Runs 55 to 73 are the 1,188 MHz speed grade and its release (runs/grade_1188.rst and runs/release.rst). Run 55 rebuilt the four releases from synthesis on a new machine, and their DEFs equal those of run 52 line for line. Runs 56 to 59 ran on earlier versions of the grade's constraints and clock tree script, which were not committed and are described in the record, and runs 60 and 61 on the files of commit dc9625f. Run 62 was the grade's first complete layout, which failed sign-off's electrical check in run 63. Runs 67 and 68 ran on another new machine, on which the grade was built again from synthesis; run 68 is the grade's layout, and run 69 its sign-off record. Run 69 is listed with the commit that holds its record, e3633e8, which differs from the layout's commit 867fdf3 only in the trunk arrival report, the tool table and the record.
 
 Runs 74 to 82 are release 1.4 and the grade built from its source (runs/eco_1_4.rst and runs/grade_1188.rst). Run 74 rebuilt releases 1.0 to 1.3 from the RTL on a new machine, with the ECO scripts that release 1.4 takes over already given their name prefix and anchors, and their DEFs equal those of run 72 line for line; its figures are release 1.3's flow figures. Runs 75 and 76 to 78 ran on the files of the commits named, before those were made, and runs 76 and 77 on earlier states of the grade's clock tree script and clearance passes, which the record describes. Runs 79 to 82 ran side by side on those layouts. Run 83 built both layouts again from the RTL on a new machine, and runs 85 and 86 are the release runs of release 1.4 and the grade on them, beside CI of commit 5d939ae (run 84). Run 87 ran the register port bench after its judge of FRAME_COUNT changed: release 1.4's port passes it, and release 1.3's fails its count check on the frame count erratum. Run 88 built both layouts again on another new machine, and runs 89 and 90 are the release runs of the grade and release 1.4 on them with the updated bench in the tree, each with its views and own checks. Run 91 is CI of commit d930211 on a clean clone.
+
+Runs 92 and 93 judged a fault of the row sequencer that release 1.4's patched bench passes (mutants.rst). Run 92 ran the frame abort bench on the RTL of releases 1.0 to 1.4 and on a copy of release 1.4 with the fault, and run 93 ran release 1.4's patched bench on that copy. No layout changed.
 

@@ -70,3 +70,23 @@ The bench was also made faster for the gate-level and mutation checks, which rep
 In run 32, CI of commit 3caaa9c, the mutation check of release 1.0's configuration caught 30 of 30 mutants over all modules and 19 of 20 in control logic, one more in each group proved equivalent, against 30 of 30 and 17 of 20 before. Run 34 gave the same counts on commits e6c0698 and 64d396e. From commit fcf54d6 bench run test=reset_video fails on the released RTL (runs/eco.rst), so the mutation and coverage checks stop before any mutant is judged and stay open in tb/pending.
 
 Release 1.3's draw (settings crossing, register port and the top) caught 28 of 30 mutants over the draw and 18 of 20 in control logic in run 50, after survivor 13 of its first run, a write that returned read data, was answered by a check of ``reg_rdata`` in every bench. The four survivors add reads of a memory in cycles whose read data no output uses (runs/eco_1_3.rst).
+
+Fault of the row sequencer outside the draws
+--------------------------------------------
+
+A copy of release 1.4 without the row sequencer's record of a frame's first color entry (tests/mutants/frame_first_entry.patch, the assignment to ``frame_first_entry`` at rtl/row_sequencer.sv, line 252, removed) rewinds the color ring to entry 0, not to the aborted frame's first entry, when the rows of an aborted frame are released. All 13 runs of release 1.4's patched bench pass on it at 962 ps (run 93, the bench built as ``make check-bench-grade`` builds it, one run per test). The frame abort bench (tests/frame_abort_tb.sv) fails it in each of its four runs (run 92):
+
+============ ========== ===================================================================================
+aborted      core       what the fault copy gives
+frame on     period
+============ ========== ===================================================================================
+entry 1      962 ps,    the frame start 7,714 core cycles after edge j (7,712 at 841.75 ps) finds entry 0 held by
+             841.75 ps  the row of the frame before and is dropped: 1 of 2 frames complete, STATUS 00000007,
+                        FRAME_COUNT 1
+entry 2      962 ps,    2 of 3 frames complete, FRAME_COUNT 2, no overrun; by reading of the RTL, the frame after
+             841.75 ps  the reset takes entry 0 while the gather pointer moves on to entry 2, so it is never
+                        gathered
+============ ========== ===================================================================================
+
+The released RTL passes the bench in all four runs on each of releases 1.0 to 1.4 (run 92). ``make check-frame-abort-probe`` repeats the fault copy's runs in CI, and fails when a run of the copy passes: with a patch that changes only a comment it failed, as did ``make check-frame-abort`` on the fault copy.
+
