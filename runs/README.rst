@@ -946,6 +946,16 @@ Every run that decided something is listed here, failed ones too. Setup slack is
      - n/a
      - n/a
      - mutants.rst
+   * - 94
+     - CI of a clean clone: pass in 886 s
+     - ffbde0b
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - release.rst
 
 Run 1 counts synthesized cells at 8 lanes. Runs 4 to 7 were made before the outline was fixed at RTL freeze, on the same outline that the freeze kept. Runs 12 to 15 rebuilt the layout from synthesis on the fixed outline, after the core-reset fix of the second review; run 15 judged the layout of run 14. Runs 16 to 22 moved to the widened die and closed the clock-trunk rule (trunk_closure.rst); their setup slack counts the scan ports too, which the flow's constraints leave free.
 
@@ -963,5 +973,5 @@ Runs 55 to 73 are the 1,188 MHz speed grade and its release (runs/grade_1188.rst
 
 Runs 74 to 82 are release 1.4 and the grade built from its source (runs/eco_1_4.rst and runs/grade_1188.rst). Run 74 rebuilt releases 1.0 to 1.3 from the RTL on a new machine, with the ECO scripts that release 1.4 takes over already given their name prefix and anchors, and their DEFs equal those of run 72 line for line; its figures are release 1.3's flow figures. Runs 75 and 76 to 78 ran on the files of the commits named, before those were made, and runs 76 and 77 on earlier states of the grade's clock tree script and clearance passes, which the record describes. Runs 79 to 82 ran side by side on those layouts. Run 83 built both layouts again from the RTL on a new machine, and runs 85 and 86 are the release runs of release 1.4 and the grade on them, beside CI of commit 5d939ae (run 84). Run 87 ran the register port bench after its judge of FRAME_COUNT changed: release 1.4's port passes it, and release 1.3's fails its count check on the frame count erratum. Run 88 built both layouts again on another new machine, and runs 89 and 90 are the release runs of the grade and release 1.4 on them with the updated bench in the tree, each with its views and own checks. Run 91 is CI of commit d930211 on a clean clone.
 
-Runs 92 and 93 judged a fault of the row sequencer that release 1.4's patched bench passes (mutants.rst). Run 92 ran the frame abort bench on the RTL of releases 1.0 to 1.4 and on a copy of release 1.4 with the fault, and run 93 ran release 1.4's patched bench on that copy. No layout changed.
+Runs 92 and 93 judged a fault of the row sequencer that release 1.4's patched bench passes (mutants.rst). Run 92 ran the frame abort bench on the RTL of releases 1.0 to 1.4 and on a copy of release 1.4 with the fault, and run 93 ran release 1.4's patched bench on that copy. No layout changed. Run 94 is CI of commit ffbde0b on a clean clone.
 

@@ -325,3 +325,5 @@ Compared with the README: the grade's and release 1.3's verdicts and figures are
 Run 84 is CI of commit 5d939ae on a clean clone with an empty home folder: CI PASS. Runs 85 and 86, the release runs of release 1.4 and the grade on the layouts of run 83, are recorded in runs/eco_1_4.rst and runs/grade_1188.rst.
 
 Run 91 is CI of commit d930211 on a clean clone with an empty home folder: CI PASS in 515 s. Its register port bench gave 36 of 40 runs passed, with release 1.3's four random-case runs open as listed.
+
+Run 94 is CI of commit ffbde0b on a clean clone with an empty home folder: CI PASS in 886 s. Its frame abort bench passed 20 of 20 runs on releases 1.0 to 1.4, and the probe saw the fault copy fail its four runs.
